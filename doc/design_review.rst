@@ -1,0 +1,203 @@
+Vidalia-RCU design review
+=========================
+
+The plan ("Vidalia-RCU plan") was reviewed against the requirements before
+any design work, by working concrete cases through it and recomputing its
+budgets. Each finding below has the case that fails, the fix now in the plan
+and in "Vidalia-RCU interface", and the testbench run or flow run that covers
+it. A second review of the revised plan found cases 1 to 5.
+
+The testbench has eight runs: workload, checkpoint, mismatch, limits, resets,
+ahb, mbist and mbist_fault. The findings need no further run.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Every trailing credit reserved a checkpoint queue entry, and each
+       reservation lives for the 9-cycle credit loop, so a 32-entry queue
+       passed only 3.6 records a cycle per direction.
+     - high
+     - Reserve entries only for records whose leading twin writes a
+       register, state the one-cycle core turnaround, and size the queue
+       from the loop (now 80 per direction, see case 5).
+     - checkpoint run (checkpoint_rate 4.0) and workload run (verify_rate
+       8.0), with cores that answer credits in the next cycle
+   * - R2
+     - Pair 0 is verified through 999 when its leading record 1,300 has a
+       parity error. Recovery from 1,300 left store 1,100 in memory while the
+       registers went back to 999, and both cores re-ran to the same wrong
+       result.
+     - high
+     - Every recovery restarts at the verified sequence + 1, replays the log
+       from there and reports that sequence in the verdict.
+     - mismatch run: a leading parity error far ahead of the verified point,
+       one in the sequence field, a drained store between, memory checked
+       word by word
+   * - R3
+     - Store 300 still waits on an L2 miss when a mismatch at 250 recovers the
+       pair. It drains after the restart and leaves the abandoned value in
+       memory, and a log write that arrives during the recovery was dropped.
+     - high
+     - ``X_log_flush`` makes the core discard undrained stores from r on and
+       answer ``X_log_drained`` after its last log write, replay waits for
+       it, and the pair's log writes are accepted until then.
+     - mismatch run, with log writes delayed past the verdict and into the
+       recovery
+   * - R4
+     - Core A holds 40 retire and 20 log credits when ``rst_n`` is asserted.
+       Credits only add, so after reset it holds more than the region and
+       overwrites unread slack entries and unverified log entries.
+     - high
+     - ``X_ret_clear`` and ``X_log_clear`` per thread, asserted in reset and
+       while a pair is disabled, recovering or stopped; credits come back
+       only after release.
+     - resets run (``rst_n`` in mid-traffic with credits held) and mismatch
+       run (credits held at the verdict)
+   * - R5
+     - Pair 1 moves its lead from B to A. Its AB checkpoint rows hold an
+       older period's registers with good parity, so a mismatch before all 64
+       are rewritten restores stale values, and after MBIST about half the
+       words fail parity.
+     - high
+     - A pair starts with 64 register-write records, a recovery in the start
+       phase stops the pair (class 5), and every pair starts again after
+       MBIST.
+     - mismatch run (mismatch inside the first 64 records) and mbist run
+       (pairs started and run after MBIST)
+   * - R6
+     - Pairs 0 and 1 share one log ring freed in order. Pair 0's trailing
+       thread stalls while pair 1 runs more than 2,048 records past its
+       oldest entry, which then compares as unverified, and the direction
+       deadlocks when the ring fills.
+     - medium
+     - One ring per pair, with base and size set like the slack regions.
+     - limits run: one pair's trailing thread stalled while another runs
+       past 2,048 records
+   * - R7
+     - With ``lead_b`` = 0b0011 in force, an hclk reset set an hclk copy of
+       the configuration back to its defaults, and a read-modify-write that
+       enabled pair 2 turned off the running pairs.
+     - medium
+     - All registers live in the clk domain, behind a four-phase crossing
+       whose clk side returns to idle by itself, and an hclk reset resets
+       only the slave.
+     - resets run: ``hrst_n`` alone in mid-traffic, a read in the first
+       cycle after it ends
+   * - R8
+     - At ``LANES`` = 4 a group of eight records put two writes into one
+       lane's single write port in one cycle, and a record was lost.
+     - medium
+     - A group holds at most ``LANES`` records, the check lane is s mod
+       ``LANES`` and the row follows s / ``LANES``.
+     - limits run at the chosen ``LANES``, which below 8 sends one
+       oversized group and expects a protocol error
+   * - R9
+     - A slack pin channel needs about 175 um2 of cells per macro, 81% of a
+       6 um channel, and the area estimate left less than a NAND2 for each
+       logic cell and gave 60%, not 62%, utilization.
+     - medium
+     - 9 um channels (about 55%), about 26,000 registers and 15,000 um2 of
+       standard cells, a core of about 184 x 276 um, cut again from the
+       first synthesis.
+     - floorplan check in CI and the placed design's utilization
+   * - R10
+     - With the verdict registers at both edges, the farthest lane result had
+       212 um to the far edge, about 160 ps of wire, which left 343 ps for a
+       merge of at least 12 levels (about 420 ps).
+     - medium
+     - The verdict registers sit beside the merge in the centre at n+6, and
+       the output path carries the verdict to both edges; the latency stays
+       6 cycles.
+     - placed and signed-off timing of the verdict paths, and the
+       verdict_latency figure of the workload run
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Pair 2 mismatches at r = 700 while store 650, already verified, still
+       waits to drain. Its log clear was asserted at the mismatch, so the
+       core had no log credit to drain the store, never answered the flush,
+       and the recovery hung.
+     - high
+     - ``X_log_clear`` is asserted only after ``X_log_drained``, and until
+       then log credits are returned, also for dropped entries.
+     - mismatch run, with a verified store held back until after the
+       mismatch verdict
+   * - 2
+     - A store of pair 0 with sequence 100 waits to drain while the pair
+       verifies 2,100 more records. Its log write is then more than 2,047
+       behind the verified sequence, the 12-bit compare takes it for
+       unverified, and a later recovery writes its stale prior word back.
+     - high
+     - A leading thread stops retiring before it is 2,048 records past its
+       oldest undrained store (a rule for the cores).
+     - limits run: the testbench checks the rule and runs a long drain delay
+       across the sequence wrap
+   * - 3
+     - Pair 0 drains a store to word X (prior 1, new 2) that is not yet
+       verified, and pair 1 then stores 3 to X and is verified. Pair 0
+       mismatches and its replay writes 1 over pair 1's verified 3.
+     - high
+     - The L2 holds other threads' accesses to a word until the store drained
+       there is verified (a rule for the cores).
+     - mismatch run: the testbench's core model keeps the rule, and pairs
+       share words
+   * - 4
+     - The fabric writes CTRL to enable pair 0 while ``hrst_n`` is still
+       low. The slave ignored the address phase and drove
+       ``ahb_hreadyout`` high, so the master took the write as done and the
+       pair never started.
+     - medium
+     - The address phase is captured also during the hclk reset,
+       ``ahb_hreadyout`` is low only in a captured transfer's data phase,
+       and the transfer is performed after the reset.
+     - resets run, with a second slave on the bus and transfers addressed
+       during ``hrst_n``
+   * - 5
+     - Pair 1's trailing thread stops while it holds credits whose
+       checkpoint reservations fill the common queue. Pairs 0 and 2 of the
+       same direction then get no trailing credit for a register write and
+       stop too.
+     - high
+     - Each pair has one queue entry per lane (8 per direction) that other
+       pairs cannot reserve, the queue grows from 48 to 80 entries per
+       direction, and a pair's unused reservations are released when its
+       clear is asserted.
+     - limits run: one pair's trailing thread stalled with credits held
+       while the others retire register writes, then the stalled pair
+       disabled and enabled
+
+Protocol models
+---------------
+
+The retire credit link, the in-order verify per pair and recovery with log
+replay are model-checked before their RTL, at the smallest size at which
+requests collide: two pairs, two lanes and a slack of four rows. One model
+covers the messages between both cores and the unit, and one follows the
+verify pipeline cycle by cycle as it reads and later writes the per-pair
+state. They check ownership, data, order and freedom from deadlock.
+
+What the models find, what had to be decided to write them, and what they
+leave out are recorded in "Protocol models", together with the testbench run
+that repeats each counterexample. A finding there that changes the
+architecture is reviewed in the same way and gets a row in this document.

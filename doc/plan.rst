@@ -1,0 +1,563 @@
+Vidalia-RCU plan
+================
+
+Vidalia-RCU is the redundant-thread checker and recovery unit of one core pair
+of a fault-tolerant server processor. The processor runs each program twice,
+leading on one core and trailing on the other, in the chip-level redundant
+threading of "Detailed Design and Evaluation of Redundant Multithreading
+Alternatives", sections 2 and 5, and has one unit per core pair. The unit is
+one flat ASAP7 block, ``vidalia_rcu``, at 1.4 GHz (``clk``, 714 ps), with 44
+SRAM macros and about 85,000 cells (estimate). What it does at its ports is
+specified in "Vidalia-RCU interface". This document gives the design behind
+it, its budgets, and its floorplan and clocking.
+
+Data flow
+---------
+
+Each core's retire link enters at its own edge, core A on the west and core B
+on the east, and ends in that core's ingest. The ingest checks parity, looks up
+the pair and role of the thread, and computes the check lane and slack row of
+each record. A leading record is written into the slack of its direction. A
+trailing record reads its twin's slack entry and meets it in a compare
+register beside the macro. Each core's 1,024-bit retire bus therefore goes to
+the write ports of its own leading direction and to the compare lanes of the
+other direction, and both buses cross the whole die.
+
+The lane results of a direction merge, per pair and in order, in the verdict
+unit at the centre of the die, whose output registers drive the verdict to
+both edges. A verified register write goes into the checkpoint write queue of
+its direction and from there into the checkpoint banks in the south band. Each
+core's undo-log port feeds the log of the direction in which that core leads.
+On a mismatch the recovery sequencer replays the pair's log to the leading
+core and streams the checkpoint to both cores.
+
+The AHB-Lite slave on ``hclk``, the registers, RAS reporting and the MBIST
+controllers sit in the south band with the test pins.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 56
+
+   * - module
+     - instances
+     - content
+   * - rcu_ingest
+     - u_ingest_a, u_ingest_b
+     - port registers, parity check, thread to pair and role, expected
+       sequence per thread, group check, lane and row
+   * - rcu_slack
+     - u_slack_ab, u_slack_ba
+     - ``LANES`` lanes of two fakeregfile_128x64 (u_sram_lo for bits 63:0,
+       u_sram_hi for 127:64), 128 rows, pair regions, one register-write bit
+       per entry in flops, write and read addresses
+   * - rcu_compare
+     - u_compare_ab, u_compare_ba
+     - per lane the compare register, a 128-bit equality and the lane result
+   * - rcu_verdict
+     - u_verdict_ab, u_verdict_ba
+     - in-order merge per pair, verified sequence, halt on mismatch, verdict
+       output registers, credit return
+   * - rcu_checkpoint
+     - u_checkpoint
+     - eight fakeregfile_64x64 banks, one write queue per direction, 512
+       parity flops, restore reads
+   * - rcu_undo_log
+     - u_undo_log_ab, u_undo_log_ba
+     - two fakeram_256x128, one ring per pair, drop and free rules, replay
+   * - rcu_recovery
+     - u_recovery
+     - pair states, one recovery sequencer, pending recoveries in order
+   * - rcu_mbist
+     - u_mbist
+     - four March C- controllers
+   * - rcu_ahb
+     - u_ahb
+     - AHB-Lite slave on ``hclk``, four-phase crossing to ``clk``
+   * - rcu_regs
+     - u_regs
+     - configuration and status registers
+   * - rcu_ras
+     - u_ras
+     - error classes, error log and counters, ``ras_`` output
+   * - rcu_reset_sync
+     - u_rst_sync, u_hrst_sync
+     - two-flop reset synchronizers, bypassed in scan
+   * - rcu_sram_2p_128x64, rcu_sram_2p_64x64, rcu_sram_1p_256x128
+     - one per macro, each with u_macro
+     - collar, MBIST comparator with its sticky fail flop, macro
+   * - rcu_sync, rcu_clock_gate
+     - where needed
+     - two-flop synchronizer, clock gate on ICGx1_ASAP7_75t_R
+
+Verify pipeline
+---------------
+
+A trailing group on the pins in cycle n passes six registers to its verdict.
+No stage stalls, because every record was given its space by a credit. The
+leading record uses the same first two stages and writes the macro at edge
+n+3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 25 21 45
+
+   * - edge
+     - register
+     - place
+     - path into it
+   * - n+1
+     - ingest, parity result
+     - trailing core's edge
+     - input delay 285 ps, leaving 404 ps for the input buffers and the
+       32-bit parity trees (five XOR levels)
+   * - n+2
+     - slack read address and enable, trailing record copy 1
+     - macro pins
+     - pair lookup, a 7-bit row add and up to about 150 um of wire across
+       the die
+   * - n+3
+     - macro input latch
+     - macro
+     - address registers beside the macro
+   * - n+4
+     - compare register, trailing record copy 2
+     - macro pins
+     - slack read, worked below
+   * - n+5
+     - lane result
+     - beside the compare register
+     - 128-bit equality and poison, about eight levels
+   * - n+6
+     - verdict output registers
+     - centre
+     - merge of eight lanes per pair, up to 110 um of wire and about ten RVT
+       levels
+   * - pins
+     - 
+     - both edges
+     - output delay 285 ps, leaving 404 ps to carry the verdict about 92 um
+       to each edge
+
+The slack read is the tightest stage because the macro's own clock-to-output
+comes first. The gate and setup figures are read from the slow RVT library at
+40 ps slew and a few fF of load, so they are estimates until the placed
+timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slack read, n+3 to n+4
+     - ps
+   * - macro clock-to-output
+     - 218
+   * - 10% derate on it
+     - 22
+   * - two gates of lane select, about 55 each
+     - 110
+   * - setup of the compare register (SDFHx1)
+     - 45
+   * - setup uncertainty
+     - 25
+   * - total
+     - 420
+   * - left for wire and clock skew, of 714
+     - 294
+
+The compare register stands in the pin channel beside its macro, so the wire
+is a few um and the margin covers the 60 ps skew budget with room to spare.
+The verdict stage was the one that the review of this plan found short (R10
+in "Vidalia-RCU design review"), and its registers therefore sit beside the
+merge, not at the edges.
+
+Sizes and margins
+-----------------
+
+Credit loop
+~~~~~~~~~~~
+
+The credit loop sets most sizes. A core answers a credit in the next cycle, so
+a reservation that a credit makes lives as follows, counting from the edge c at
+which the credit register loads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - slack entry (leading credit)
+     - checkpoint reservation (trailing credit)
+   * - c
+     - leading credit loaded
+     - trailing credit loaded, queue entry reserved
+   * - c+1
+     - leading record on the pins
+     - trailing record on the pins
+   * - c+4
+     - record written, trailing credit loaded
+     - 
+   * - c+5
+     - trailing record on the pins
+     - 
+   * - c+7
+     - trailing read address
+     - verdict, entry written into the queue
+   * - c+8
+     - entry read
+     - bank written, entry freed
+   * - c+9
+     - leading credit loaded again
+     - trailing credit loaded again
+
+Both loops are 9 cycles. At eight records a cycle a pair needs 72 slack
+entries in flight, and at four checkpoint writes a cycle a direction needs 36
+queue reservations.
+
+Slack regions and credits
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each direction has 128 rows of ``LANES`` entries, 1,024 records at
+``LANES`` = 8. A pair owns 16, 32, 64 or 128 rows, 32 by default. The
+smallest region, 128 entries, already covers the 72 of the loop, and the
+default of 256 lets the trailing thread fall 184 records behind before the
+leading thread waits. Four pairs at the default fill one direction exactly, so
+the defaults are valid whichever way the pairs lead. At ``LANES`` = 4 the loop
+needs 36 entries and the smallest region holds 64.
+
+One register-write bit per slack entry, 2,048 flops in all, tells the trailing
+credit logic which records need a checkpoint reservation.
+
+Checkpoint write queue
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each direction has one FIFO per check lane, ten entries of {pair, destination,
+data, seq} each, 80 per direction. A lane takes at most one record a cycle, so
+a per-lane FIFO needs one write port, and each bank writes the oldest lane head
+for it every cycle. Six entries of each lane are common to all pairs and four are
+guaranteed, one for each pair.
+
+The common part is sized from the loop. Four writes a cycle for nine cycles
+hold 36 reservations, and one more group of eight covers a cycle in which a
+bank conflict delays a write, 44 in all, rounded up to six per lane (48). With
+destinations in order, lanes l and l+4 feed the same bank, and each lane needs
+4.5 entries on average.
+
+The guaranteed part exists because a reservation is held from the trailing
+credit until the bank write. A pair whose trailing thread stops while holding
+credits keeps its reservations, and with a common queue alone it would take
+every entry and stop all pairs of its direction (case 5 of "Vidalia-RCU
+design review"). A pair may reserve in a lane if it holds no entry there or
+the lane's common part is not full, so every other pair keeps at least one
+entry per lane and goes on, at eight register writes per loop at worst. A
+pair's unused reservations are released when its clear is asserted.
+
+Checkpoint
+~~~~~~~~~~
+
+Bank k of a direction holds the registers whose destination bits 1:0 equal k,
+at row {pair, destination bits 5:2}. Four banks of 64 rows hold 4 pairs x 64
+registers, and every pair has rows in both directions because it can lead on
+either core. With destinations in order the four banks each write once a
+cycle, which gives the required 4.0 writes a cycle. Random destinations leave a
+bank idle now and then, and that rate is measured and recorded only. A restore
+beat i reads row {pair, i} of all four banks, so a restore takes 16 reads. The
+512 parity flops hold one bit per word of both directions.
+
+Undo-log rings
+~~~~~~~~~~~~~~
+
+Each direction has 512 log entries in two fakeram_256x128 (entry i in macro
+i[0], row i[8:1]), each holding {seq 12, address 40, prior word 64} and four
+spare bits. A pair owns a ring of 64, 128, 256 or 512 entries, 128 by default,
+and its entries are freed in order as its stores are verified. Rings per pair
+keep one pair's stalled trailing thread from filling the log of another (R6).
+A full ring stops the thread's log credits, so the L2 stops draining its
+stores, but verification goes on without log credits and frees entries, so
+the pair cannot deadlock.
+
+The sequence compares are 12 bits wide and exact while two sequences lie
+fewer than 2,048 apart. A kept entry has seq s after the verified sequence V
+and at or before the leading thread's position L. L - V is at most the pair's
+region (1,024 at most) plus the records between the slack read and the
+verdict (six groups, 48), so s - V stays below 1,100. A log write that arrives
+late is covered by the core rule that a leading thread stops retiring before
+it is 2,048 records past its oldest undrained store. Then L - s is below 2,048,
+and since V is at most L, V - s is too, so a late store that is already
+verified is still seen as verified and dropped.
+
+MBIST
+~~~~~
+
+March C- makes ten operations on each address in six elements (w0; r0,w1;
+r1,w0; r0,w1; r1,w0; r0) and runs once per background, 20 operations per row. The four controllers run
+in parallel, so the 256-row log macros set the time: 5,120 cycles plus about
+80 for the start synchronizer, the read pipeline and the result, about 5,200
+in all. The slack controllers need 2,560 and the checkpoint one 1,280. The
+specification's limit of 50,000 cycles leaves a factor of nine.
+
+Clocking and resets
+-------------------
+
+``clk`` (714 ps, 1.4 GHz at SS, 0.63 V and 100 C) clocks everything except the
+AHB slave and its side of the crossing, which run on ``hclk`` (2.0 ns,
+asynchronous). Every register that the AHB reaches lives in the clk domain. An
+access crosses by a four-phase request and acknowledge through two-flop
+synchronizers, with address and data held stable, so an hclk reset can reset
+the slave alone and the clk side returns to idle by itself. ``tst_mbist_start``
+has its own synchronizer.
+
+ASAP7 has no scan flop with an asynchronous reset. Each reset input therefore
+passes a two-flop synchronizer on its own clock, and every register resets
+synchronously from it. Only control registers are reset. Datapath registers
+are qualified by valid bits that are.
+
+Clock gates (rcu_clock_gate, test enable tied to ``tst_mode``) gate the slack
+write, compare and checkpoint registers by their valid bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - mode
+     - clocks
+     - use
+   * - func
+     - ``clk`` 714 ps, ``hclk`` 2.0 ns
+     - functional, test inputs low
+   * - shift
+     - both 10 ns (100 MHz)
+     - scan shift, ``tst_mode`` and ``tst_scan_en`` high
+   * - mbist
+     - as func
+     - MBIST at speed, ``tst_mbist_en`` high
+
+Every mode signs off at the slow and the fast corner. Setup uncertainty is
+25 ps and hold uncertainty 8 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - external delay
+     - left inside, after uncertainty
+   * - retire, restore, verdict
+     - 285 ps
+     - 404 ps
+   * - log, replay
+     - 355 ps
+     - 334 ps
+   * - RAS
+     - 390 ps
+     - 299 ps
+   * - AHB-Lite
+     - 1.0 ns of 2.0 ns
+     - 975 ps
+
+Test
+----
+
+Scan uses SDFHx1, whose only output is QN, swapped in after the floorplan and
+stitched by location after a first global placement into 24 chains, one per
+``tst_si[k]`` and ``tst_so[k]``. With about 26,000 registers (estimate) a chain
+holds about 1,080 flops, and the chains stay within 5% of each other in
+length. A chain that holds hclk registers has a lockup latch where the clock
+changes, and no chain ends on the first stage of a synchronizer. In scan mode
+``tst_mode`` enables every clock gate and bypasses the reset synchronizers.
+
+Each macro sits behind its wrapper. The collar is one 2:1 gate on each macro
+input, selected by ``mbist_select``, which is static from ``tst_mbist_en``.
+Read data goes to the functional register and to the MBIST comparator with no
+gate between, and the comparator sets a sticky fail flop. The controllers
+broadcast registered controls to their wrappers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - controller
+     - macros
+     - rows
+   * - slack AB
+     - 16 fakeregfile_128x64
+     - 128
+   * - slack BA
+     - 16 fakeregfile_128x64
+     - 128
+   * - checkpoint
+     - 8 fakeregfile_64x64
+     - 64
+   * - undo log
+     - 4 fakeram_256x128
+     - 256
+
+The integrator receives the scan-inserted netlist with the chain and collar
+definitions.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The die stands between the two cores and is 1.5 times as tall as wide, sized
+for 62% starting utilization, taken as the standard-cell area of the
+scan-inserted netlist plus the macro area, over the core area. From the area
+estimate below the core is about 184 x 276 um. The floorplan check in CI holds
+the placed design to the ratio and the utilization.
+
+Regions
+~~~~~~~
+
+The regions follow the data flow from west to east. Coordinates are in um
+from the core's south-west corner, for the first cut.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - region
+     - content
+   * - x 0 to 30
+     - core A's ingest and port registers, restore output registers, and A's
+       two log macros in the south part
+   * - x 30 to 82
+     - slack AB, 16 macros in three columns of 6, 5 and 5, with a 9 um pin
+       channel east of each column for its collars, write, read-address and
+       compare registers, compare lanes and hold buffers
+   * - x 82 to 102
+     - verdict logic and verdict output registers of both directions,
+       recovery sequencer
+   * - x 102 to 154
+     - slack BA, the mirror image of slack AB
+   * - x 154 to 184
+     - core B's mirror image of the west region
+   * - y 0 to 56
+     - checkpoint banks in a row below the verdict logic, AHB slave, MBIST
+       controllers, RAS, test logic
+
+Macros
+~~~~~~
+
+Every macro has its pins on its west side on M4 and blocks M1 to M4, so
+routing crosses it on M5 to M7 only. Each macro is oriented with its pins
+towards the logic that it serves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 16 58
+
+   * - macro
+     - count
+     - size (um)
+     - placement
+   * - fakeregfile_128x64
+     - 32
+     - 8.36 x 33.60
+     - slack AB flipped (MY) so that the pins face east, slack BA unflipped
+       (R0) with the pins facing west, both towards the centre; a 2 to 3 um
+       gap between macros of a column lets M2 and M4 cross
+   * - fakeregfile_64x64
+     - 8
+     - 8.36 x 28.00
+     - one row in the south band, AB banks MY and BA banks R0, pins towards
+       the middle of the row
+   * - fakeram_256x128
+     - 4
+     - 16.72 x 84.00
+     - A's log macros R0 at the west edge, B's MY at the east edge, pins
+       facing the edge and its log and replay ports
+
+A slack pin channel holds about 175 um2 of cells per macro, which fills a
+9 um channel beside a 33.6 um macro and its gap to about 55%. The review found
+6 um channels too narrow at 81% (R9).
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 12 60
+
+   * - edge
+     - layers
+     - pins
+     - order
+   * - west (core A)
+     - M4, M6
+     - 1,623
+     - retire lanes 0 to 7 from north to south, each at the height of its
+       slack rows; verdict, restore, log and replay in the south part
+   * - east (core B)
+     - M4, M6
+     - 1,623
+     - mirror of the west edge
+   * - south
+     - M5, M7
+     - 147
+     - clocks, resets, AHB-Lite, RAS, test and scan
+
+At 276 um, the west edge offers about 2,870 M4 and 2,150 M6 slots at one pin
+every second track, so the core edges are about a third full. The pin orders
+of both core edges are committed as files that the integrator receives.
+
+Routing and power
+~~~~~~~~~~~~~~~~~
+
+Signals route up to M7. The retire buses cross the slack columns on M6, where
+a 202 um column of six macros offers about 3,150 tracks for 2,048 bits, or
+65%. The columns are kept as tall as the die allows for that reason.
+
+Power straps are on M8 and M9 over the standard-cell rails, with a macro grid
+that joins each macro's M4 supply pins. Static IR drop stays within 3% per
+rail, taking 2.0 mW for each two-port macro and 3.5 mW for each 256x128, 94 mW
+of macros in all. Because drops of the levels add, the 3% is this block's
+share, and the core-pair level keeps its own.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` has one balanced tree to the registers and the macro clock pins
+together, with non-default rules on its trunk. Its insertion delay is at most
+380 ps and its skew at most 60 ps, to match the cores' port flops. ``hclk``
+has its own small tree in the south band.
+
+Area estimate
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - item
+     - count
+     - area (um2)
+   * - registers, SDFHx1 at 0.3645 um2
+     - 26,000
+     - 9,480
+   * - other cells, about 0.085 um2 each
+     - 65,000
+     - 5,525
+   * - fakeregfile_128x64
+     - 32
+     - 8,990
+   * - fakeregfile_64x64
+     - 8
+     - 1,873
+   * - fakeram_256x128
+     - 4
+     - 5,618
+   * - total
+     - 
+     - 31,490
+   * - core at 62%
+     - 
+     - 50,790
+
+The other cells are the 59,000 logic cells of the estimate and about 6,000
+hold buffers, one to five on each of about 3,700 macro inputs. A core of
+50,790 um2 at 1.5 times as tall as wide is 184 x 276 um. SLVT cells stay at
+most 28% of the cells.
+
+``LANES`` is 8 in this estimate. At 4 the slack macros halve and the cell count
+drops by about 40%, and ``LANES`` may go down to 4 if the first synthesis
+shows that 8 does not fit.
