@@ -1,0 +1,103 @@
+// Slack SRAM wrapper, 128 x 64
+
+module rcu_sram_2p_128x64 (
+  input  logic        clk,
+  input  logic        wen,
+  input  logic [6:0]  waddr,
+  input  logic [63:0] wdata,
+  input  logic        ren,
+  input  logic [6:0]  raddr,
+  output logic [63:0] rdata,
+  input  logic        mbist_select,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0] bist_ctrl,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic        bist_fail
+);
+
+  logic [6:0]  bist_addr;
+  logic        bist_write;
+  logic        bist_read;
+  logic        bist_data_even;
+  logic        bist_data_odd;
+  logic        bist_mask;
+  logic        bist_clear;
+  logic        compare_enable;
+  logic        expect_even;
+  logic        expect_odd;
+  logic [31:0] rdata_even;
+  logic [31:0] rdata_odd;
+  logic        even_wrong;
+  logic        odd_wrong;
+  logic        mismatch;
+  logic        macro_wen;
+  logic [6:0]  macro_waddr;
+  logic [63:0] macro_wdata;
+  logic [63:0] macro_wmask;
+  logic        macro_ren;
+  logic [6:0]  macro_raddr;
+
+  // Register the broadcast controls
+  // The background is expanded here into one value for even and one for odd
+  // data bits, so the collar selects between plain registers.
+  always_ff @(posedge clk) begin
+    bist_addr <= bist_ctrl[6:0];
+    bist_write <= bist_ctrl[8];
+    bist_read <= bist_ctrl[9];
+    bist_data_even <= bist_ctrl[10] ^ (bist_ctrl[11] & bist_ctrl[0]);
+    bist_data_odd <= bist_ctrl[10] ^ (bist_ctrl[11] & ~bist_ctrl[0]);
+    bist_mask <= bist_ctrl[12];
+    bist_clear <= bist_ctrl[13];
+  end
+
+  // Collar
+  assign macro_wen = mbist_select ? bist_write : wen;
+  assign macro_waddr = mbist_select ? bist_addr : waddr;
+  assign macro_wdata = mbist_select ? {32{bist_data_odd, bist_data_even}} : wdata;
+  assign macro_wmask = mbist_select ? {64{bist_mask}} : {64{1'b1}};
+  assign macro_ren = mbist_select ? bist_read : ren;
+  assign macro_raddr = mbist_select ? bist_addr : raddr;
+
+  fakeregfile_128x64 u_macro (
+    .wclk      (clk),
+    .wen_in    (macro_wen),
+    .waddr_in  (macro_waddr),
+    .wdata_in  (macro_wdata),
+    .wmask_in  (macro_wmask),
+    .rclk      (clk),
+    .ren_in    (macro_ren),
+    .raddr_in  (macro_raddr),
+    .rdata_out (rdata)
+  );
+
+  // Align the expected data with the read
+  always_ff @(posedge clk) begin
+    compare_enable <= bist_read;
+    expect_even <= bist_data_even;
+    expect_odd <= bist_data_odd;
+  end
+
+  // Compare read data, sticky fail
+  // The even bits must all hold one value and the odd bits another, so the
+  // reductions run on read data alone and the expected value selects last.
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      rdata_even[i] = rdata[2 * i];
+      rdata_odd[i] = rdata[2 * i + 1];
+    end
+  end
+
+  assign even_wrong = expect_even ? ~(&rdata_even) : (|rdata_even);
+  assign odd_wrong = expect_odd ? ~(&rdata_odd) : (|rdata_odd);
+  assign mismatch = compare_enable & (even_wrong | odd_wrong);
+
+  always_ff @(posedge clk) begin
+    if (bist_clear) begin
+      bist_fail <= 1'b0;
+    end
+    else if (mismatch) begin
+      bist_fail <= 1'b1;
+    end
+  end
+
+endmodule
