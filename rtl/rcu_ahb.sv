@@ -135,8 +135,9 @@ module rcu_ahb (
 
   // Drive the response
   // Like the address phase these have no reset, so hreadyout stays low for a
-  // transfer in its data phase through either reset. An ERROR response once
-  // begun ends in the next cycle even in reset, as the protocol requires.
+  // transfer in its data phase through either reset. They are unknown after
+  // power-up until ahb_hready is first seen high. An ERROR response once begun
+  // ends in the next cycle even in reset, as the protocol requires.
   always_ff @(posedge hclk) begin
     if (ahb_hready) begin
       ahb_hreadyout <= ~(ahb_hsel & ahb_htrans[1]);

@@ -21,7 +21,7 @@ module rcu_mbist (
   output logic [11:0] mb_ev_seq
 );
 
-  // Control word fields, shared with the SRAM wrappers
+  // Control word fields, as the SRAM wrappers decode them
   localparam int WRITE = 8;
   localparam int READ = 9;
   localparam int INVERT = 10;
@@ -29,7 +29,9 @@ module rcu_mbist (
   localparam int MASK = 12;
   localparam int CLEAR = 13;
 
-  // Cycles from the last operation to the sampling of the fail flags
+  // Wait after the last operation before the fail flags are taken. The
+  // wrappers need four of these cycles, and the rest leaves room for up to four
+  // more register stages on the way to the macros and back.
   localparam logic [2:0] DRAIN_CYCLES = 3'd7;
 
   logic        start_sync;
@@ -63,9 +65,10 @@ module rcu_mbist (
   assign start = mbist_en & start_sync & ~start_previous;
 
   // March C- controllers: slack AB, slack BA, checkpoint, undo log
-  // Each element runs one operation per cycle. Two-port macros get one more
-  // element after the checkerboard pass, a write of the inverse with the mask
-  // cleared followed by a read of the background, which tests the mask pins.
+  // Every cycle issues one read or one write, on either kind of macro.
+  // Two-port macros get one more element after the checkerboard pass, a write
+  // of the inverse with the mask cleared and a read of the background, which
+  // tests the mask pins.
   for (genvar c = 0; c < 4; c++) begin : g_ctrl
     localparam int ROWS = (c == 2) ? 64 : ((c == 3) ? 256 : 128);
     localparam logic [7:0] LAST_ROW = 8'(ROWS - 1);
@@ -87,6 +90,8 @@ module rcu_mbist (
     logic [13:0] word;
 
     // Decode the element into its current operation
+    // Elements: 0 up (w0), 1 up (r0, w1), 2 up (r1, w0), 3 down (r0, w1),
+    // 4 down (r1, w0), 5 up (r0), 6 up (masked w1, r0).
     always_comb begin
       op_write = 1'b0;
       op_read = 1'b0;
