@@ -726,8 +726,13 @@ AHB-Lite slave
 The slave follows AMBA AHB-Lite with 32-bit data. It samples an address phase
 whenever ``ahb_hready`` is high, and takes a transfer when ``ahb_hsel`` is high
 and ``ahb_htrans`` is NONSEQ or SEQ. IDLE and BUSY transfers get a zero-wait
-OKAY. A burst is a series of single transfers. A word transfer must be
-word-aligned, and the slave ignores ``ahb_haddr[1:0]``.
+OKAY. A burst is a series of single transfers.
+
+The address-phase register has no reset, so ``ahb_hreadyout`` and
+``ahb_hresp`` are unknown after power-up until ``ahb_hready`` is first high at
+an ``hclk`` edge. The bus must hold HREADY high for at least one ``hclk`` edge
+while ``hrst_n`` is asserted, which every AHB-Lite interconnect does when no
+transfer is in progress.
 
 ``ahb_hreadyout`` is low only in the data phase of a transfer that the slave
 has taken, until that transfer completes, and is high in every other cycle.
@@ -740,6 +745,7 @@ These transfers get the two-cycle ERROR response and change nothing:
 
 - an offset that is not in the register map;
 - ``ahb_hsize`` other than 3'b010;
+- a word address that is not aligned (``ahb_haddr[1:0]`` not zero);
 - a write to a read-only register.
 
 A read of ERR_CLEAR returns zero with OKAY.

@@ -18,8 +18,8 @@ module rcu_sram_1p_256x128 (
   logic         bist_enable;
   logic         bist_write;
   logic         bist_read;
-  logic         bist_data_even;
-  logic         bist_data_odd;
+  logic [7:0]   bist_data_even;
+  logic [7:0]   bist_data_odd;
   logic         bist_clear;
   logic         compare_enable;
   logic         expect_even;
@@ -29,6 +29,7 @@ module rcu_sram_1p_256x128 (
   logic         even_wrong;
   logic         odd_wrong;
   logic         mismatch;
+  logic [127:0] pattern;
   logic         macro_ce;
   logic         macro_we;
   logic [7:0]   macro_addr;
@@ -36,23 +37,32 @@ module rcu_sram_1p_256x128 (
 
   // Register the broadcast controls
   // The background is expanded here into one value for even and one for odd
-  // data bits, so the collar selects between plain registers. The macro has
-  // no write mask, so the mask field is not used.
+  // data bits, so the collar selects between plain registers. Each copy
+  // feeds eight collar gates, to keep one register from driving every pin.
+  // The macro has no write mask, so the mask field is not used.
   always_ff @(posedge clk) begin
     bist_addr <= bist_ctrl[7:0];
     bist_enable <= bist_ctrl[8] | bist_ctrl[9];
     bist_write <= bist_ctrl[8];
     bist_read <= bist_ctrl[9];
-    bist_data_even <= bist_ctrl[10] ^ (bist_ctrl[11] & bist_ctrl[0]);
-    bist_data_odd <= bist_ctrl[10] ^ (bist_ctrl[11] & ~bist_ctrl[0]);
+    bist_data_even <= {8{bist_ctrl[10] ^ (bist_ctrl[11] & bist_ctrl[0])}};
+    bist_data_odd <= {8{bist_ctrl[10] ^ (bist_ctrl[11] & ~bist_ctrl[0])}};
     bist_clear <= bist_ctrl[13];
+  end
+
+  // Expand the pattern copies
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      pattern[2 * i] = bist_data_even[i / 8];
+      pattern[2 * i + 1] = bist_data_odd[i / 8];
+    end
   end
 
   // Collar
   assign macro_ce = mbist_select ? bist_enable : ce;
   assign macro_we = mbist_select ? bist_write : we;
   assign macro_addr = mbist_select ? bist_addr : addr;
-  assign macro_wdata = mbist_select ? {64{bist_data_odd, bist_data_even}} : wdata;
+  assign macro_wdata = mbist_select ? pattern : wdata;
 
   fakeram_256x128 u_macro (
     .clk     (clk),
@@ -66,8 +76,8 @@ module rcu_sram_1p_256x128 (
   // Align the expected data with the read
   always_ff @(posedge clk) begin
     compare_enable <= bist_read;
-    expect_even <= bist_data_even;
-    expect_odd <= bist_data_odd;
+    expect_even <= bist_data_even[0];
+    expect_odd <= bist_data_odd[0];
   end
 
   // Compare read data, sticky fail

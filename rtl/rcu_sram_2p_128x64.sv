@@ -18,9 +18,9 @@ module rcu_sram_2p_128x64 (
   logic [6:0]  bist_addr;
   logic        bist_write;
   logic        bist_read;
-  logic        bist_data_even;
-  logic        bist_data_odd;
-  logic        bist_mask;
+  logic [3:0]  bist_data_even;
+  logic [3:0]  bist_data_odd;
+  logic [7:0] bist_mask;
   logic        bist_clear;
   logic        compare_enable;
   logic        expect_even;
@@ -30,6 +30,8 @@ module rcu_sram_2p_128x64 (
   logic        even_wrong;
   logic        odd_wrong;
   logic        mismatch;
+  logic [63:0] pattern;
+  logic [63:0] mask;
   logic        macro_wen;
   logic [6:0]  macro_waddr;
   logic [63:0] macro_wdata;
@@ -39,22 +41,34 @@ module rcu_sram_2p_128x64 (
 
   // Register the broadcast controls
   // The background is expanded here into one value for even and one for odd
-  // data bits, so the collar selects between plain registers.
+  // data bits, so the collar selects between plain registers. Each copy
+  // feeds eight collar gates, to keep one register from driving every pin.
   always_ff @(posedge clk) begin
     bist_addr <= bist_ctrl[6:0];
     bist_write <= bist_ctrl[8];
     bist_read <= bist_ctrl[9];
-    bist_data_even <= bist_ctrl[10] ^ (bist_ctrl[11] & bist_ctrl[0]);
-    bist_data_odd <= bist_ctrl[10] ^ (bist_ctrl[11] & ~bist_ctrl[0]);
-    bist_mask <= bist_ctrl[12];
+    bist_data_even <= {4{bist_ctrl[10] ^ (bist_ctrl[11] & bist_ctrl[0])}};
+    bist_data_odd <= {4{bist_ctrl[10] ^ (bist_ctrl[11] & ~bist_ctrl[0])}};
+    bist_mask <= {8{bist_ctrl[12]}};
     bist_clear <= bist_ctrl[13];
+  end
+
+  // Expand the pattern copies
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      pattern[2 * i] = bist_data_even[i / 8];
+      pattern[2 * i + 1] = bist_data_odd[i / 8];
+    end
+    for (int i = 0; i < 64; i++) begin
+      mask[i] = bist_mask[i / 8];
+    end
   end
 
   // Collar
   assign macro_wen = mbist_select ? bist_write : wen;
   assign macro_waddr = mbist_select ? bist_addr : waddr;
-  assign macro_wdata = mbist_select ? {32{bist_data_odd, bist_data_even}} : wdata;
-  assign macro_wmask = mbist_select ? {64{bist_mask}} : {64{1'b1}};
+  assign macro_wdata = mbist_select ? pattern : wdata;
+  assign macro_wmask = mbist_select ? mask : {64{1'b1}};
   assign macro_ren = mbist_select ? bist_read : ren;
   assign macro_raddr = mbist_select ? bist_addr : raddr;
 
@@ -73,8 +87,8 @@ module rcu_sram_2p_128x64 (
   // Align the expected data with the read
   always_ff @(posedge clk) begin
     compare_enable <= bist_read;
-    expect_even <= bist_data_even;
-    expect_odd <= bist_data_odd;
+    expect_even <= bist_data_even[0];
+    expect_odd <= bist_data_odd[0];
   end
 
   // Compare read data, sticky fail
