@@ -71,8 +71,11 @@
       "+test=resets",
       "+test=ahb",
       "+test=mbist",
-      "+test=mbist_fault"
-    ]
+      "+test=recovery",
+      "+test=mbist_fault +sram_stuck=u_slack_ba.g_lane[5].u_sram_hi",
+      "+test=mbist_fault +sram_stuck=u_checkpoint.g_bank[6].u_sram"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/rcu_model.sv",

@@ -1,0 +1,178 @@
+// Testbench environment
+
+class rcu_tb_env;
+  rcu_model model;
+  rcu_tb_core cores[2];
+  rcu_tb_scoreboard sb;
+
+  string test;
+  bit [63:0] seed;
+  int lanes;
+  longint cycle;
+  longint hcycle;
+
+  // judging and resets
+  bit judge;
+  bit clk_reset;
+  bit hclk_reset;
+  longint settle_until;
+  longint pair_settle[PAIRS];
+
+  // failures and figures
+  int errors;
+  int max_errors;
+  string first_error;
+  int latency_max;
+  string figures[$];
+  bit finished;
+
+  // traffic knobs
+  bit run_lead[PAIRS];
+  bit run_trail[PAIRS];
+  longint stop_count[PAIRS];
+  int drain_min[PAIRS];
+  int drain_max[PAIRS];
+  int group_max[2];
+  int send_pm[2];
+  int rpl_ready_pm[2];
+  int drained_delay[2];
+  int log_pm[2];
+  bit hold[PAIRS];
+  bit oversize[2];
+
+  // checkpoint macro with a stuck read bit
+  bit ckpt_stuck;
+  int ckpt_stuck_dir;
+  int ckpt_stuck_bank;
+  int ckpt_stuck_bit;
+  bit rate_dir_only;
+  int rate_dir;
+  fault_t faults[$];
+
+  // log write from a trailing thread, sent once
+  bit trail_log_req[2];
+  int trail_log_tid[2];
+  bit [11:0] trail_log_seq[2];
+
+  // progress and statistics
+  longint verified_records[2];
+  longint verified_regs[2];
+  longint verdicts;
+  longint mismatches;
+  longint recoveries_done;
+  longint replays_seen;
+  longint last_progress;
+  longint obs_verified[PAIRS];
+  longint late_log_writes;
+  longint log_writes_in_replay;
+
+  function new(string t, bit [63:0] s, int lane_count);
+    test = t;
+    seed = s;
+    lanes = lane_count;
+    model = new(s, lane_count);
+    max_errors = 1;
+    for (int p = 0; p < PAIRS; p++) begin
+      run_lead[p] = 1;
+      run_trail[p] = 1;
+      stop_count[p] = 64'h7FFF_FFFF_FFFF;
+      drain_min[p] = 2;
+      drain_max[p] = 12;
+      obs_verified[p] = -1;
+    end
+    for (int c = 0; c < 2; c++) begin
+      group_max[c] = lane_count;
+      send_pm[c] = 1000;
+      rpl_ready_pm[c] = 1000;
+      drained_delay[c] = 1;
+      log_pm[c] = 1000;
+    end
+  endfunction
+
+  function void info(string msg);
+    $display("[%0d] %s", cycle, msg);
+  endfunction
+
+  function void error(string msg);
+    if (finished)
+      return;
+    errors++;
+    $display("ERROR [%0d] %s", cycle, msg);
+    if (errors == 1)
+      first_error = $sformatf("cycle %0d: %s", cycle, msg);
+    if (errors >= max_errors)
+      finish();
+  endfunction
+
+  function void figure(string name, string value);
+    figures.push_back($sformatf("FIGURE %s %s", name, value));
+  endfunction
+
+  // Print figures and the verdict line, then stop
+  function void finish();
+    if (finished)
+      return;
+    finished = 1;
+    foreach (figures[i])
+      $display("%s", figures[i]);
+    $display("FIGURE verdict_latency %0d", latency_max);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s", first_error);
+    $finish;
+  endfunction
+
+  // Pair p changes state at the bench's request
+  function void unsettle(int p, int cycles);
+    if (pair_settle[p] < cycle + cycles)
+      pair_settle[p] = cycle + cycles;
+  endfunction
+
+  function void unsettle_all(int cycles);
+    if (settle_until < cycle + cycles)
+      settle_until = cycle + cycles;
+    for (int p = 0; p < PAIRS; p++)
+      unsettle(p, cycles);
+  endfunction
+
+  function bit settled(int p);
+    return cycle >= settle_until && cycle >= pair_settle[p];
+  endfunction
+
+  function void add_fault(int p, bit trailing, longint count, fault_e kind, bit next_life = 0);
+    fault_t f;
+    f.pair = p;
+    f.trailing = trailing;
+    f.count = count;
+    f.kind = kind;
+    f.life = model.pairs[p].life + (next_life ? 1 : 0);
+    f.used = 0;
+    faults.push_back(f);
+  endfunction
+
+  // Take the fault planted on a record, if any
+  function int take_fault(int p, bit trailing, longint count);
+    foreach (faults[i]) begin
+      if (!faults[i].used && faults[i].pair == p && faults[i].trailing == trailing &&
+          faults[i].count == count && faults[i].life == model.pairs[p].life) begin
+        faults[i].used = 1;
+        return int'(faults[i].kind);
+      end
+    end
+    return -1;
+  endfunction
+
+  function bit fault_pending(int p, bit trailing, longint count, fault_e kind);
+    foreach (faults[i])
+      if (!faults[i].used && faults[i].pair == p && faults[i].trailing == trailing &&
+          faults[i].count == count && faults[i].kind == kind &&
+          faults[i].life == model.pairs[p].life)
+        return 1;
+    return 0;
+  endfunction
+
+  function void progress();
+    last_progress = cycle;
+  endfunction
+endclass

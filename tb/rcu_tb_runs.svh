@@ -1,0 +1,638 @@
+// Runs of the Vidalia-RCU testbench
+
+// Common start: all four pairs, two leading on each core
+task automatic start_all(bit [3:0] lead_b, int reg_per16, int store_per16);
+  for (int p = 0; p < PAIRS; p++) begin
+    set_profile(p, reg_per16, store_per16);
+    set_drain(p, 2, 24);
+  end
+  write_ctrl(4'h0, lead_b);
+  write_ctrl(4'hF, lead_b);
+  for (int p = 0; p < PAIRS; p++)
+    wait_verified(p, 80);
+  env.info("every pair past its start phase");
+endtask
+
+// Sustained traffic on every pair and the verify rate of each direction
+task automatic run_workload();
+  real ab;
+  real ba;
+  int regs;
+  start_all(4'b1010, 5, 2);
+  reg_check(REG_STATUS);
+  cycles(1500);
+
+  // saturate one direction at a time, stores within the log port's rate
+  regs = 6;
+  void'($value$plusargs("rate_regs=%d", regs));
+  for (int p = 0; p < PAIRS; p++)
+    set_profile(p, regs, 1);
+  measure(0, 0, ab);
+  measure(1, 0, ba);
+  env.figure("verify_rate", $sformatf("%0.3f", ab < ba ? ab : ba));
+  if ((ab < ba ? ab : ba) < 8.0 && LANES == 8)
+    env.info("verify rate below 8.0 records per cycle");
+  quiesce(4'hF);
+  for (int p = 0; p < PAIRS; p++)
+    reg_check(8'(REG_VERIFIED + 4 * p));
+endtask
+
+// Register writes only: checkpoint write rate, stepping and random destinations
+task automatic run_checkpoint();
+  real ab;
+  real ba;
+  for (int p = 0; p < PAIRS; p++)
+    set_profile(p, 16, 0);
+  write_ctrl(4'h0, 4'b0010);
+  write_ctrl(4'b0011, 4'b0010);
+  wait_verified(0, 80);
+  wait_verified(1, 80);
+  measure(0, 1, ab);
+  measure(1, 1, ba);
+  env.figure("checkpoint_rate", $sformatf("%0.3f", ab < ba ? ab : ba));
+
+  for (int p = 0; p < PAIRS; p++)
+    env.model.pairs[p].profile.dest_random = 1;
+  measure(0, 1, ab);
+  measure(1, 1, ba);
+  env.figure("checkpoint_random_rate", $sformatf("%0.3f", ab < ba ? ab : ba));
+
+  // restore every register after the heavy write traffic
+  recover(0, 1, FAULT_DATA);
+  recover(1, 0, FAULT_DATA);
+  quiesce(4'b0011);
+endtask
+
+// Data, sequence, parity and protocol faults on both cores, and recovery
+task automatic run_mismatch();
+  longint count;
+  longint done;
+  longint mark;
+  start_all(4'b1010, 5, 3);
+  for (int p = 0; p < PAIRS; p++)
+    set_drain(p, 2, 30);
+  wait_verified(3, 200);
+  reg_check(REG_ERR_INFO);
+  reg_check(REG_ERR_COUNT);
+
+  // data and sequence faults, leading and trailing, on both cores
+  recover(0, 1, FAULT_DATA);
+  reg_check(REG_ERR_INFO);
+  reg_check(REG_ERR_COUNT);
+  clear_errors();
+  reg_check(REG_ERR_INFO);
+  recover(1, 0, FAULT_DATA);
+  recover(2, 1, FAULT_SEQ);
+  recover(3, 0, FAULT_SEQ);
+
+  // parity faults on both cores, one in a sequence field
+  clear_errors();
+  recover(0, 0, FAULT_PARITY);
+  reg_check(REG_ERR_INFO);
+  reg_check(REG_ERR_COUNT);
+  recover(1, 1, FAULT_PARITY);
+  recover(2, 1, FAULT_PARITY_SEQ);
+  recover(3, 0, FAULT_PARITY_SEQ);
+
+  // protocol faults: a group with a gap, and a record without a credit
+  clear_errors();
+  recover(3, 1, FAULT_GAP);
+  reg_check(REG_ERR_INFO);
+  clear_errors();
+  env.stop_count[0] = core_a.next_count[0] + 24;
+  mark_cycle = env.cycle;
+  while (core_b.next_count[0] < env.stop_count[0])
+    tick(mark_cycle, 20000, "scenario");
+  cycles(20);
+  done = env.recoveries_done;
+  env.add_fault(0, 1, env.stop_count[0], FAULT_NO_CREDIT);
+  mark_cycle = env.cycle;
+  while (env.recoveries_done == done && !env.finished)
+    tick(mark_cycle, 20000, "scenario");
+  resume_pairs(4'b0001);
+  wait_recoveries();
+
+  // leading parity error far ahead of the verified point, stores drained in between
+  env.run_trail[1] = 0;
+  set_drain(1, 1, 4);
+  cycles(30);
+  env.add_fault(1, 0, core_b.next_count[1] + 100, FAULT_PARITY_SEQ);
+  cycles(150);
+  env.info($sformatf("pair 1: leading at %0d, trailing at %0d", core_b.next_count[1], core_a.next_count[1]));
+  done = env.recoveries_done;
+  env.run_trail[1] = 1;
+  mark_cycle = env.cycle;
+  while (env.recoveries_done == done && !env.finished)
+    tick(mark_cycle, 20000, "scenario");
+  wait_recoveries();
+  set_drain(1, 2, 30);
+
+  // verified stores that drain after the verdict, during the flush
+  set_drain(0, 60, 140);
+  set_profile(0, 4, 6);
+  cycles(250);
+  mark = env.late_log_writes;
+  recover(0, 1, FAULT_DATA, 10);
+  env.info($sformatf("pair 0: %0d log writes after its mismatch verdict", env.late_log_writes - mark));
+  if (env.late_log_writes == mark)
+    env.error("no log write arrived after the mismatch verdict");
+
+  // a long replay against back-pressure while another pair drains stores
+  set_drain(0, 10, 30);
+  set_profile(0, 4, 3);
+  set_profile(2, 4, 4);
+  set_drain(2, 1, 3);
+  cycles(200);
+  env.run_trail[0] = 0;
+  cycles(250);
+  env.rpl_ready_pm[0] = 400;
+  env.info($sformatf("pair 0: leading at %0d, trailing at %0d, %0d stores waiting", core_a.next_count[0],
+                     core_b.next_count[0], core_a.sbuf[0].size()));
+  count = env.log_writes_in_replay;
+  done = env.replays_seen;
+  env.add_fault(0, 1, core_b.next_count[0] + 10, FAULT_DATA);
+  env.run_trail[0] = 1;
+  recover_wait(env.recoveries_done);
+  env.info($sformatf("pair 0: %0d replay writes, %0d log writes of pair 2 during the replay",
+                     env.replays_seen - done, env.log_writes_in_replay - count));
+  if (env.replays_seen == done || env.log_writes_in_replay == count)
+    env.error("no replay, or no log write of another pair during it");
+  env.rpl_ready_pm[0] = 1000;
+  set_drain(0, 2, 30);
+  set_profile(0, 5, 4);
+  set_profile(2, 5, 4);
+
+  // mismatch inside the first 64 records after a start
+  write_ctrl(4'b0111, 4'b1010);
+  env.add_fault(3, 1, 30, FAULT_DATA, 1);
+  write_ctrl(4'b1111, 4'b1010);
+  mark_cycle = env.cycle;
+  while (env.model.pairs[3].state != STATE_STOPPED && !env.finished)
+    tick(mark_cycle, 20000, "scenario");
+  cycles(100);
+  reg_check(REG_STATUS, 32'h0000_00C0);
+  reg_check(REG_STATUS, 32'h0000_0800);
+  write_ctrl(4'b0111, 4'b1010);
+  write_ctrl(4'b1111, 4'b1010);
+  wait_verified(3, 150);
+
+  // back-to-back recoveries: both directions at once, and a third behind them
+  env.add_fault(0, 1, core_b.next_count[0] + 30, FAULT_DATA);
+  env.add_fault(1, 1, core_a.next_count[1] + 30, FAULT_DATA);
+  env.add_fault(2, 0, core_a.next_count[2] + 40, FAULT_DATA);
+  cycles(100);
+  wait_recoveries();
+  reg_check(REG_ERR_COUNT, 32'hFFFF_0000);
+  quiesce(4'hF);
+endtask
+
+// Full regions, exhausted credits, sequence wrap, full log ring and long drains
+task automatic run_limits();
+  longint mark;
+  longint count;
+  rcu_tb_core lead;
+  rcu_tb_core trail;
+  start_all(4'b1010, 5, 2);
+
+  // full slack region: the leading thread gets exactly the region
+  env.run_trail[1] = 0;
+  cycles(300);
+  lead = lead_of(1);
+  trail = trail_of(1);
+  if (lead.next_count[1] - trail.next_count[1] != env.model.slack_entries(1))
+    env.error($sformatf("pair 1 with its trailing thread stopped: leading %0d records ahead, region %0d",
+                        lead.next_count[1] - trail.next_count[1], env.model.slack_entries(1)));
+  if (lead.ret_credits[1] != 0)
+    env.error($sformatf("pair 1: leading thread holds %0d credits with a full region", lead.ret_credits[1]));
+  if (trail.ret_credits[1] > env.model.slack_entries(1))
+    env.error($sformatf("pair 1: trailing thread holds %0d credits", trail.ret_credits[1]));
+  env.run_trail[1] = 1;
+
+  // one trailing thread stalled with register writes and stores, the other pair runs past 2048
+  set_profile(0, 10, 4);
+  cycles(50);
+  env.run_trail[0] = 0;
+  mark = env.obs_verified[2];
+  wait_verified(2, mark + 2300);
+  env.run_trail[0] = 1;
+  wait_verified(0, env.obs_verified[0] + 300);
+  recover(0, 1, FAULT_DATA, 20);
+  set_profile(0, 5, 2);
+
+  // sequence wrap, with a recovery after it
+  wait_verified(1, 4400, 40000);
+  recover(1, 1, FAULT_DATA);
+
+  // full log ring, then a long replay against back-pressure
+  set_profile(3, 4, 12);
+  set_drain(3, 1, 3);
+  cycles(100);
+  env.run_trail[3] = 0;
+  cycles(400);
+  lead = lead_of(3);
+  if (lead.log_credits[3] != 0)
+    env.error($sformatf("pair 3 with a full ring: %0d log credits left", lead.log_credits[3]));
+  count = 0;
+  foreach (env.model.pairs[3].drains[i])
+    if (env.model.pairs[3].drains[i].count > env.obs_verified[3])
+      count++;
+  if (count != env.model.log_entries(3))
+    env.error($sformatf("pair 3: %0d log writes kept in a ring of %0d", count, env.model.log_entries(3)));
+  env.rpl_ready_pm[1] = 300;
+  env.add_fault(3, 1, trail_of(3).next_count[3] + 2, FAULT_DATA);
+  mark = env.recoveries_done;
+  env.run_trail[3] = 1;
+  mark_cycle = env.cycle;
+  while (env.recoveries_done == mark && !env.finished)
+    tick(mark_cycle, 20000, "scenario");
+  wait_recoveries();
+  env.rpl_ready_pm[1] = 1000;
+  set_profile(3, 5, 2);
+
+  // a store that drains 2040 records late, across the wrap of the compare
+  for (int p = 0; p < PAIRS; p++)
+    if (p != 2) begin
+      env.run_lead[p] = 0;
+      env.run_trail[p] = 0;
+    end
+  set_profile(2, 5, 2);
+  set_drain(2, 700, 700);
+  cycles(40);
+  set_drain(2, 1, 4);
+  mark = lead_of(2).next_count[2];
+  wait_verified(2, mark + 2030, 20000);
+  cycles(400);
+  env.info($sformatf("pair 2 verified to %0d, oldest store waited at %0d", env.obs_verified[2], mark));
+  recover(2, 1, FAULT_DATA, 30);
+  for (int p = 0; p < PAIRS; p++) begin
+    env.run_lead[p] = 1;
+    env.run_trail[p] = 1;
+  end
+
+  // groups longer than LANES are protocol errors
+  if (LANES < 8) begin
+    mark = env.recoveries_done;
+    env.oversize[0] = 1;
+    mark_cycle = env.cycle;
+    while (env.recoveries_done == mark && !env.finished)
+      tick(mark_cycle, 20000, "scenario");
+    env.oversize[0] = 0;
+    wait_recoveries();
+  end
+  quiesce(4'hF);
+endtask
+
+// Each reset alone in mid-traffic, and an access right after each
+task automatic run_resets();
+  int id;
+  int id_other;
+  longint mark;
+  start_all(4'b0110, 5, 2);
+  cycles(300);
+
+  // clk reset with credits outstanding, AHB reads waiting in it and the second slave busy
+  env.info("rst_n asserted");
+  fork
+    clk_reset(6);
+    begin
+      cycles(3);
+      void'(ahb.push(0, 1, 8'h10, 32'h5555));
+      id = ahb.push(1, 0, REG_CTRL, 0);
+      ahb.expect_read(id, 32'h0, 32'hFFFF_FFFF);
+      void'(ahb.push(0, 0, 8'h10, 0));
+    end
+  join
+  id_other = ahb.push(1, 0, REG_CTRL, 0);
+  ahb.expect_read(id_other, 32'h0, 32'hFFFF_FFFF);
+  clk_reset_end();
+  wait_ahb(id);
+  wait_ahb(id_other);
+  reg_check(REG_STATUS);
+  reg_check(REG_REGION + 4);
+  reg_check(REG_VERIFIED + 8);
+  reg_check(REG_ERR_COUNT);
+
+  // pairs start again from sequence 0
+  start_all(4'b0110, 5, 2);
+  cycles(200);
+
+  // hclk reset alone: pairs run on, the configuration stays in force
+  env.info("hrst_n asserted");
+  mark = env.verdicts;
+  id_other = ahb.push(0, 1, 8'h20, 32'h1234_5678);
+  fork
+    hclk_reset(6);
+    begin
+      hcycles(3);
+      id = ahb.push(1, 0, REG_CTRL, 0);
+      ahb.expect_read(id, {24'h0, 4'b0110, 4'hF}, 32'hFFFF_FFFF);
+      void'(ahb.push(0, 0, 8'h20, 0));
+    end
+  join
+  id_other = ahb.push(1, 0, REG_CTRL, 0);
+  ahb.expect_read(id_other, {24'h0, 4'b0110, 4'hF}, 32'hFFFF_FFFF);
+  hcycles(3);
+  env.hclk_reset = 0;
+  wait_ahb(id);
+  wait_ahb(id_other);
+  if (env.verdicts == mark)
+    env.error("no verdict during the hclk reset");
+  reg_check(REG_ID);
+
+  // hclk reset while a transfer is in its data phase
+  id = ahb.push(1, 0, REG_ID, 0);
+  ahb.expect_read(id, ID_VALUE, 32'hFFFF_FFFF);
+  hcycles(2);
+  hclk_reset(5);
+  hcycles(3);
+  env.hclk_reset = 0;
+  wait_ahb(id);
+  cycles(100);
+
+  // clk reset during a recovery
+  env.add_fault(1, 1, trail_of(1).next_count[1] + 20, FAULT_DATA);
+  mark_cycle = env.cycle;
+  while (env.model.recoveries.size() == 0 && !env.finished)
+    tick(mark_cycle, 20000, "scenario");
+  cycles(3);
+  env.info("rst_n asserted during a recovery");
+  clk_reset(5);
+  id = ahb.push(1, 1, REG_CTRL, {24'h0, 4'b0110, 4'h0});
+  clk_reset_end();
+  wait_ahb(id);
+  env.model.write_ctrl({24'h0, 4'b0110, 4'h0});
+  reg_check(REG_CTRL);
+  start_all(4'b0110, 5, 2);
+  recover(2, 0, FAULT_DATA);
+  quiesce(4'hF);
+endtask
+
+// Every register, error log, configuration changes and ERROR responses
+task automatic run_ahb();
+  bit [7:0] misaligned[$];
+  int id;
+  bit [3:0] lead_b;
+
+  // reset values
+  reg_check(REG_ID);
+  reg_check(REG_CTRL);
+  reg_check(REG_STATUS);
+  for (int p = 0; p < PAIRS; p++) begin
+    reg_check(8'(REG_REGION + 4 * p));
+    reg_check(8'(REG_VERIFIED + 4 * p));
+  end
+  reg_check(REG_ERR_INFO);
+  reg_read(REG_ERR_CLEAR, 32'h0);
+  reg_check(REG_ERR_COUNT);
+  reg_check(REG_MBIST_STATUS);
+  reg_check(REG_MBIST_FAIL0);
+  reg_check(REG_MBIST_FAIL1);
+
+  // every word offset and a few misaligned ones; ERROR responses change nothing
+  for (int offset = 0; offset < 256; offset += 4) begin
+    bit [7:0] a;
+    a = 8'(offset);
+    reg_read(a, env.model.read_reg(a, expected_states(), expected_start_phase(), 0),
+             env.model.reg_mapped(a) ? 32'hFFFF_FFFF : 32'h0, !env.model.reg_mapped(a));
+    if (!env.model.reg_writable(a))
+      reg_write(a, 32'hFFFF_FFFF, 1);
+  end
+  misaligned = '{8'h01, 8'h06, 8'h13, 8'h36};
+  foreach (misaligned[i]) begin
+    reg_read(misaligned[i], 32'h0, 32'h0, 1);
+    reg_write(misaligned[i], 32'hFFFF_FFFF, 1);
+  end
+  for (int size = 0; size < 8; size++) begin
+    if (size == 2)
+      continue;
+    id = ahb.push(1, 0, REG_ID, 0, 3'(size));
+    ahb.expect_error(id, 1);
+    wait_ahb(id);
+    id = ahb.push(1, 1, REG_CTRL, 32'hFF, 3'(size));
+    ahb.expect_error(id, 1);
+    wait_ahb(id);
+  end
+  reg_check(REG_ID);
+  reg_check(REG_CTRL);
+
+  // IDLE and BUSY with the unit selected
+  id = ahb.push(1, 0, REG_ID, 0, 3'b010, 2'b00);
+  wait_ahb(id);
+  id = ahb.push(1, 1, REG_CTRL, 32'hF, 3'b010, 2'b01);
+  wait_ahb(id);
+  reg_check(REG_CTRL);
+
+  // pipelined transfers shared with the second slave
+  for (int i = 0; i < 12; i++) begin
+    id = ahb.push(i % 3 == 0, i % 3 != 0 && i % 2 == 0, i % 3 == 0 ? REG_ID : 8'(4 * i), 32'(i * 77));
+    if (i % 3 == 0)
+      ahb.expect_read(id, ID_VALUE, i % 2 == 0 ? 32'h0 : 32'hFFFF_FFFF);
+  end
+  while (!ahb.idle())
+    hcycles(1);
+
+  // regions of other sizes, set while the pairs are disabled
+  lead_b = 4'b1010;
+  write_region(0, env.model.region_word(7'd0, 2'd0, 9'd0, 2'd0));
+  write_region(2, env.model.region_word(7'd64, 2'd2, 9'd256, 2'd2));
+  write_region(3, env.model.region_word(7'd96, 2'd1, 9'd448, 2'd0));
+  for (int p = 0; p < PAIRS; p++)
+    reg_check(8'(REG_REGION + 4 * p));
+  reg_write(REG_REGION + 4, 32'hFFFF_FFFF);
+  env.model.write_region(1, 32'hFFFF_FFFF);
+  reg_check(REG_REGION + 4);
+  write_region(1, env.model.region_word(7'd32, 2'd1, 9'd128, 2'd1));
+  start_all(lead_b, 5, 3);
+
+  // configuration writes while the pairs run
+  reg_write(REG_REGION, 32'h0);
+  reg_check(REG_REGION);
+  reg_write(REG_CTRL, {24'h0, 4'b0101, 4'hF});
+  env.model.write_ctrl({24'h0, 4'b0101, 4'hF});
+  reg_check(REG_CTRL);
+  cycles(400);
+  quiesce(4'hF);
+  reg_check(REG_STATUS);
+  for (int p = 0; p < PAIRS; p++)
+    reg_check(8'(REG_VERIFIED + 4 * p));
+  resume_pairs(4'hF);
+
+  // error log: a log write from a trailing thread, then a mismatch
+  env.trail_log_tid[0] = 1;
+  env.trail_log_seq[0] = 12'hABC;
+  env.trail_log_req[0] = 1;
+  cycles(100);
+  reg_check(REG_ERR_INFO);
+  reg_check(REG_ERR_COUNT);
+  recover(0, 1, FAULT_DATA);
+  reg_check(REG_ERR_INFO);
+  reg_check(REG_ERR_COUNT);
+  clear_errors();
+  reg_check(REG_ERR_INFO);
+  reg_check(REG_ERR_COUNT);
+  recover(2, 1, FAULT_DATA);
+  reg_check(REG_ERR_INFO);
+
+  // move pair 0 to lead on core B
+  write_ctrl(4'b1110, 4'b1010);
+  write_ctrl(4'b1110, 4'b1011);
+  reg_check(REG_CTRL);
+  write_ctrl(4'b1111, 4'b1011);
+  wait_verified(0, 200);
+  recover(0, 0, FAULT_DATA);
+
+  // a transfer addressed during an hclk reset, with the second slave busy
+  id = ahb.push(0, 1, 8'h40, 32'hCAFE);
+  fork
+    hclk_reset(6);
+    begin
+      hcycles(2);
+      void'(ahb.push(1, 1, REG_ERR_CLEAR, 32'h1));
+      void'(ahb.push(0, 0, 8'h40, 0));
+    end
+  join
+  hcycles(3);
+  env.hclk_reset = 0;
+  while (!ahb.idle())
+    hcycles(1);
+  env.model.clear_error();
+  reg_check(REG_ERR_INFO);
+  reg_check(REG_CTRL);
+  quiesce(4'hF);
+endtask
+
+// MBIST of all 44 macros, then every pair started again
+task automatic run_mbist();
+  longint length;
+  start_all(4'b1100, 5, 2);
+  cycles(300);
+  mbist(0, -1, length);
+  env.figure("mbist_cycles", $sformatf("%0d", length));
+  reg_check(REG_ERR_COUNT);
+  mbist_exit();
+  for (int p = 0; p < PAIRS; p++)
+    wait_verified(p, 150);
+  recover(0, 1, FAULT_DATA);
+  recover(3, 1, FAULT_DATA);
+  quiesce(4'hF);
+endtask
+
+// MBIST with a stuck bit planted in one macro model
+task automatic run_mbist_fault();
+  string path;
+  int macro;
+  longint length;
+  if (!$value$plusargs("sram_stuck=%s", path)) begin
+    env.error("mbist_fault needs +sram_stuck=<instance path>");
+    return;
+  end
+  macro = macro_of(path);
+  if (macro < 0) begin
+    env.error($sformatf("no macro number for %s", path));
+    return;
+  end
+  env.info($sformatf("stuck bit planted in %s, macro %0d", path, macro));
+  mbist(1, macro, length);
+  env.figure("mbist_cycles", $sformatf("%0d", length));
+  if (ras_fatal !== 1'b1)
+    env.error("ras_fatal low after an MBIST failure");
+  reg_check(REG_ERR_INFO);
+  reg_check(REG_ERR_COUNT);
+  mbist_exit();
+  cycles(50);
+
+  // a stuck checkpoint bit breaks parity in a restore: class 4, pair stopped
+  if (macro >= 32 && macro < 40) begin
+    longint done;
+    bit [3:0] lead_b;
+    env.ckpt_stuck = 1;
+    env.ckpt_stuck_dir = (macro - 32) / 4;
+    env.ckpt_stuck_bank = (macro - 32) % 4;
+    env.ckpt_stuck_bit = 0;
+    void'($value$plusargs("sram_stuck_bit=%d", env.ckpt_stuck_bit));
+    lead_b = {3'b000, env.ckpt_stuck_dir == 1};
+    set_profile(0, 5, 2);
+    write_ctrl(4'h0, lead_b);
+    write_ctrl(4'h1, lead_b);
+    wait_verified(0, 150);
+    done = env.recoveries_done;
+    env.add_fault(0, 1, trail_of(0).next_count[0] + 20, FAULT_DATA);
+    mark_cycle = env.cycle;
+    while (env.model.pairs[0].state != STATE_STOPPED && env.recoveries_done == done && !env.finished)
+      tick(mark_cycle, 8000, "restore with a stuck checkpoint bit");
+    if (env.model.pairs[0].state != STATE_STOPPED)
+      env.error("restore completed without a checkpoint parity error");
+    cycles(100);
+    reg_check(REG_STATUS);
+    reg_check(REG_ERR_COUNT);
+  end
+endtask
+
+// Recoveries that meet: at once, queued, abandoned
+task automatic run_recovery();
+  longint done;
+  start_all(4'b1010, 5, 4);
+
+  // two mismatch verdicts in the same cycle, one per direction
+  for (int p = 0; p < 2; p++)
+    env.stop_count[p] = lead_of(p).next_count[p] + 40;
+  mark_cycle = env.cycle;
+  while ((trail_of(0).next_count[0] < env.stop_count[0] || trail_of(1).next_count[1] < env.stop_count[1]) &&
+         !env.finished)
+    tick(mark_cycle, 20000, "scenario");
+  cycles(20);
+  env.stop_count[0] += 16;
+  env.stop_count[1] += 16;
+  env.add_fault(0, 1, env.stop_count[0] - 8, FAULT_DATA);
+  env.add_fault(1, 1, env.stop_count[1] - 8, FAULT_DATA);
+  cycles(60);
+  wait_recoveries();
+  resume_pairs(4'b0011);
+
+  // two pairs store to one word, and one of them is rolled back
+  env.model.pairs[0].profile.shared_per16 = 6;
+  env.model.pairs[2].profile.shared_per16 = 6;
+  cycles(300);
+  recover(0, 1, FAULT_DATA, 30);
+  cycles(200);
+  env.model.pairs[0].profile.shared_per16 = 0;
+  env.model.pairs[2].profile.shared_per16 = 0;
+  quiesce(4'hF);
+  resume_pairs(4'hF);
+  if (core_a.shared_drains.size() == 0)
+    env.error("no store reached the shared word");
+  env.info($sformatf("%0d drains into the shared word", core_a.shared_drains.size()));
+
+  // disable of a pair during its recovery, then a fresh start
+  set_drain(2, 80, 120);
+  cycles(200);
+  env.add_fault(2, 1, trail_of(2).next_count[2] + 10, FAULT_DATA);
+  mark_cycle = env.cycle;
+  while (env.model.recoveries.size() == 0 && !env.finished)
+    tick(mark_cycle, 20000, "scenario");
+  write_ctrl(4'b1011, 4'b1010);
+  set_drain(2, 2, 24);
+  write_ctrl(4'b1111, 4'b1010);
+  wait_verified(2, 150);
+
+  // MBIST mode raised during a recovery, then every pair again
+  env.add_fault(3, 1, trail_of(3).next_count[3] + 10, FAULT_DATA);
+  mark_cycle = env.cycle;
+  while (env.model.recoveries.size() == 0 && !env.finished)
+    tick(mark_cycle, 20000, "scenario");
+  tst_mbist_en = 1;
+  env.model.set_mbist_mode(1);
+  sb.loosen(-1);
+  sb.loosen_ras();
+  sb.active_pair = -1;
+  env.unsettle_all(8);
+  core_a.abandon();
+  core_b.abandon();
+  cycles(40);
+  mbist_exit();
+  for (int p = 0; p < PAIRS; p++)
+    wait_verified(p, 100);
+  done = env.recoveries_done;
+  recover(1, 0, FAULT_DATA);
+  quiesce(4'hF);
+endtask
