@@ -32,6 +32,13 @@ Sequence numbers are 12 bits wide and wrap at 4,096. The unit orders two
 sequences by their difference taken as a signed 12-bit number, so a before b
 means that b - a, modulo 4,096, lies between 1 and 2,047.
 
+A data output that comes with a valid (``X_vrd_tid``, ``X_vrd_seq`` and
+``X_vrd_mismatch`` of a slot, the ``X_rst_`` fields, ``X_rpl_addr`` and
+``X_rpl_data``, ``ras_class`` and ``ras_pair``) holds the value of its last
+transfer while its valid is low. Before the first transfer after a reset of its
+domain its value is undefined. ``ahb_hrdata`` holds the data of the last read
+outside a read's data phase.
+
 Pairs and directions
 --------------------
 
