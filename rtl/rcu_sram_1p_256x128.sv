@@ -59,10 +59,14 @@ module rcu_sram_1p_256x128 (
   end
 
   // Collar
-  assign macro_ce = mbist_select ? bist_enable : ce;
-  assign macro_we = mbist_select ? bist_write : we;
-  assign macro_addr = mbist_select ? bist_addr : addr;
-  assign macro_wdata = mbist_select ? pattern : wdata;
+  rcu_collar #(
+    .WIDTH (138)
+  ) u_collar (
+    .select     (mbist_select),
+    .functional ({ce, we, addr, wdata}),
+    .test       ({bist_enable, bist_write, bist_addr, pattern}),
+    .macro      ({macro_ce, macro_we, macro_addr, macro_wdata})
+  );
 
   fakeram_256x128 u_macro (
     .clk     (clk),

@@ -65,12 +65,14 @@ module rcu_sram_2p_64x64 (
   end
 
   // Collar
-  assign macro_wen = mbist_select ? bist_write : wen;
-  assign macro_waddr = mbist_select ? bist_addr : waddr;
-  assign macro_wdata = mbist_select ? pattern : wdata;
-  assign macro_wmask = mbist_select ? mask : {64{1'b1}};
-  assign macro_ren = mbist_select ? bist_read : ren;
-  assign macro_raddr = mbist_select ? bist_addr : raddr;
+  rcu_collar #(
+    .WIDTH (142)
+  ) u_collar (
+    .select     (mbist_select),
+    .functional ({wen, waddr, wdata, {64{1'b1}}, ren, raddr}),
+    .test       ({bist_write, bist_addr, pattern, mask, bist_read, bist_addr}),
+    .macro      ({macro_wen, macro_waddr, macro_wdata, macro_wmask, macro_ren, macro_raddr})
+  );
 
   fakeregfile_64x64 u_macro (
     .wclk      (clk),

@@ -2,6 +2,7 @@ rtl/rcu_pkg.sv
 rtl/rcu_sync.sv
 rtl/rcu_reset_sync.sv
 rtl/rcu_clock_gate.sv
+rtl/rcu_collar.sv
 rtl/rcu_sram_2p_128x64.sv
 rtl/rcu_sram_2p_64x64.sv
 rtl/rcu_sram_1p_256x128.sv
