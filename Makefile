@@ -1,0 +1,65 @@
+# Vidalia-RCU build
+
+SHELL := /bin/bash
+
+include tools/tools.mk
+include flow/flow.mk
+
+SIGNOFF_CONFIG := signoff/vidalia_rcu.toml
+SIGNOFF_OUT    := build/signoff
+
+.PHONY: all model lint bench mutants coverage early ci signoff
+
+all: place
+
+# Protocol models, outside CI
+model:
+	model/murphi/run_models.sh
+
+# Lint the RTL with the macro models
+lint:
+	verilator --lint-only -Wall --top-module vidalia_rcu $$(cat rtl/rtl.f) rtl/macros/*.sv \
+		$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# Testbench, mutants and coverage through the sign-off command
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out $(SIGNOFF_OUT)/mutants
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out $(SIGNOFF_OUT)/coverage
+
+# Constraints and taps on the placed design
+early: $(FLOW_DIR)/4_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_OUT)/early
+
+# Own checks of the targets that the sign-off command does not measure
+CHECK_STAGE   ?= 6_route
+CHECK_NETLIST ?= $(FLOW_DIR)/$(CHECK_STAGE).v
+CHECK_DEF     ?= $(FLOW_DIR)/$(CHECK_STAGE).def
+VIEWER_RUN     = $(VIEWER) -no_splash -exit -threads 4
+
+.PHONY: checks fourstate scan-shift collar-depth slvt-share clock-tree pins
+
+checks: fourstate scan-shift collar-depth slvt-share clock-tree pins check-floorplan
+
+fourstate:
+	scripts/fourstate/run.py
+
+scan-shift:
+	SCAN_NETLIST=$(CHECK_NETLIST) SCAN_CHAINS=$(FLOW_DIR)/scan_chains.txt scripts/scan_shift/run.py
+
+collar-depth:
+	COLLAR_INPUT=$(CHECK_NETLIST) $(VIEWER_RUN) scripts/collar_depth.tcl
+
+slvt-share:
+	SLVT_INPUT=$(CHECK_NETLIST) $(VIEWER_RUN) scripts/slvt_share.tcl
+
+clock-tree:
+	CLOCK_TREE_CORNER=slow CLOCK_TREE_INPUT=$(CHECK_DEF) $(VIEWER_RUN) scripts/clock_tree.tcl
+	CLOCK_TREE_CORNER=fast CLOCK_TREE_INPUT=$(CHECK_DEF) $(VIEWER_RUN) scripts/clock_tree.tcl
+
+pins:
+	PINS_DEF=$(CHECK_DEF) $(VIEWER_RUN) scripts/pins.tcl

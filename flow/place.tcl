@@ -1,0 +1,38 @@
+# Vidalia-RCU placement
+
+source flow/setup.tcl
+source flow/scan.tcl
+load_stage 3_pdn
+
+# First global placement
+global_placement -timing_driven -routability_driven -density 0.60
+
+# Scan chains by location
+stitch_scan_chains $flow_dir/scan_chains.txt
+
+# Legal placement
+detailed_placement
+check_placement
+
+# Design rules with the test controls free
+# The functional mode holds tst_mode, tst_scan_en and tst_mbist_en constant, and repair then leaves the nets
+# behind them (scan enable, scan data, MBIST controls) unbuffered; they are freed for this step alone.
+set test_controls [get_ports {tst_mode tst_scan_en tst_mbist_en}]
+unset_case_analysis $test_controls
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 $test_controls
+
+# Setup at the slow corner, MBIST mode first
+# The MBIST mode differs from the functional one only in tst_mbist_en, so its repair switches that one value.
+# The collar controls are constant in the functional mode and get no repair there.
+set_case_analysis 1 [get_ports tst_mbist_en]
+repair_timing -setup
+set_case_analysis 0 [get_ports tst_mbist_en]
+repair_timing -setup
+detailed_placement
+check_placement
+
+save_stage 4_place
+write_def $flow_dir/4_place.def
+write_verilog $flow_dir/4_place.v

@@ -1,0 +1,137 @@
+# Clock tree insertion delay and skew
+
+set insertion_limit 380.0
+set skew_limit 60.0
+
+proc run_check {} {
+    global insertion_limit skew_limit
+    set corner $::env(CLOCK_TREE_CORNER)
+    set input $::env(CLOCK_TREE_INPUT)
+    set platform_dir $::env(FLOW_HOME)/platforms/asap7
+    set lib_dir $platform_dir/lib/NLDM
+    set corner_code [dict get {slow SS fast FF} $corner]
+    if {![file readable $input]} { error "cannot read $input" }
+
+    # Libraries of the corner
+    # The SRAM macros have one view, which serves both corners.
+    puts "clock_tree: $corner corner ($corner_code libraries)"
+    foreach vt {RVT LVT SLVT} {
+        read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner_code}_nldm_220123.lib
+        foreach group {AO OA SIMPLE} {
+            read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner_code}_nldm_211120.lib.gz
+        }
+        read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner_code}_nldm_220122.lib.gz
+    }
+    foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeram_256x128} {
+        read_liberty $lib_dir/$macro.lib
+    }
+
+    # Routed layout
+    puts "clock_tree: reading $input"
+    if {[string match *.odb $input]} {
+        read_db $input
+    } else {
+        set lef_dir $platform_dir/lef
+        read_lef $lef_dir/asap7_tech_1x_201209.lef
+        foreach vt {R L SL} {
+            read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+        }
+        foreach macro {fakeregfile_128x64 fakeregfile_64x64 fakeram_256x128} {
+            read_lef $lef_dir/$macro.lef
+        }
+        read_def $input
+    }
+
+    # Functional constraints against the built tree
+    set ::clock_tree_built 1
+    read_sdc constraints/vidalia_rcu_func.sdc
+    set_propagated_clock [all_clocks]
+
+    # Take off the OCV derates
+    # The targets bound the tree as built, so both arrivals come from the corner's own delays.
+    foreach kind {-cell_delay -net_delay} {
+        set_timing_derate -early 1.0 $kind
+        set_timing_derate -late 1.0 $kind
+    }
+
+    # Parasitics: sign-off's SPEF, else an extraction of the routed wires
+    if {[info exists ::env(CLOCK_TREE_SPEF)] && $::env(CLOCK_TREE_SPEF) ne ""} {
+        if {![file readable $::env(CLOCK_TREE_SPEF)]} { error "cannot read $::env(CLOCK_TREE_SPEF)" }
+        puts "clock_tree: reading $::env(CLOCK_TREE_SPEF)"
+        read_spef $::env(CLOCK_TREE_SPEF)
+    } else {
+        puts "clock_tree: extracting the routed wires with the platform's rules"
+        source $platform_dir/setRC.tcl
+        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    }
+
+    # Sinks of clk: register clock pins and macro clock pins
+    set sinks [all_registers -clock clk -clock_pins]
+    set macro_pins {}
+    foreach cell [get_cells -quiet -filter "ref_name =~ fake*" *] {
+        foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+            if {[get_property $pin lib_pin_name] in {clk wclk rclk}} { lappend macro_pins $pin }
+        }
+    }
+    puts "clock_tree: [llength $sinks] register clock pins and [llength $macro_pins] macro clock pins on clk"
+    if {[llength $macro_pins] != 88 && [llength $macro_pins] != 84} {
+        error "found [llength $macro_pins] macro clock pins, not the 84 of 40 two-port and 4 single-port macros"
+    }
+    if {[llength $sinks] < 1000} { error "only [llength $sinks] register clock pins on clk" }
+
+    # Latest and earliest arrival of the rising edge at every sink
+    report_worst_slack -max
+    set report_dir [expr {[info exists ::env(CLOCK_TREE_REPORTS)] ? $::env(CLOCK_TREE_REPORTS) : "build/clock_tree"}]
+    file mkdir $report_dir
+    set report_path $report_dir/arrivals_$corner.txt
+    set report [open $report_path w]
+    puts $report "# sink latest_ps earliest_ps, $corner corner, rising edge of clk"
+    set latest_max -1e9
+    set latest_min 1e9
+    set earliest_min 1e9
+    set unclocked {}
+    foreach pin [concat $sinks $macro_pins] {
+        set name [get_full_name $pin]
+        set vertex [lindex [$pin vertices] 0]
+        set late [sta::vertex_worst_arrival_path_rf $vertex rise max]
+        set early [sta::vertex_worst_arrival_path_rf $vertex rise min]
+        if {$late eq "NULL" || $early eq "NULL"} {
+            lappend unclocked $name
+            continue
+        }
+        set latest [expr {[sta::time_sta_ui [$late arrival]]}]
+        set earliest [expr {[sta::time_sta_ui [$early arrival]]}]
+        puts $report [format "%s %.1f %.1f" $name $latest $earliest]
+        if {$latest > $latest_max} {
+            set latest_max $latest
+            set latest_pin $name
+        }
+        if {$latest < $latest_min} { set latest_min $latest }
+        if {$earliest < $earliest_min} {
+            set earliest_min $earliest
+            set earliest_pin $name
+        }
+    }
+    close $report
+    puts "clock_tree: arrivals at every sink written to $report_path"
+    if {[llength $unclocked]} { error "[llength $unclocked] sinks have no clock arrival, such as [lrange $unclocked 0 2]" }
+
+    # Judge insertion delay and skew
+    set skew [expr {$latest_max - $earliest_min}]
+    puts [format "clock_tree: latest %.1f ps at %s" $latest_max $latest_pin]
+    puts [format "clock_tree: earliest %.1f ps at %s" $earliest_min $earliest_pin]
+    puts [format "clock_tree: spread of the latest arrivals %.1f ps" [expr {$latest_max - $latest_min}]]
+    set insertion_ok [expr {$latest_max <= $insertion_limit}]
+    set skew_ok [expr {$skew <= $skew_limit}]
+    puts [format "%s insertion_delay_%s: %.1f ps (limit %.0f)" [expr {$insertion_ok ? "PASS" : "FAIL"}] \
+        $corner $latest_max $insertion_limit]
+    puts [format "%s skew_%s: %.1f ps, latest less earliest (limit %.0f)" [expr {$skew_ok ? "PASS" : "FAIL"}] \
+        $corner $skew $skew_limit]
+    return [expr {$insertion_ok && $skew_ok}]
+}
+
+if {[catch run_check passed]} {
+    puts "FAIL clock_tree: $passed"
+    exit 1
+}
+exit [expr {!$passed}]
