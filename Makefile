@@ -12,8 +12,9 @@ SIGNOFF_OUT    := build/signoff
 
 all: place
 
-# Protocol models, outside CI
+# Protocol models, outside CI (the model checker is Debian's rumur)
 model:
+	command -v rumur >/dev/null || apt-get install -y -q rumur
 	model/murphi/run_models.sh
 
 # Lint the RTL with the macro models
@@ -63,3 +64,16 @@ clock-tree:
 
 pins:
 	PINS_DEF=$(CHECK_DEF) $(VIEWER_RUN) scripts/pins.tcl
+
+# Continuous integration: the README's test command
+CI_STAGE ?= route
+
+.PHONY: ci ci-function ci-flow
+
+ci: ci-function ci-flow early check-floorplan equiv
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_function
+
+ci-flow:
+	$(MAKE) $(CI_STAGE)

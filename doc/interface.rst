@@ -419,7 +419,10 @@ thread then receives its pair's whole region.
 
 ``X_ret_clear[t]`` is asserted on both cores while the clk domain is in reset,
 while ``tst_mbist_en`` is high, and while pair t is disabled, in recovery or
-stopped.
+stopped. A clear that a mismatch raises rises in the cycle after the mismatch
+verdict is on the pins and stays asserted for at least 4 cycles. Records of the
+pair that are already past the ingest registers when it rises are dropped,
+return no credit and get no verdict.
 
 Verdicts
 --------
@@ -519,9 +522,12 @@ Recovery
 --------
 
 A mismatch verdict for pair p starts its recovery at r, the value in the
-verdict. One recovery runs at a time, and recoveries that wait do so in the
-order of their verdicts. Pairs that are not in recovery keep running. At the
-ports a recovery goes through these steps:
+verdict. ``X_log_flush`` is asserted for every pair in recovery at once, from
+the cycle after its mismatch verdict. The exclusive steps 3 to 6 run for one
+pair at a time, in the order in which ``X_log_drained`` arrives, because a
+pair whose stores wait behind another pair's held word can answer drained only
+after that pair's replay (see `Rules for the cores`_). Pairs that are not in
+recovery keep running. At the ports a recovery goes through these steps:
 
 1. ``X_ret_clear[p]`` is asserted on both cores.
 2. ``X_log_flush[p]`` is asserted to the leading core. The core discards the
@@ -584,7 +590,12 @@ The unit is correct only if both cores keep these rules:
    verified sequence for a 12-bit compare to wrap.
 4. The L2 holds other threads' accesses to a word until the store that drained
    there is verified, which the core learns from the verdicts. A rollback of
-   one pair then never overwrites another pair's verified store.
+   one pair then never overwrites another pair's verified store. The hold of
+   a store that a recovery abandons ends with that pair's replay, at its first
+   ``X_rst_valid`` beat. Note that pairs that share a word then fail together:
+   if one pair's trailing thread stops for good while it holds the word, the
+   other pair waits for ever, so the cores need a watchdog on a trailing
+   thread that stops.
 5. On a mismatch verdict both cores stop the pair's threads, and they resume
    it at r only after the clears have been released.
 6. A core answers ``X_log_flush`` as described in step 2 of a recovery, and it
