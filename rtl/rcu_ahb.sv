@@ -126,9 +126,10 @@ module rcu_ahb (
     end
   end
 
-  // Take the answer
+  // Take the answer of a read
+  // Writes and ERROR responses leave hrdata with the last read data.
   always_ff @(posedge hclk) begin
-    if (hrst_n && slave_state == SLAVE_REQUEST && cross_ack) begin
+    if (finish_ok && !reg_write) begin
       ahb_hrdata <= answer_data;
     end
   end
@@ -211,8 +212,34 @@ module rcu_ahb (
     end
   end
 
+  // Hold the checks off until the first reset of each domain
+  // A reset synchronizer can power up released, so the state is known only
+  // once its reset has been seen low. The disable takes sampled values like
+  // the checks, since it would otherwise see the updates of the same edge.
+  logic reset_seen;
+  logic hreset_seen;
+
+  initial reset_seen = 1'b0;
+  initial hreset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (!hrst_n) begin
+      hreset_seen <= 1'b1;
+    end
+  end
+
   // Check the handshake
-  assert property (@(posedge clk) disable iff (!rst_n) reg_ack |-> cross_state == CROSS_WAIT);
-  assert property (@(posedge hclk) disable iff (!hrst_n) (ahb_hresp && ahb_hreadyout) |-> $past(ahb_hresp && !ahb_hreadyout));
+  assert property (@(posedge clk)
+    disable iff (!$sampled(reset_seen) || $sampled(rst_n) !== 1'b1)
+    reg_ack |-> cross_state == CROSS_WAIT);
+  assert property (@(posedge hclk)
+    disable iff (!$sampled(hreset_seen) || $sampled(hrst_n) !== 1'b1)
+    (ahb_hresp && ahb_hreadyout) |-> $past(ahb_hresp && !ahb_hreadyout));
 
 endmodule

@@ -263,11 +263,29 @@ module rcu_mbist (
   assign mb_ev_pair = 2'd0;
   assign mb_ev_seq = 12'd0;
 
-  // Check the broadcast
-  for (genvar c = 0; c < 4; c++) begin : g_check
-    assert property (@(posedge clk) disable iff (!rst_n) !(ctrl_word[c][WRITE] && ctrl_word[c][READ]));
+  // Hold the checks off until the first reset
+  // The reset synchronizer can power up released, so the state is known only
+  // once the reset has been seen low. The disable takes sampled values like
+  // the checks, since it would otherwise see the updates of the same edge.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(mbist_done && mbist_running));
+  // Check the broadcast
+  for (genvar c = 0; c < 4; c++) begin : g_check
+    assert property (@(posedge clk)
+      disable iff (!$sampled(reset_seen) || $sampled(rst_n) !== 1'b1)
+      !(ctrl_word[c][WRITE] && ctrl_word[c][READ]));
+  end
+
+  assert property (@(posedge clk)
+    disable iff (!$sampled(reset_seen) || $sampled(rst_n) !== 1'b1)
+    !(mbist_done && mbist_running));
 
 endmodule

@@ -168,22 +168,25 @@ module rcu_ras (
 
   // Drive the RAS port
   // ras_fatal rises with the first uncorrectable event (class 4 and up).
+  // Class, pair and seq hold the last event while ras_valid is low.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ras_valid <= 1'b0;
-      ras_class <= 3'd0;
-      ras_pair <= 2'd0;
-      ras_seq <= 12'd0;
       ras_fatal <= 1'b0;
     end
     else begin
       ras_valid <= picked;
-      ras_class <= picked ? picked_event[2:0] : 3'd0;
-      ras_pair <= picked ? picked_event[4:3] : 2'd0;
-      ras_seq <= picked_event[16:5];
       if (picked && picked_event[2]) begin
         ras_fatal <= 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (picked) begin
+      ras_class <= picked_event[2:0];
+      ras_pair <= picked_event[4:3];
+      ras_seq <= picked_event[16:5];
     end
   end
 
@@ -235,9 +238,24 @@ module rcu_ras (
     assign err_count[16*half +: 16] = {high, low};
   end
 
+  // Hold the checks off until the first reset
+  // The reset synchronizer can power up released, so the state is known only
+  // once the reset has been seen low. The disable takes sampled values like
+  // the checks, since it would otherwise see the updates of the same edge.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Invariants
   for (genvar s = 0; s < SOURCES; s++) begin : g_check
-    a_no_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+    a_no_overflow : assert property (@(posedge clk)
+      disable iff (!$sampled(reset_seen) || $sampled(rst_n) !== 1'b1)
       source_valid[s] |-> push[s]);
   end
 

@@ -429,10 +429,26 @@ module rcu_recovery (
     end
   end
 
+  // Hold the checks off until the first reset
+  // The reset synchronizer can power up released, so the state is known only
+  // once the reset has been seen low. The disable takes sampled values like
+  // the checks, since it would otherwise see the updates of the same edge.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Invariants
-  a_one_step : assert property (@(posedge clk) disable iff (!rst_n)
+  a_one_step : assert property (@(posedge clk)
+    disable iff (!$sampled(reset_seen) || $sampled(rst_n) !== 1'b1)
     (step == IDLE) || (step == DRAIN) || (step == QUEUE) || (step == REPLAY) || (step == RESTORE) || (step == RELEASE));
-  a_replay_once : assert property (@(posedge clk) disable iff (!rst_n)
+  a_replay_once : assert property (@(posedge clk)
+    disable iff (!$sampled(reset_seen) || $sampled(rst_n) !== 1'b1)
     replay_start |=> !replay_start);
 
 endmodule

@@ -36,10 +36,12 @@ module rcu_undo_log #(
 );
 
   // Free tracking and replay buffer sizes
-  // Each ring is freed by buckets: a bucket holds the newest seq and the
-  // number of entries of a run of log writes, and leaves the ring as a whole
-  // once verified reaches that seq. When all buckets are taken, new writes
-  // join the newest bucket, so credits come back later but never too early.
+  // Each ring is freed in bulk by buckets: a bucket holds the newest seq and
+  // the number of entries of a run of log writes, and leaves the ring as a
+  // whole once verified reaches that seq. When all buckets are taken, new
+  // writes join the newest bucket. Entries of the oldest bucket that verified
+  // has already passed are freed one at a time from the seq of the ring's
+  // head, which is read from the macro in a cycle when its port is free.
   localparam int BUCKETS = 4;
   localparam int SLOTS = 4;
   localparam logic [2:0] CLASS_PROTOCOL = 3'd3;
@@ -84,6 +86,29 @@ module rcu_undo_log #(
   logic [3:0]  credit_out;
   logic [3:0]  push;
   logic [3:0]  pop;
+
+  // Head of each ring
+  logic [8:0]  head [4];
+  logic [8:0]  head_index [4];
+  logic [3:0]  head_settled;
+  logic [11:0] head_seq [4];
+  logic [3:0]  head_known;
+  logic [3:0]  head_free;
+  logic [3:0]  head_moved;
+  logic [3:0]  fetching;
+  logic [3:0]  fetch_stale;
+  logic [3:0]  fetch_want;
+  logic [3:0]  fetch_eligible;
+  logic [1:0]  fetch_turn;
+  logic        fetch_request;
+  logic [1:0]  fetch_pair;
+  logic        fetch_issued;
+  logic [1:0]  fetch_issued_pair;
+  logic        fetch_issued_macro;
+  logic        fetch_sampled;
+  logic [1:0]  fetch_sampled_pair;
+  logic        fetch_sampled_macro;
+  logic [11:0] fetch_seq;
 
   // Macro port
   logic        write_request;
@@ -196,13 +221,20 @@ module rcu_undo_log #(
   assign write_index = base[keep_tid] + tail[keep_tid];
 
   // Free the oldest bucket once verified reaches its seq
+  // Otherwise free the head entry alone once verified reaches its seq. The
+  // head entry is never the newest of the oldest bucket then, so the bucket
+  // keeps at least one entry.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       /* verilator lint_off UNUSEDSIGNAL */
       logic [11:0] distance;
+      logic [11:0] head_distance;
       /* verilator lint_on UNUSEDSIGNAL */
       distance = verified[p] - bucket_seq[p][0];
+      head_distance = verified[p] - head_seq[p];
       pop[p] = (used[p] != 3'd0) && !distance[11];
+      head_free[p] = (used[p] != 3'd0) && head_known[p] && !head_distance[11] && !pop[p];
+      head_moved[p] = pop[p] || head_free[p] || log_ring_reset[p];
       push[p] = write_request && (keep_tid == 2'(p));
     end
   end
@@ -211,6 +243,7 @@ module rcu_undo_log #(
     if (!rst_n) begin
       for (int p = 0; p < 4; p++) begin
         tail[p] <= 9'd0;
+        head[p] <= 9'd0;
         count[p] <= 10'd0;
         used[p] <= 3'd0;
         freed[p] <= 10'd0;
@@ -222,6 +255,7 @@ module rcu_undo_log #(
         left = used[p] - 3'(pop[p]);
         if (log_ring_reset[p]) begin
           tail[p] <= 9'd0;
+          head[p] <= 9'd0;
           count[p] <= 10'd0;
           used[p] <= 3'd0;
           freed[p] <= 10'd0;
@@ -230,9 +264,15 @@ module rcu_undo_log #(
           if (push[p]) begin
             tail[p] <= (tail[p] + 9'd1) & mask[p];
           end
+          head[p] <= (head[p] + freed[p][8:0]) & mask[p];
           count[p] <= count[p] + 10'(push[p]) - freed[p];
           used[p] <= left + 3'(push[p] && (left != 3'(BUCKETS)));
-          freed[p] <= pop[p] ? bucket_count[p][0] : 10'd0;
+          if (pop[p]) begin
+            freed[p] <= bucket_count[p][0];
+          end
+          else begin
+            freed[p] <= 10'(head_free[p]);
+          end
         end
       end
     end
@@ -255,6 +295,114 @@ module rcu_undo_log #(
           bucket_seq[p][k] <= bucket_seq[p][(k+1)%BUCKETS];
           bucket_count[p][k] <= bucket_count[p][(k+1)%BUCKETS];
         end
+        else if (head_free[p] && (k == 0)) begin
+          bucket_count[p][k] <= bucket_count[p][k] - 10'd1;
+        end
+      end
+    end
+  end
+
+  // Fetch the seq of each ring's head
+  // One fetch is in flight per ring at most, and the rings take turns. A
+  // fetch uses a macro that neither the log write nor an active replay can
+  // use in that cycle. A fetch whose head moves before its seq lands, also in
+  // the cycle of its request, is discarded and issued again. The head pointer
+  // follows the registered freed count, and the head's macro index is
+  // registered to keep the adder off the macro address path, so a ring waits
+  // two cycles after its head moves.
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      head_index[p] <= base[p] + head[p];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_settled <= 4'h0;
+    end
+    else begin
+      for (int p = 0; p < 4; p++) begin
+        head_settled[p] <= !head_moved[p] && (freed[p] == 10'd0);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      logic write_there;
+      logic replay_there;
+      write_there = write_request && (write_index[0] == head_index[p][0]);
+      replay_there = active && (read_index[0] == head_index[p][0]);
+      fetch_want[p] = (used[p] != 3'd0) && head_settled[p] && !head_known[p] && !fetching[p] && !mbist_select;
+      fetch_eligible[p] = fetch_want[p] && !write_there && !replay_there;
+    end
+  end
+
+  always_comb begin
+    fetch_request = 1'b0;
+    fetch_pair = 2'd0;
+    for (int i = 3; i >= 0; i--) begin
+      logic [1:0] candidate;
+      candidate = fetch_turn + 2'(i);
+      if (fetch_eligible[candidate]) begin
+        fetch_request = 1'b1;
+        fetch_pair = candidate;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_turn <= 2'd0;
+      fetch_issued <= 1'b0;
+      fetch_sampled <= 1'b0;
+      fetching <= 4'h0;
+      fetch_stale <= 4'h0;
+      head_known <= 4'h0;
+    end
+    else begin
+      if (fetch_request) begin
+        fetch_turn <= fetch_pair + 2'd1;
+      end
+      fetch_issued <= fetch_request;
+      fetch_sampled <= fetch_issued;
+      for (int p = 0; p < 4; p++) begin
+        logic landing;
+        landing = fetch_sampled && (fetch_sampled_pair == 2'(p));
+        if (fetch_request && (fetch_pair == 2'(p))) begin
+          fetching[p] <= 1'b1;
+          fetch_stale[p] <= head_moved[p];
+        end
+        else if (landing) begin
+          fetching[p] <= 1'b0;
+          fetch_stale[p] <= 1'b0;
+        end
+        else if (head_moved[p] || mbist_select) begin
+          fetch_stale[p] <= 1'b1;
+        end
+        if (head_moved[p] || mbist_select) begin
+          head_known[p] <= 1'b0;
+        end
+        else if (landing && !fetch_stale[p]) begin
+          head_known[p] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fetch_issued_pair <= fetch_pair;
+    fetch_issued_macro <= head_index[fetch_pair][0];
+    fetch_sampled_pair <= fetch_issued_pair;
+    fetch_sampled_macro <= fetch_issued_macro;
+  end
+
+  assign fetch_seq = fetch_sampled_macro ? macro_rdata[1][115:104] : macro_rdata[0][115:104];
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (fetch_sampled && (fetch_sampled_pair == 2'(p))) begin
+        head_seq[p] <= fetch_seq;
       end
     end
   end
@@ -300,7 +448,8 @@ module rcu_undo_log #(
 
   // Share the macro port, writes first
   // Entry i lies in macro i[0]. A write takes one macro, so a replay read
-  // goes ahead in the same cycle only on the other one.
+  // goes ahead in the same cycle only on the other one. A head fetch never
+  // meets a replay read, because it avoids the replay's macro.
   assign read_index = base[replay_ring] + offset;
   assign read_request = active && !stopped && !abort && (remaining != 10'd0) &&
                         (reserved != 3'(SLOTS)) &&
@@ -315,9 +464,11 @@ module rcu_undo_log #(
       for (int m = 0; m < 2; m++) begin
         logic write_here;
         logic read_here;
+        logic fetch_here;
         write_here = write_request && (write_index[0] == 1'(m));
         read_here = read_request && (read_index[0] == 1'(m));
-        macro_ce[m] <= write_here || read_here;
+        fetch_here = fetch_request && (head_index[fetch_pair][0] == 1'(m));
+        macro_ce[m] <= write_here || read_here || fetch_here;
         macro_we[m] <= write_here;
       end
     end
@@ -327,6 +478,9 @@ module rcu_undo_log #(
     for (int m = 0; m < 2; m++) begin
       if (write_request && (write_index[0] == 1'(m))) begin
         macro_addr[m] <= write_index[8:1];
+      end
+      else if (fetch_request && (head_index[fetch_pair][0] == 1'(m))) begin
+        macro_addr[m] <= head_index[fetch_pair][8:1];
       end
       else begin
         macro_addr[m] <= read_index[8:1];
@@ -462,11 +616,27 @@ module rcu_undo_log #(
     end
   end
 
+  // Hold the checks off until the first reset
+  // The reset synchronizer can power up released, so the state is known only
+  // once the reset has been seen low. The disable takes sampled values like
+  // the checks, since it would otherwise see the updates of the same edge.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Invariants
   for (genvar p = 0; p < 4; p++) begin : g_check
-    a_ring_room : assert property (@(posedge clk) disable iff (!rst_n)
+    a_ring_room : assert property (@(posedge clk)
+      disable iff (!$sampled(reset_seen) || $sampled(rst_n) !== 1'b1)
       push[p] |-> (count[p] < size[p]));
-    a_empty_at_release : assert property (@(posedge clk) disable iff (!rst_n)
+    a_empty_at_release : assert property (@(posedge clk)
+      disable iff (!$sampled(reset_seen) || $sampled(rst_n) !== 1'b1)
       $fell(log_clear[p]) |-> (count[p] == 10'd0));
   end
 
