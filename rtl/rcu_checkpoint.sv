@@ -11,6 +11,7 @@ module rcu_checkpoint
   input  logic [3:0]              pair_clear,
 
   // Verified register writes, per direction
+  input  logic [2*LANES-1:0]      enq_candidate,
   input  logic [2*LANES-1:0]      enq_lane,
   input  logic [3:0]              enq_pair,
   input  logic [5:0]              enq_first,
@@ -20,7 +21,7 @@ module rcu_checkpoint
   // Reservations, per direction
   input  logic [2*PAIRS*LANES-1:0] reserve,
   output logic [2*PAIRS*LANES-1:0] held_zero,
-  output logic [2*LANES*3-1:0]     shared_free,
+  output logic [2*LANES*SHARED_BITS-1:0] shared_free,
   output logic [7:0]               ckpt_busy,
 
   // Restore
@@ -79,22 +80,23 @@ module rcu_checkpoint
     rcu_ckpt_queue #(
       .LANES (LANES)
     ) u_queue (
-      .clk         (clk),
-      .rst_n       (rst_n),
-      .tst_mode    (tst_mode),
-      .pair_clear  (pair_clear),
-      .enq_lane    (enq_lane[LANES*d +: LANES]),
-      .enq_pair    (enq_pair[2*d +: 2]),
-      .enq_first   (enq_first[3*d +: 3]),
-      .enq_dest    (enq_dest[LANES*6*d +: LANES*6]),
-      .enq_data    (enq_data[LANES*64*d +: LANES*64]),
-      .reserve     (reserve[PAIRS*LANES*d +: PAIRS*LANES]),
-      .held_zero   (held_zero[PAIRS*LANES*d +: PAIRS*LANES]),
-      .shared_free (shared_free[LANES*3*d +: LANES*3]),
-      .busy        (ckpt_busy[4*d +: 4]),
-      .bank_wen    (bank_wen[CKPT_BANKS*d +: CKPT_BANKS]),
-      .bank_waddr  (bank_waddr[CKPT_BANKS*6*d +: CKPT_BANKS*6]),
-      .bank_wdata  (bank_wdata[CKPT_BANKS*64*d +: CKPT_BANKS*64])
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .tst_mode      (tst_mode),
+      .pair_clear    (pair_clear),
+      .enq_candidate (enq_candidate[LANES*d +: LANES]),
+      .enq_lane      (enq_lane[LANES*d +: LANES]),
+      .enq_pair      (enq_pair[2*d +: 2]),
+      .enq_first     (enq_first[3*d +: 3]),
+      .enq_dest      (enq_dest[LANES*6*d +: LANES*6]),
+      .enq_data      (enq_data[LANES*64*d +: LANES*64]),
+      .reserve       (reserve[PAIRS*LANES*d +: PAIRS*LANES]),
+      .held_zero     (held_zero[PAIRS*LANES*d +: PAIRS*LANES]),
+      .shared_free   (shared_free[LANES*SHARED_BITS*d +: LANES*SHARED_BITS]),
+      .busy          (ckpt_busy[4*d +: 4]),
+      .bank_wen      (bank_wen[CKPT_BANKS*d +: CKPT_BANKS]),
+      .bank_waddr    (bank_waddr[CKPT_BANKS*6*d +: CKPT_BANKS*6]),
+      .bank_wdata    (bank_wdata[CKPT_BANKS*64*d +: CKPT_BANKS*64])
     );
   end
 
@@ -180,32 +182,28 @@ module rcu_checkpoint
     .gclk        (restore_clock)
   );
 
+  // Load the beat fields only with a beat, so that they hold between beats
   always_ff @(posedge restore_clock) begin
     a_rst_data <= restore_word;
     b_rst_data <= restore_word;
-  end
-
-  always_ff @(posedge clk) begin
     a_rst_tid <= data_pair_q;
     a_rst_index <= data_index_q;
+    a_rst_last <= (data_index_q == 4'd15);
     b_rst_tid <= data_pair_q;
     b_rst_index <= data_index_q;
+    b_rst_last <= (data_index_q == 4'd15);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       a_rst_valid <= 1'b0;
-      a_rst_last <= 1'b0;
       b_rst_valid <= 1'b0;
-      b_rst_last <= 1'b0;
       restore_done <= 1'b0;
       restore_parity_err <= 1'b0;
     end
     else begin
       a_rst_valid <= data_valid_q;
-      a_rst_last <= data_valid_q & (data_index_q == 4'd15);
       b_rst_valid <= data_valid_q;
-      b_rst_last <= data_valid_q & (data_index_q == 4'd15);
       restore_done <= data_valid_q & (data_index_q == 4'd15);
       restore_parity_err <= data_valid_q & parity_error;
     end

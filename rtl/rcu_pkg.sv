@@ -22,8 +22,16 @@ package rcu_pkg;
   localparam int SLACK_ROWS = 128;
   localparam int ROW_BITS = 7;
   localparam int CKPT_BANKS = 4;
-  localparam int QUEUE_DEPTH = 10;
-  localparam int QUEUE_SHARED = 6;
+
+  // Checkpoint write queue, entries per lane
+  // The common part covers the 44 reservations of the credit loop (5.5 a
+  // lane), the waits of a lane head behind other banks and the entry that
+  // the sharing rule keeps back for a pair ahead, so it is 9 and not 6.
+  // Each pair keeps one guaranteed entry on top.
+  localparam int QUEUE_DEPTH = 13;
+  localparam int QUEUE_SHARED = QUEUE_DEPTH - PAIRS;
+  localparam int SHARED_BITS = $clog2(QUEUE_SHARED + 1);
+  localparam int HELD_BITS = $clog2(QUEUE_SHARED + 2);
 
   // Error classes
   localparam logic [2:0] CLASS_MISMATCH = 3'd1;

@@ -39,7 +39,7 @@ module rcu_slack
 
   // Checkpoint queue reservations
   input  logic [PAIRS*LANES-1:0]     res_held_zero,
-  input  logic [LANES*3-1:0]         res_shared_free,
+  input  logic [LANES*SHARED_BITS-1:0] res_shared_free,
   output logic [PAIRS*LANES-1:0]     reserve,
 
   // Memory test
@@ -79,9 +79,9 @@ module rcu_slack
   logic [LANES-1:0]          lane_filled [PAIRS];
   logic [ROW_BITS-1:0]       row_next [PAIRS];
   logic [ROW_BITS-1:0]       row_after [PAIRS];
-  logic [1:0]                shared_owner [LANES];
+  logic [1:0]                shared_turn;
   logic [PAIRS*LANES-1:0]    reserve_q;
-  logic [LANES-1:0]          reserve_shared_q;
+  logic [2:0]                reserve_shared_q [LANES];
   logic [3:0]                trail_credit_q [PAIRS];
 
   // Trailing credit engine decisions
@@ -89,11 +89,13 @@ module rcu_slack
   logic [LANES:1]            run_length [PAIRS];
   logic [3:0]                credit_count [PAIRS];
   logic [LANES-1:0]          next_bit [PAIRS];
-  logic [LANES-1:0]          wants_shared [PAIRS];
+  logic [LANES-1:0]          shared_ok [PAIRS];
+  logic [1:0]                pairs_ahead [PAIRS];
   logic [LANES-1:0]          held_free [PAIRS];
 
   // Leading credits
   logic [10:0]               lead_owed [PAIRS];
+  logic [3:0]                lead_credit [PAIRS];
   logic [3:0]                lead_credit_q [PAIRS];
 
   // Register the leading write, gated per lane
@@ -221,6 +223,41 @@ module rcu_slack
     end
   end
 
+  // Find the pairs whose guaranteed entry of a lane is free
+  always_comb begin
+    for (int p = 0; p < PAIRS; p++) begin
+      for (int l = 0; l < LANES; l++) begin
+        held_free[p][l] = res_held_zero[LANES*p+l] & !reserve_q[LANES*p+l];
+      end
+    end
+  end
+
+  // Share the common entries of each lane among the pairs
+  // A pair may take one while more are free than the entries taken in the
+  // last cycle, which the queue does not count yet, and one for each running
+  // pair of the direction ahead of it in a priority order that turns every
+  // cycle. Counting running pairs rather than those that want an entry keeps
+  // the head bits of other pairs off this path.
+  always_comb begin
+    for (int p = 0; p < PAIRS; p++) begin
+      logic [1:0] place;
+      place = 2'(p) - shared_turn;
+      pairs_ahead[p] = '0;
+      for (int q = 0; q < PAIRS; q++) begin
+        logic [1:0] other;
+        logic ahead;
+        other = 2'(q) - shared_turn;
+        ahead = !engine_clear[q] & (other < place);
+        pairs_ahead[p] = pairs_ahead[p] + {1'b0, ahead};
+      end
+    end
+    for (int l = 0; l < LANES; l++) begin
+      for (int p = 0; p < PAIRS; p++) begin
+        shared_ok[p][l] = (32'(reserve_shared_q[l]) + 32'(pairs_ahead[p]) < 32'(res_shared_free[SHARED_BITS*l +: SHARED_BITS]));
+      end
+    end
+  end
+
   // Decide trailing credits in sequence order
   // An entry is credited when it is written and, for a register write, a
   // checkpoint queue entry of its lane can be reserved. The run stops at the
@@ -230,11 +267,7 @@ module rcu_slack
       logic [LANES-1:0] entry_ok;
       logic [LANES:1] run_from [LANES];
       for (int l = 0; l < LANES; l++) begin
-        logic shared_ok;
-        held_free[p][l] = res_held_zero[LANES*p+l] & !reserve_q[LANES*p+l];
-        shared_ok = (shared_owner[l] == 2'(p)) & (res_shared_free[3*l +: 3] > {2'b00, reserve_shared_q[l]});
-        entry_ok[l] = lane_filled[p][l] & (!head_bit[p][l] | held_free[p][l] | shared_ok) & !engine_clear[p];
-        wants_shared[p][l] = lane_filled[p][l] & head_bit[p][l] & !held_free[p][l] & !engine_clear[p];
+        entry_ok[l] = lane_filled[p][l] & (!head_bit[p][l] | held_free[p][l] | shared_ok[p][l]) & !engine_clear[p];
       end
       for (int c = 0; c < LANES; c++) begin
         run_from[c][1] = entry_ok[c];
@@ -300,7 +333,6 @@ module rcu_slack
         end
         row_next[p] <= second_row;
         row_after[p] <= (second_row == region_last[p]) ? region_base[p] : second_row + 7'd1;
-        trail_credit_q[p] <= '0;
       end
       else begin
         for (int l = 0; l < LANES; l++) begin
@@ -330,7 +362,6 @@ module rcu_slack
           row_next[p] <= row_after[p];
           row_after[p] <= (row_after[p] == region_last[p]) ? region_base[p] : row_after[p] + 7'd1;
         end
-        trail_credit_q[p] <= credit_count[p];
       end
     end
   end
@@ -355,60 +386,63 @@ module rcu_slack
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reserve_q <= '0;
-      reserve_shared_q <= '0;
+      shared_turn <= '0;
+      for (int l = 0; l < LANES; l++) begin
+        reserve_shared_q[l] <= '0;
+      end
     end
     else begin
       for (int l = 0; l < LANES; l++) begin
-        logic shared;
-        shared = 1'b0;
+        logic [2:0] shared;
+        logic taken;
+        shared = '0;
         for (int p = 0; p < PAIRS; p++) begin
           reserve_q[LANES*p+l] <= credited[p][l] & head_bit[p][l];
-          shared = shared | (credited[p][l] & head_bit[p][l] & !held_free[p][l]);
+          taken = credited[p][l] & head_bit[p][l] & !held_free[p][l];
+          shared = shared + {2'b00, taken};
         end
         reserve_shared_q[l] <= shared;
       end
+      shared_turn <= shared_turn + 2'd1;
     end
   end
 
   assign reserve = reserve_q;
 
-  // Pass the shared part of each lane among the waiting pairs
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int l = 0; l < LANES; l++) begin
-        shared_owner[l] <= '0;
-      end
+  // Return leading credits for free entries
+  always_comb begin
+    for (int p = 0; p < PAIRS; p++) begin
+      lead_credit[p] = (lead_owed[p][10:3] != '0) ? 4'd8 : {1'b0, lead_owed[p][2:0]};
     end
-    else begin
-      for (int l = 0; l < LANES; l++) begin
-        logic found;
-        found = 1'b0;
-        for (int step = 1; step <= PAIRS; step++) begin
-          logic [1:0] candidate;
-          candidate = shared_owner[l] + 2'(step);
-          if (!found && wants_shared[candidate][l]) begin
-            shared_owner[l] <= candidate;
-            found = 1'b1;
-          end
-        end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PAIRS; p++) begin
+      logic [3:0] freed;
+      freed = (read_valid_q && (read_pair_q == 2'(p))) ? read_count_q : 4'd0;
+      if (engine_clear[p]) begin
+        lead_owed[p] <= region_entries[p];
+      end
+      else begin
+        lead_owed[p] <= lead_owed[p] - 11'(lead_credit[p]) + 11'(freed);
       end
     end
   end
 
-  // Return leading credits for free entries
+  // Register the credits
+  // The credit registers reset with the clears, so that no credit leaves in
+  // the first cycle of a reset while the clears are already asserted.
   always_ff @(posedge clk) begin
-    for (int p = 0; p < PAIRS; p++) begin
-      logic [3:0] credit;
-      logic [3:0] freed;
-      credit = (lead_owed[p][10:3] != '0) ? 4'd8 : {1'b0, lead_owed[p][2:0]};
-      freed = (read_valid_q && (read_pair_q == 2'(p))) ? read_count_q : 4'd0;
-      if (engine_clear[p]) begin
-        lead_owed[p] <= region_entries[p];
+    if (!rst_n) begin
+      for (int p = 0; p < PAIRS; p++) begin
         lead_credit_q[p] <= '0;
+        trail_credit_q[p] <= '0;
       end
-      else begin
-        lead_owed[p] <= lead_owed[p] - 11'(credit) + 11'(freed);
-        lead_credit_q[p] <= credit;
+    end
+    else begin
+      for (int p = 0; p < PAIRS; p++) begin
+        lead_credit_q[p] <= engine_clear[p] ? '0 : lead_credit[p];
+        trail_credit_q[p] <= engine_clear[p] ? '0 : credit_count[p];
       end
     end
   end

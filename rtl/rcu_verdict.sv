@@ -135,13 +135,19 @@ module rcu_verdict
     end
   end
 
+  // Load the slot fields only with a verdict
   always_ff @(posedge clk) begin
-    vrd_a_tid <= res_pair;
-    vrd_a_seq <= verdict_seq;
-    vrd_a_mismatch <= !pass;
-    vrd_b_tid <= res_pair;
-    vrd_b_seq <= verdict_seq;
-    vrd_b_mismatch <= !pass;
+    if (live) begin
+      vrd_a_tid <= res_pair;
+      vrd_a_seq <= verdict_seq;
+      vrd_a_mismatch <= !pass;
+      vrd_b_tid <= res_pair;
+      vrd_b_seq <= verdict_seq;
+      vrd_b_mismatch <= !pass;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     vrd_mm_pair <= res_pair;
     vrd_mm_seq <= restart_point;
     ev_class <= report_class;

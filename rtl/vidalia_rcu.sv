@@ -157,7 +157,7 @@ module vidalia_rcu
   logic [15:0]              trail_crd [2];
   logic [2*PAIRS*LANES-1:0] reserve;
   logic [2*PAIRS*LANES-1:0] held_zero;
-  logic [2*LANES*3-1:0]     shared_free;
+  logic [2*LANES*SHARED_BITS-1:0] shared_free;
   logic                     res_valid [2];
   logic [1:0]               res_pair [2];
   logic [11:0]              res_last_seq [2];
@@ -182,6 +182,7 @@ module vidalia_rcu
   logic [3:0]               vrd_mm_pair;
   logic [23:0]              vrd_mm_seq;
   logic [47:0]              vrd_verified [2];
+  logic [2*LANES-1:0]       enq_candidate;
   logic [2*LANES-1:0]       enq_lane;
   logic [3:0]               enq_pair;
   logic                     verdict_ev_valid [2];
@@ -343,7 +344,7 @@ module vidalia_rcu
     .lead_crd         (lead_crd[0]),
     .trail_crd        (trail_crd[0]),
     .res_held_zero    (held_zero[0 +: PAIRS*LANES]),
-    .res_shared_free  (shared_free[0 +: LANES*3]),
+    .res_shared_free  (shared_free[0 +: LANES*SHARED_BITS]),
     .reserve          (reserve[0 +: PAIRS*LANES]),
     .mbist_select     (tst_mbist_en),
     .bist_ctrl        (slack_ctrl[31:0]),
@@ -377,7 +378,7 @@ module vidalia_rcu
     .lead_crd         (lead_crd[1]),
     .trail_crd        (trail_crd[1]),
     .res_held_zero    (held_zero[PAIRS*LANES +: PAIRS*LANES]),
-    .res_shared_free  (shared_free[LANES*3 +: LANES*3]),
+    .res_shared_free  (shared_free[LANES*SHARED_BITS +: LANES*SHARED_BITS]),
     .reserve          (reserve[PAIRS*LANES +: PAIRS*LANES]),
     .mbist_select     (tst_mbist_en),
     .bist_ctrl        (slack_ctrl[63:32]),
@@ -543,6 +544,8 @@ module vidalia_rcu
   end
 
   // Register checkpoint
+  assign enq_candidate = {res_lane_valid[1] & res_lane_regwrite[1], res_lane_valid[0] & res_lane_regwrite[0]};
+
   rcu_checkpoint #(
     .LANES (LANES)
   ) u_checkpoint (
@@ -550,6 +553,7 @@ module vidalia_rcu
     .rst_n              (clk_rst_n),
     .tst_mode           (tst_mode),
     .pair_clear         (pair_clear),
+    .enq_candidate      (enq_candidate),
     .enq_lane           (enq_lane),
     .enq_pair           (enq_pair),
     .enq_first          ({res_first_lane[1], res_first_lane[0]}),
