@@ -29,7 +29,7 @@ First review
      - high
      - Reserve entries only for records whose leading twin writes a
        register, state the one-cycle core turnaround, and size the queue
-       from the loop (now 80 per direction, see case 5).
+       from the loop (now 104 per direction, see case 5).
      - checkpoint run (checkpoint_rate 4.0) and workload run (verify_rate
        8.0), with cores that answer credits in the next cycle
    * - R2
@@ -180,9 +180,9 @@ Second review
        stop too.
      - high
      - Each pair has one queue entry per lane (8 per direction) that other
-       pairs cannot reserve, the queue grows from 48 to 80 entries per
-       direction, and a pair's unused reservations are released when its
-       clear is asserted.
+       pairs cannot reserve, the queue grows from 48 to 104 entries per
+       direction (13 per lane, of which 9 are common), and a pair's unused
+       reservations are released when its clear is asserted.
      - limits run: one pair's trailing thread stalled with credits held
        while the others retire register writes, then the stalled pair
        disabled and enabled

@@ -231,17 +231,25 @@ credit logic which records need a checkpoint reservation.
 Checkpoint write queue
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each direction has one FIFO per check lane, ten entries of {pair, destination,
-data, seq} each, 80 per direction. A lane takes at most one record a cycle, so
-a per-lane FIFO needs one write port, and each bank writes the oldest lane head
-for it every cycle. Six entries of each lane are common to all pairs and four are
-guaranteed, one for each pair.
+Each direction has one FIFO per check lane, 13 entries of {pair, destination,
+data, ticket} each, 104 per direction. A lane takes at most one record a cycle,
+so a per-lane FIFO needs one write port. Nine entries of each lane are common
+to all pairs and four are guaranteed, one for each pair.
+
+Each bank hands out tickets in sequence order as verified writes enter the
+queue, and writes the lane head that holds its next ticket. Writes of one pair
+to one register therefore reach the bank in sequence order, and the oldest
+entry of a bank is always at a lane head, so the banks never wait on each
+other. A reservation is freed at the edge at which its entry is written into a
+bank.
 
 The common part is sized from the loop. Four writes a cycle for nine cycles
 hold 36 reservations, and one more group of eight covers a cycle in which a
-bank conflict delays a write, 44 in all, rounded up to six per lane (48). With
-destinations in order, lanes l and l+4 feed the same bank, and each lane needs
-4.5 entries on average.
+bank conflict delays a write, 44 in all, or 5.5 per lane. On top of that come
+waits behind a busy bank and the entry that the sharing rule keeps back for a
+pair ahead in the cycle's priority. That margin was measured with the
+testbench's workload (3 of 8 records writing registers): 10 entries per lane
+gave 7.947 records verified a cycle, 12 gave 7.997 and 13 gave 8.000.
 
 The guaranteed part exists because a reservation is held from the trailing
 credit until the bank write. A pair whose trailing thread stops while holding
