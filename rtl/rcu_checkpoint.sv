@@ -63,7 +63,7 @@ module rcu_checkpoint
   logic [3:0]          beat;
   logic                direction_q;
   logic [1:0]          pair_q;
-  logic                read_enable_q;
+  logic [1:0]          read_enable_q;
   logic [5:0]          read_address_q;
   logic                read_direction_q;
   logic                data_valid_q;
@@ -107,7 +107,7 @@ module rcu_checkpoint
       .wen          (bank_wen[k]),
       .waddr        (bank_waddr[6*k +: 6]),
       .wdata        (bank_wdata[64*k +: 64]),
-      .ren          (read_enable_q & (read_direction_q == 1'(k / CKPT_BANKS))),
+      .ren          (read_enable_q[k / CKPT_BANKS]),
       .raddr        (read_address_q),
       .rdata        (bank_rdata[64*k +: 64]),
       .mbist_select (mbist_select),
@@ -126,10 +126,12 @@ module rcu_checkpoint
   end
 
   // Step through the 16 beats of a restore
+  // The read enable is decoded per direction ahead of its register, so that
+  // the collar gate is the only gate in front of each bank's pin.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active <= 1'b0;
-      read_enable_q <= 1'b0;
+      read_enable_q <= 2'b00;
       data_valid_q <= 1'b0;
     end
     else begin
@@ -139,8 +141,9 @@ module rcu_checkpoint
       else if (beat == 4'd15) begin
         active <= 1'b0;
       end
-      read_enable_q <= active;
-      data_valid_q <= read_enable_q;
+      read_enable_q[0] <= active & !direction_q;
+      read_enable_q[1] <= active & direction_q;
+      data_valid_q <= |read_enable_q;
     end
   end
 
@@ -188,22 +191,27 @@ module rcu_checkpoint
     b_rst_data <= restore_word;
     a_rst_tid <= data_pair_q;
     a_rst_index <= data_index_q;
-    a_rst_last <= (data_index_q == 4'd15);
     b_rst_tid <= data_pair_q;
     b_rst_index <= data_index_q;
-    b_rst_last <= (data_index_q == 4'd15);
   end
 
+  // Last-beat flags are control outputs, so they reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       a_rst_valid <= 1'b0;
       b_rst_valid <= 1'b0;
+      a_rst_last <= 1'b0;
+      b_rst_last <= 1'b0;
       restore_done <= 1'b0;
       restore_parity_err <= 1'b0;
     end
     else begin
       a_rst_valid <= data_valid_q;
       b_rst_valid <= data_valid_q;
+      if (data_valid_q) begin
+        a_rst_last <= (data_index_q == 4'd15);
+        b_rst_last <= (data_index_q == 4'd15);
+      end
       restore_done <= data_valid_q & (data_index_q == 4'd15);
       restore_parity_err <= data_valid_q & parity_error;
     end

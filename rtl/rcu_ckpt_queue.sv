@@ -50,7 +50,7 @@ module rcu_ckpt_queue
   logic [67:0]             head_payload [LANES];
   logic [COUNT_BITS-1:0]   count [LANES];
   logic [POINTER_BITS-1:0] write_pointer [LANES];
-  logic [POINTER_BITS-1:0] read_pointer [LANES];
+  logic [DEPTH-1:0]        read_select [LANES];
 
   // Bank tickets
   logic [TICKET_BITS-1:0]  enq_ticket [CKPT_BANKS];
@@ -163,7 +163,7 @@ module rcu_ckpt_queue
       for (int l = 0; l < LANES; l++) begin
         count[l] <= '0;
         write_pointer[l] <= '0;
-        read_pointer[l] <= '0;
+        read_select[l] <= DEPTH'(1);
       end
     end
     else begin
@@ -178,7 +178,7 @@ module rcu_ckpt_queue
           write_pointer[l] <= (write_pointer[l] == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer[l] + 1'b1;
         end
         if (pop[l]) begin
-          read_pointer[l] <= (read_pointer[l] == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer[l] + 1'b1;
+          read_select[l] <= {read_select[l][DEPTH-2:0], read_select[l][DEPTH-1]};
         end
       end
     end
@@ -204,7 +204,15 @@ module rcu_ckpt_queue
       assign payload[l][e] = stored;
     end
 
-    assign head_payload[l] = payload[l][read_pointer[l]];
+    // Select the head with a one-hot pointer
+    // A binary pointer could index past the last entry, since the depth is
+    // no power of two.
+    always_comb begin
+      head_payload[l] = '0;
+      for (int e = 0; e < DEPTH; e++) begin
+        head_payload[l] = head_payload[l] | ({68{read_select[l][e]}} & payload[l][e]);
+      end
+    end
   end
 
   // Write the chosen heads to the banks
@@ -318,14 +326,31 @@ module rcu_ckpt_queue
     end
   end
 
-  // Check the reservation bounds
+  // Hold the checks off until the first reset
+  // The reset synchronizer can power up released, so the state is known only
+  // once the reset has been seen low. The disable takes sampled values like
+  // the checks, since it would otherwise see the updates of the same edge.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
-      for (int l = 0; l < LANES; l++) begin
-        assert (!(enq_lane[l] && !pop[l] && (count[l] == COUNT_BITS'(DEPTH))));
-        assert (shared_free_q[l] <= SHARED_BITS'(QUEUE_SHARED));
-      end
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
     end
+  end
+
+  // Check the reservation bounds
+  for (genvar l = 0; l < LANES; l++) begin : g_check
+    a_lane_room : assert property (@(posedge clk)
+      disable iff (!$sampled(reset_seen) || $sampled(rst_n) !== 1'b1)
+      !(enq_lane[l] && !pop[l] && (count[l] == COUNT_BITS'(DEPTH))));
+    a_shared_bound : assert property (@(posedge clk)
+      disable iff (!$sampled(reset_seen) || $sampled(rst_n) !== 1'b1)
+      shared_free_q[l] <= SHARED_BITS'(QUEUE_SHARED));
+    a_one_head : assert property (@(posedge clk)
+      disable iff (!$sampled(reset_seen) || $sampled(rst_n) !== 1'b1)
+      $onehot(read_select[l]));
   end
 
 endmodule

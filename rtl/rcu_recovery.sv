@@ -48,7 +48,6 @@ module rcu_recovery (
   // Sequencer steps
   typedef enum logic [2:0] {
     IDLE,
-    DRAIN,
     QUEUE,
     REPLAY,
     RESTORE,
@@ -71,6 +70,9 @@ module rcu_recovery (
   logic [3:0]  drained;
   logic [3:0]  drained_seen;
   logic [3:0]  drained_next;
+  logic [3:0]  arrive;
+  logic [1:0]  clear_age [4];
+  logic [3:0]  clear_settled;
   logic [3:0]  older [4];
   logic [3:0]  pending;
   logic [3:0]  oldest;
@@ -130,7 +132,9 @@ module rcu_recovery (
       else begin
         case (state[p])
           DISABLED: begin
-            state_next[p] = RUNNING;
+            if (clear_settled[p]) begin
+              state_next[p] = RUNNING;
+            end
           end
           RUNNING: begin
             if (mismatch[p] && unrecoverable[p]) begin
@@ -158,10 +162,13 @@ module rcu_recovery (
   end
 
   // Flush the leading core's log until it answers drained
+  // Every pair in recovery flushes at once from the cycle after its verdict,
+  // without waiting for the sequencer.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       flush_next[p] = flush[p];
       drained_next[p] = drained_seen[p];
+      arrive[p] = 1'b0;
       if (state_next[p] != RECOVERY) begin
         flush_next[p] = 1'b0;
         drained_next[p] = 1'b0;
@@ -172,7 +179,37 @@ module rcu_recovery (
       else if (flush[p] && drained[p]) begin
         flush_next[p] = 1'b0;
         drained_next[p] = 1'b1;
+        arrive[p] = 1'b1;
       end
+    end
+  end
+
+  // Count the cycles since each clear rose
+  // A pair leaves its clear no earlier than the fourth cycle, so that a group
+  // sent just before the core saw a mismatch verdict still meets the clear
+  // or the halted flag on its way. Only a disable and enable right after a
+  // mismatch can come that close, since a recovery restores for 16 beats.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int p = 0; p < 4; p++) begin
+        clear_age[p] <= 2'd3;
+      end
+    end
+    else begin
+      for (int p = 0; p < 4; p++) begin
+        if (!pair_clear[p]) begin
+          clear_age[p] <= 2'd0;
+        end
+        else if (!clear_settled[p]) begin
+          clear_age[p] <= clear_age[p] + 2'd1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      clear_settled[p] = clear_age[p] == 2'd3;
     end
   end
 
@@ -244,9 +281,10 @@ module rcu_recovery (
     end
   end
 
-  // Order pending recoveries by arrival
-  // older[p][q] is set when p entered recovery before q. Two entries in one
-  // cycle take the lower pair first.
+  // Order pending recoveries by the arrival of drained
+  // older[p][q] is set when p's drained came before q's. Two in one cycle
+  // take the lower pair first. The order of the verdicts is not used: a pair
+  // still draining may wait for a word that a later pair holds.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int p = 0; p < 4; p++) begin
@@ -257,13 +295,13 @@ module rcu_recovery (
       for (int p = 0; p < 4; p++) begin
         for (int q = 0; q < 4; q++) begin
           if (p != q) begin
-            if (enter[p] && enter[q]) begin
+            if (arrive[p] && arrive[q]) begin
               older[p][q] <= p < q;
             end
-            else if (enter[p]) begin
+            else if (arrive[p]) begin
               older[p][q] <= 1'b0;
             end
-            else if (enter[q]) begin
+            else if (arrive[q]) begin
               older[p][q] <= 1'b1;
             end
           end
@@ -274,7 +312,7 @@ module rcu_recovery (
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      pending[p] = state[p] == RECOVERY;
+      pending[p] = (state[p] == RECOVERY) && drained_seen[p];
     end
     for (int p = 0; p < 4; p++) begin
       oldest[p] = pending[p];
@@ -292,7 +330,7 @@ module rcu_recovery (
     end
   end
 
-  // Recovery sequencer, one pair at a time
+  // Recovery sequencer, one drained pair at a time
   // A disabled pair abandons its recovery, but a replay or restore already
   // started is waited for, so the next recovery finds both engines idle.
   // MBIST mode does not wait for the restore, since the checkpoint may not
@@ -325,14 +363,6 @@ module rcu_recovery (
           if (|pending) begin
             active_pair <= oldest_pair;
             active_dir <= cfg_lead_b[oldest_pair];
-            step <= DRAIN;
-          end
-        end
-        DRAIN: begin
-          if (abandoned) begin
-            step <= IDLE;
-          end
-          else if (drained_seen[active_pair]) begin
             step <= QUEUE;
           end
         end
@@ -446,9 +476,21 @@ module rcu_recovery (
   // Invariants
   a_one_step : assert property (@(posedge clk)
     disable iff (!$sampled(reset_seen) || $sampled(rst_n) !== 1'b1)
-    (step == IDLE) || (step == DRAIN) || (step == QUEUE) || (step == REPLAY) || (step == RESTORE) || (step == RELEASE));
+    (step == IDLE) || (step == QUEUE) || (step == REPLAY) || (step == RESTORE) || (step == RELEASE));
   a_replay_once : assert property (@(posedge clk)
     disable iff (!$sampled(reset_seen) || $sampled(rst_n) !== 1'b1)
     replay_start |=> !replay_start);
+
+  for (genvar p = 0; p < 4; p++) begin : g_check
+    a_flush_at_verdict : assert property (@(posedge clk)
+      disable iff (!$sampled(reset_seen) || $sampled(rst_n) !== 1'b1)
+      enter[p] |=> (a_log_flush[p] || b_log_flush[p]));
+    a_clear_four_cycles : assert property (@(posedge clk)
+      disable iff (!$sampled(reset_seen) || $sampled(rst_n) !== 1'b1)
+      $fell(pair_clear[p]) |-> $past(pair_clear[p], 2) && $past(pair_clear[p], 3) && $past(pair_clear[p], 4));
+    a_drained_first : assert property (@(posedge clk)
+      disable iff (!$sampled(reset_seen) || $sampled(rst_n) !== 1'b1)
+      (step == QUEUE) && $past(step == IDLE) |-> drained_seen[active_pair]);
+  end
 
 endmodule

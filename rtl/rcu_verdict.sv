@@ -53,6 +53,7 @@ module rcu_verdict
 
   logic [11:0]      verified [PAIRS];
   logic [PAIRS-1:0] halted;
+  logic [PAIRS-1:0] clear_d;
   logic             live;
   logic             all_match;
   logic             any_poison;
@@ -97,17 +98,24 @@ module rcu_verdict
     end
   end
 
+  // Keep a pair halted until its clear has fallen
+  // The merge reads the flag in the cycle of the lane result rather than at
+  // that register's edge, so the flag falls one edge after the clear. No
+  // group of the pair can reach the merge in between, because the pipeline
+  // drops every group that meets the clear.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       halted <= '0;
+      clear_d <= '1;
     end
     else begin
+      clear_d <= pair_clear;
       for (int p = 0; p < PAIRS; p++) begin
-        if (pair_clear[p]) begin
-          halted[p] <= 1'b0;
-        end
-        else if (live && !pass && (res_pair == 2'(p))) begin
+        if (live && !pass && (res_pair == 2'(p))) begin
           halted[p] <= 1'b1;
+        end
+        else if (clear_d[p] && !pair_clear[p]) begin
+          halted[p] <= 1'b0;
         end
       end
     end
