@@ -17,10 +17,13 @@ model:
 	command -v rumur >/dev/null || apt-get install -y -q rumur
 	model/murphi/run_models.sh
 
-# Lint the RTL with the macro models
+# Lint the RTL with the macro models and the kit's cell models
+KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
 lint:
-	verilator --lint-only -Wall --top-module vidalia_rcu $$(cat rtl/rtl.f) rtl/macros/*.sv \
-		$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+	verilator --lint-only -Wall -Wno-TIMESCALEMOD -Wno-SPECIFYIGN --top-module vidalia_rcu scripts/lint.vlt \
+		$$(cat rtl/rtl.f) rtl/macros/*.sv -v $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+		-v $(KIT_MODELS)/asap7sc7p5t_AO_RVT_TT_201020.v
 
 # Testbench, mutants and coverage through the sign-off command
 bench:
