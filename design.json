@@ -73,6 +73,7 @@
       "+test=ahb",
       "+test=mbist",
       "+test=recovery",
+      "+test=protocol",
       "+test=mbist_fault +sram_stuck=u_slack_ba.g_lane[5].u_sram_hi",
       "+test=mbist_fault +sram_stuck=u_checkpoint.g_bank[6].u_sram"
     ],

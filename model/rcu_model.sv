@@ -141,6 +141,42 @@ package rcu_model_pkg;
     bit full_mask = 0;
     bit [39:0] shared_addr = 40'hF0_0000_0040;
     int shared_per16 = 0;
+
+    // destinations forced into some banks, register writes only in some lanes
+    int dest_and = 63;
+    int dest_or = 0;
+    bit [7:0] reg_lanes = 8'h00;
+
+    // records of chosen numbers, by kind, destination or word
+    int forced_kind[longint];
+    int forced_dest[longint];
+    bit [39:0] forced_addr[longint];
+    bit [7:0] forced_mask[longint];
+
+    function void force_reg(longint count, int dest);
+      forced_kind[count] = KIND_REG;
+      forced_dest[count] = dest;
+    endfunction
+
+    function void force_store(longint count, bit [39:0] addr, bit [7:0] mask);
+      forced_kind[count] = KIND_STORE;
+      forced_addr[count] = addr;
+      forced_mask[count] = mask;
+    endfunction
+
+    function void force_none(longint count);
+      forced_kind[count] = KIND_NONE;
+    endfunction
+
+    function void unforce();
+      forced_kind.delete();
+      forced_dest.delete();
+      forced_addr.delete();
+      forced_mask.delete();
+      dest_and = 63;
+      dest_or = 0;
+      reg_lanes = 8'h00;
+    endfunction
   endclass
 
   // Memory words of one core's L2
@@ -282,21 +318,32 @@ package rcu_model_pkg;
           kind = KIND_STORE;
         else
           kind = KIND_NONE;
+        if (profile.reg_lanes != 0)
+          kind = profile.reg_lanes[count % 8] ? KIND_REG : KIND_NONE;
+        if (profile.forced_kind.exists(count))
+          kind = profile.forced_kind[count];
         if (kind == KIND_REG) begin
-          if (profile.dest_random)
-            dest = int'(h[21:16]);
+          if (profile.forced_dest.exists(count))
+            dest = profile.forced_dest[count];
+          else if (profile.dest_random)
+            dest = (int'(h[21:16]) & profile.dest_and) | profile.dest_or;
           else begin
-            dest = int'(stepping_dest % REGS);
+            dest = (int'(stepping_dest % REGS) & profile.dest_and) | profile.dest_or;
             stepping_dest++;
           end
           addr[5:0] = 6'(dest);
         end
         else if (kind == KIND_STORE) begin
-          if (profile.shared_per16 > int'(h[27:24]))
+          if (profile.forced_addr.exists(count))
+            addr = profile.forced_addr[count];
+          else if (profile.shared_per16 > int'(h[27:24]))
             addr = profile.shared_addr;
           else
             addr = {4'h0, 8'(pair), 8'h0, 20'(h[47:32] % 16'(profile.addr_words))};
-          mask = profile.full_mask ? 8'hFF : (h[55:48] == 0 ? 8'h01 : h[55:48]);
+          if (profile.forced_mask.exists(count))
+            mask = profile.forced_mask[count];
+          else
+            mask = profile.full_mask ? 8'hFF : (h[55:48] == 0 ? 8'h01 : h[55:48]);
         end
         else begin
           addr = '0;

@@ -22,6 +22,7 @@ module rcu_ingest
   input  logic [27:0]                 cfg_slack_base,
   input  logic [7:0]                  cfg_slack_size,
   input  logic [3:0]                  pair_clear,
+  input  logic [3:0]                  pair_mismatch,
   input  logic [47:0]                 pair_restart_seq,
 
   // Group towards slack and compare, valid in the cycle after the pins
@@ -244,12 +245,15 @@ module rcu_ingest
   end
 
   // Assert the clears one cycle after the pair control
+  // A mismatch verdict raises the clear directly, so that it is on the pins
+  // in the cycle after the verdict, one cycle before the recovery's own
+  // pair control follows.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       clear_q <= '1;
     end
     else begin
-      clear_q <= pair_clear;
+      clear_q <= pair_clear | pair_mismatch;
     end
   end
 

@@ -55,7 +55,22 @@ module rcu_regs (
   logic [31:0] read_value;
   logic [3:0]  enable_new;
 
+  logic [6:0]  slack_base [4];
+  logic [1:0]  slack_size [4];
+  logic [8:0]  log_base [4];
+  logic [1:0]  log_size [4];
+
   assign pair = reg_addr[3:2];
+
+  // Unpack the region fields for reading
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      slack_base[p] = cfg_slack_base[7*p +: 7];
+      slack_size[p] = cfg_slack_size[2*p +: 2];
+      log_base[p] = cfg_log_base[9*p +: 9];
+      log_size[p] = cfg_log_size[2*p +: 2];
+    end
+  end
   assign is_region = (reg_addr >= REGION0) && (reg_addr <= REGION3);
   assign is_verified = (reg_addr >= VERIFIED0) && (reg_addr <= VERIFIED3);
 
@@ -78,10 +93,10 @@ module rcu_regs (
     end
     else if (is_region) begin
       writable = 1'b1;
-      read_value[6:0] = cfg_slack_base[7*pair +: 7];
-      read_value[9:8] = cfg_slack_size[2*pair +: 2];
-      read_value[24:16] = cfg_log_base[9*pair +: 9];
-      read_value[29:28] = cfg_log_size[2*pair +: 2];
+      read_value[6:0] = slack_base[pair];
+      read_value[9:8] = slack_size[pair];
+      read_value[24:16] = log_base[pair];
+      read_value[29:28] = log_size[pair];
     end
     else if (is_verified) begin
       read_value[11:0] = pair_verified[12*pair +: 12];
@@ -152,20 +167,22 @@ module rcu_regs (
   end
 
   // Region registers, written only while the pair is disabled
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int p = 0; p < 4; p++) begin
+  // Each pair's fields have a register block of their own with constant bit
+  // positions, to keep variable part-selects out of the write path.
+  for (genvar p = 0; p < 4; p++) begin : g_region
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
         cfg_slack_base[7*p +: 7] <= 7'(32 * p);
         cfg_slack_size[2*p +: 2] <= 2'd1;
         cfg_log_base[9*p +: 9] <= 9'(128 * p);
         cfg_log_size[2*p +: 2] <= 2'd1;
       end
-    end
-    else if (write_ok && is_region && !cfg_enable[pair]) begin
-      cfg_slack_base[7*pair +: 7] <= reg_wdata[6:0];
-      cfg_slack_size[2*pair +: 2] <= reg_wdata[9:8];
-      cfg_log_base[9*pair +: 9] <= reg_wdata[24:16];
-      cfg_log_size[2*pair +: 2] <= reg_wdata[29:28];
+      else if (write_ok && is_region && pair == 2'(p) && !cfg_enable[p]) begin
+        cfg_slack_base[7*p +: 7] <= reg_wdata[6:0];
+        cfg_slack_size[2*p +: 2] <= reg_wdata[9:8];
+        cfg_log_base[9*p +: 9] <= reg_wdata[24:16];
+        cfg_log_size[2*p +: 2] <= reg_wdata[29:28];
+      end
     end
   end
 

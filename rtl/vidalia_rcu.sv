@@ -181,6 +181,7 @@ module vidalia_rcu
   logic [1:0]               vrd_mm_valid;
   logic [3:0]               vrd_mm_pair;
   logic [23:0]              vrd_mm_seq;
+  logic [3:0]               pair_mismatch;
   logic [47:0]              vrd_verified [2];
   logic [2*LANES-1:0]       enq_candidate;
   logic [2*LANES-1:0]       enq_lane;
@@ -260,6 +261,7 @@ module vidalia_rcu
     .cfg_slack_base   (cfg_slack_base),
     .cfg_slack_size   (cfg_slack_size),
     .pair_clear       (pair_clear),
+    .pair_mismatch    (pair_mismatch),
     .pair_restart_seq (pair_restart_seq),
     .grp_lead         (grp_lead[0]),
     .grp_trail        (grp_trail[0]),
@@ -296,6 +298,7 @@ module vidalia_rcu
     .cfg_slack_base   (cfg_slack_base),
     .cfg_slack_size   (cfg_slack_size),
     .pair_clear       (pair_clear),
+    .pair_mismatch    (pair_mismatch),
     .pair_restart_seq (pair_restart_seq),
     .grp_lead         (grp_lead[1]),
     .grp_trail        (grp_trail[1]),
@@ -388,8 +391,18 @@ module vidalia_rcu
   // Return credits
   // A pair outside a direction holds that direction's credits at zero, so
   // the two sources of each core are merged by OR.
-  assign a_ret_crd = lead_crd[0] | trail_crd[1];
-  assign b_ret_crd = lead_crd[1] | trail_crd[0];
+  // A thread whose clear is on the pins gets no credit in that cycle.
+  for (genvar t = 0; t < 4; t++) begin : g_credit
+    assign a_ret_crd[4*t +: 4] = (lead_crd[0][4*t +: 4] | trail_crd[1][4*t +: 4]) & {4{~a_ret_clear[t]}};
+    assign b_ret_crd[4*t +: 4] = (lead_crd[1][4*t +: 4] | trail_crd[0][4*t +: 4]) & {4{~b_ret_clear[t]}};
+  end
+
+  // Mark the pairs with a mismatch verdict on the pins
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      pair_mismatch[p] = (vrd_mm_valid[0] && vrd_mm_pair[1:0] == 2'(p)) || (vrd_mm_valid[1] && vrd_mm_pair[3:2] == 2'(p));
+    end
+  end
 
   // Compare lanes against the trailing core
   rcu_compare #(

@@ -33,6 +33,10 @@ class rcu_tb_ahb_master;
   bit in_reset;
   int completed;
 
+  // read data held outside a read's data phase
+  bit rdata_known;
+  bit [31:0] rdata_last;
+
   function new(rcu_tb_env e, rcu_tb_ahb_slave s);
     env = e;
     other = s;
@@ -113,7 +117,15 @@ class rcu_tb_ahb_master;
     bit done;
     bit resp;
     bit [31:0] rdata;
+    bit read_phase;
     hready = bus_ready(dut_ready);
+
+    // hrdata outside the unit's read data phases
+    read_phase = data_valid && owner == 1 && !data_x.write && data_x.htrans[1];
+    if (env.hclk_reset)
+      rdata_known = 0;
+    else if (judge && !read_phase && rdata_known && dut_rdata !== rdata_last)
+      env.error($sformatf("AHB: hrdata changed from %h to %h outside a read's data phase", rdata_last, dut_rdata));
 
     // the unit's slave outside its data phase
     if (judge && owner != 1 && (dut_ready !== 1'b1 || dut_resp !== 1'b0))
@@ -141,6 +153,10 @@ class rcu_tb_ahb_master;
         end
         if (!data_x.htrans[1] && !done)
           env.error("AHB: wait state on an IDLE or BUSY transfer");
+      end
+      if (done && read_phase) begin
+        rdata_known = !resp && !$isunknown(rdata);
+        rdata_last = rdata;
       end
       if (done) begin
         data_x.done = 1;

@@ -19,6 +19,7 @@ class rcu_tb_core;
   int rr;
   int sent_now;
   longint group_sizes[9];
+  longint send_cycles[PAIRS][$];
 
   // L2 and undo-log side, per thread
   store_t sbuf[PAIRS][$];
@@ -33,6 +34,7 @@ class rcu_tb_core;
   int owner_pair[bit [39:0]];
   longint owner_count[bit [39:0]];
   int owner_life[bit [39:0]];
+  bit owner_released[bit [39:0]];
   shared_drain_t shared_drains[$];
 
   // replay port
@@ -126,6 +128,10 @@ class rcu_tb_core;
       if (in.vrd_valid[k] === 1'b1 && in.vrd_mismatch[k] === 1'b1)
         on_mismatch(int'(in.vrd_tid[2*k +: 2]), in.vrd_seq[12*k +: 12]);
 
+    // the restore of a pair ends the hold of its abandoned stores
+    if (in.rst_valid === 1'b1)
+      release_abandoned(int'(in.rst_tid));
+
     // end of a restore
     if (in.rst_valid === 1'b1 && in.rst_last === 1'b1) begin
       int p;
@@ -170,7 +176,7 @@ class rcu_tb_core;
     c = next_count[p];
     back = to_bits12(c) - seq;
     halted[p] = 1;
-    resume[p] = c - back;
+    resume[p] = c - longint'(back);
     next_count[p] = resume[p];
     if ($test$plusargs("debug"))
       env.info($sformatf("core %s: pair %0d halted at %0d, resumes at %0d", name, p, c, resume[p]));
@@ -225,6 +231,8 @@ class rcu_tb_core;
       return 0;
     if (lead ? !env.run_lead[t] : !env.run_trail[t])
       return 0;
+    if (!lead && next_count[t] >= env.trail_stop[t])
+      return 0;
     if (next_count[t] >= env.stop_count[t] && !(!lead && env.fault_pending(t, 1, next_count[t], FAULT_NO_CREDIT)))
       return 0;
     if (lead && sbuf[t].size() > 0 && next_count[t] >= sbuf[t][0].count + 2040)
@@ -248,7 +256,15 @@ class rcu_tb_core;
     lead_pending = 0;
     trail_pending = 0;
     sent_now = 0;
-    if (!env.clk_reset) begin
+    if (!env.clk_reset && env.script[core].size() > 0) begin
+      t = env.script[core].pop_front();
+      if (t >= 0 && can_send(t))
+        send_group(t);
+      else if (t >= 0)
+        env.error($sformatf("core %s: scripted group of thread %0d cannot be sent", name, t));
+      log_write();
+    end
+    else if (!env.clk_reset) begin
       if (rng.below(1000) < env.send_pm[core]) begin
         for (int i = 0; i < PAIRS; i++) begin
           t = (rr + i) % PAIRS;
@@ -287,6 +303,8 @@ class rcu_tb_core;
     if (n > env.lanes && (lead || !env.oversize[core]))
       n = env.lanes;
     limit = env.stop_count[t] - first;
+    if (!lead && env.trail_stop[t] - first < limit)
+      limit = env.trail_stop[t] - first;
     if (lead && sbuf[t].size() > 0 && sbuf[t][0].count + 2040 - first < limit)
       limit = sbuf[t][0].count + 2040 - first;
     if (n > limit)
@@ -341,11 +359,22 @@ class rcu_tb_core;
       env.error($sformatf("core %s: thread %0d retired 2048 records past its oldest undrained store", name, t));
     next_count[t] = first + n;
     sent_records[t] += n;
+    send_cycles[t].push_back(env.cycle + 1);
+    if (send_cycles[t].size() > 64)
+      void'(send_cycles[t].pop_front());
     sent_now = n;
     if (lead)
       lead_pending = 1;
     else
       trail_pending = 1;
+  endfunction
+
+  // Whether a group of thread t was on the link in a given cycle
+  function bit sent_in(int t, longint cycle);
+    for (int i = 0; i < send_cycles[t].size(); i++)
+      if (send_cycles[t][i] == cycle)
+        return 1;
+    return 0;
   endfunction
 
   function void apply_fault(int t, bit lead, longint c, fault_e kind, ref rec_t r,
@@ -431,7 +460,7 @@ class rcu_tb_core;
       return;
     for (int i = 0; i < PAIRS; i++) begin
       t = (log_rr + i) % PAIRS;
-      if (!leads(t) || sbuf[t].size() == 0 || log_credits[t] == 0 || drained[t])
+      if (!leads(t) || sbuf[t].size() == 0 || log_credits[t] == 0 || drained[t] || env.drain_hold[t])
         continue;
       if (!env.model.pairs[t].enabled || env.model.mbist_mode || life[t] != env.model.pairs[t].life)
         continue;
@@ -447,6 +476,7 @@ class rcu_tb_core;
       owner_pair[s.addr] = t;
       owner_count[s.addr] = s.count;
       owner_life[s.addr] = life[t];
+      owner_released[s.addr] = 0;
       if (shared_word(s.addr)) begin
         shared_drain_t d;
         d.addr = s.addr;
@@ -484,9 +514,21 @@ class rcu_tb_core;
     if (!owner_pair.exists(a))
       return 0;
     q = owner_pair[a];
-    if (q == t || owner_life[a] != env.model.pairs[q].life)
+    if (q == t || owner_life[a] != env.model.pairs[q].life || owner_released[a])
       return 0;
     return env.obs_verified[q] < owner_count[a];
+  endfunction
+
+  // Words whose store a recovery of pair q abandoned are free from its first restore beat
+  function void release_abandoned(int q);
+    if (!halted[q])
+      return;
+    foreach (owner_pair[a])
+      if (owner_pair[a] == q && owner_life[a] == life[q] && owner_count[a] >= resume[q] && !owner_released[a]) begin
+        owner_released[a] = 1;
+        if ($test$plusargs("debug"))
+          env.info($sformatf("core %s: word %h of pair %0d released by its restore", name, a, q));
+      end
   endfunction
 
   // Drains of pair t from r on are undone by its replay

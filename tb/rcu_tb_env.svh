@@ -22,6 +22,7 @@ class rcu_tb_env;
   int errors;
   int max_errors;
   string first_error;
+  bit misses_seen[string];
   int latency_max;
   string figures[$];
   bit finished;
@@ -39,6 +40,18 @@ class rcu_tb_env;
   int log_pm[2];
   bit hold[PAIRS];
   bit oversize[2];
+  longint trail_stop[PAIRS];
+  bit drain_hold[PAIRS];
+  int script[2][$];
+
+  // clear windows of mismatches, flush answers, reservations
+  longint clear_from[PAIRS];
+  longint clear_to[PAIRS];
+  longint drained_at[PAIRS];
+  bit track_reservations;
+  int most_reserved;
+  longint mismatch_cycle[PAIRS];
+  longint mismatch_sent[PAIRS];
 
   // checkpoint macro with a stuck read bit
   bit ckpt_stuck;
@@ -79,6 +92,10 @@ class rcu_tb_env;
       drain_min[p] = 2;
       drain_max[p] = 12;
       obs_verified[p] = -1;
+      trail_stop[p] = 64'h7FFF_FFFF_FFFF;
+      clear_from[p] = -1;
+      clear_to[p] = -1;
+      drained_at[p] = -1;
     end
     for (int c = 0; c < 2; c++) begin
       group_max[c] = lane_count;
@@ -104,6 +121,17 @@ class rcu_tb_env;
       finish();
   endfunction
 
+  // A check that the unit is known to miss; +known_miss_ok reports it without failing
+  function void miss(string tag, string msg);
+    if (!$test$plusargs("known_miss_ok")) begin
+      error(msg);
+      return;
+    end
+    if (!misses_seen.exists(tag))
+      $display("KNOWN MISS [%0d] %s", cycle, msg);
+    misses_seen[tag] = 1;
+  endfunction
+
   function void figure(string name, string value);
     figures.push_back($sformatf("FIGURE %s %s", name, value));
   endfunction
@@ -125,13 +153,13 @@ class rcu_tb_env;
 
   // Pair p changes state at the bench's request
   function void unsettle(int p, int cycles);
-    if (pair_settle[p] < cycle + cycles)
-      pair_settle[p] = cycle + cycles;
+    if (pair_settle[p] < cycle + longint'(cycles))
+      pair_settle[p] = cycle + longint'(cycles);
   endfunction
 
   function void unsettle_all(int cycles);
-    if (settle_until < cycle + cycles)
-      settle_until = cycle + cycles;
+    if (settle_until < cycle + longint'(cycles))
+      settle_until = cycle + longint'(cycles);
     for (int p = 0; p < PAIRS; p++)
       unsettle(p, cycles);
   endfunction

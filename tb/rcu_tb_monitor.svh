@@ -4,6 +4,22 @@ class rcu_tb_monitor;
   rcu_tb_env env;
   bit mbist_free;
 
+  // data outputs of the last transfer, held while valid is low
+  bit vrd_known[2][2];
+  logic [14:0] vrd_last[2][2];
+  bit rst_known[2];
+  logic [262:0] rst_last[2];
+  bit rpl_known[2];
+  logic [103:0] rpl_last[2];
+  bit ras_known;
+  logic [4:0] ras_last;
+
+  // credits and records of each pair since both its clears fell
+  longint epoch_lead_crd[PAIRS];
+  longint epoch_trail_crd[PAIRS];
+  longint epoch_lead_sent[PAIRS];
+  longint epoch_trail_sent[PAIRS];
+
   function new(rcu_tb_env e);
     env = e;
   endfunction
@@ -66,12 +82,20 @@ class rcu_tb_monitor;
       end
     end
 
+    check_clear_windows(x);
     if (env.clk_reset) begin
+      forget_transfers();
       check_reset(x, s);
       return;
     end
-    for (int p = 0; p < PAIRS; p++)
+    check_holds(x, s);
+    for (int p = 0; p < PAIRS; p++) begin
+      note_drained(x, p);
+      check_epoch(x, p);
       check_pair(x, p);
+    end
+    if (env.track_reservations)
+      check_reservations();
 
     // replay only on the leading core of a recovery
     for (int c = 0; c < 2; c++) begin
@@ -96,6 +120,156 @@ class rcu_tb_monitor;
     end
   endfunction
 
+  // Data outputs hold their last transfer while valid is low
+
+  function void forget_transfers();
+    for (int c = 0; c < 2; c++) begin
+      vrd_known[c][0] = 0;
+      vrd_known[c][1] = 0;
+      rst_known[c] = 0;
+      rpl_known[c] = 0;
+    end
+    ras_known = 0;
+  endfunction
+
+  function void check_holds(core_in_t x[2], south_in_t s);
+    for (int c = 0; c < 2; c++) begin
+      for (int k = 0; k < 2; k++) begin
+        logic [14:0] v;
+        v = {x[c].vrd_tid[2*k +: 2], x[c].vrd_seq[12*k +: 12], x[c].vrd_mismatch[k]};
+        if (x[c].vrd_valid[k] === 1'b1) begin
+          vrd_last[c][k] = v;
+          vrd_known[c][k] = 1;
+        end
+        else if (vrd_known[c][k] && v !== vrd_last[c][k])
+          env.error($sformatf("core %s: verdict slot %0d fields changed from %h to %h while valid is low",
+                              core_name(c), k, vrd_last[c][k], v));
+      end
+      if (x[c].rst_valid === 1'b1) begin
+        rst_last[c] = {x[c].rst_tid, x[c].rst_index, x[c].rst_data, x[c].rst_last};
+        rst_known[c] = 1;
+      end
+      else if (rst_known[c] && {x[c].rst_tid, x[c].rst_index, x[c].rst_data, x[c].rst_last} !== rst_last[c])
+        env.error($sformatf("core %s: restore fields changed while X_rst_valid is low", core_name(c)));
+      if (x[c].rpl_valid === 1'b1) begin
+        rpl_last[c] = {x[c].rpl_addr, x[c].rpl_data};
+        rpl_known[c] = 1;
+      end
+      else if (rpl_known[c] && {x[c].rpl_addr, x[c].rpl_data} !== rpl_last[c])
+        env.error($sformatf("core %s: replay address or data changed while X_rpl_valid is low", core_name(c)));
+    end
+    if (s.ras_valid === 1'b1) begin
+      ras_last = {s.ras_class, s.ras_pair};
+      ras_known = 1;
+    end
+    else if (ras_known && {s.ras_class, s.ras_pair} !== ras_last)
+      env.error($sformatf("ras_class and ras_pair changed from %h to %h while ras_valid is low", ras_last,
+                          {s.ras_class, s.ras_pair}));
+  endfunction
+
+  // A mismatch raises the pair's clears in the next cycle for at least 4 cycles
+  function void check_clear_windows(core_in_t x[2]);
+    for (int p = 0; p < PAIRS; p++)
+      if (env.cycle >= env.clear_from[p] && env.cycle <= env.clear_to[p])
+        for (int c = 0; c < 2; c++)
+          if (x[c].ret_clear[p] !== 1'b1) begin
+            if (env.cycle == env.clear_from[p])
+              env.miss("clear_rise", $sformatf("core %s: retire clear of pair %0d low in the cycle after its mismatch verdict",
+                                               core_name(c), p));
+            else
+              env.error($sformatf("core %s: retire clear of pair %0d low %0d cycles after its mismatch verdict",
+                                  core_name(c), p, env.cycle - env.clear_from[p] + 1));
+          end
+  endfunction
+
+  // Cycle in which the leading core's drained met the unit's flush
+  function void note_drained(core_in_t x[2], int p);
+    int lead;
+    if (env.model.find_recovery(p) < 0) begin
+      env.drained_at[p] = -1;
+      return;
+    end
+    lead = env.model.pairs[p].lead_core();
+    if (env.drained_at[p] < 0 && x[lead].log_flush[p] === 1'b1 && env.cores[lead].cur.log_drained[p])
+      env.drained_at[p] = env.cycle;
+  endfunction
+
+  // No credit for a record that a clear voided, and never more than the region
+  function void check_epoch(core_in_t x[2], int p);
+    int lead;
+    int trail;
+    rcu_tb_core lc;
+    rcu_tb_core tc;
+    if (x[0].ret_clear[p] !== 1'b0 || x[1].ret_clear[p] !== 1'b0) begin
+      epoch_lead_crd[p] = 0;
+      epoch_trail_crd[p] = 0;
+      epoch_lead_sent[p] = 0;
+      epoch_trail_sent[p] = 0;
+      return;
+    end
+    lead = env.model.pairs[p].lead_core();
+    trail = 1 - lead;
+    lc = env.cores[lead];
+    tc = env.cores[trail];
+    if (lc.cur.ret_tid == 2'(p))
+      epoch_lead_sent[p] += $countones(lc.cur.ret_valid);
+    if (tc.cur.ret_tid == 2'(p))
+      epoch_trail_sent[p] += $countones(tc.cur.ret_valid);
+    epoch_lead_crd[p] += longint'(x[lead].ret_crd[4*p +: 4]);
+    epoch_trail_crd[p] += longint'(x[trail].ret_crd[4*p +: 4]);
+    if (epoch_trail_crd[p] > epoch_lead_sent[p])
+      env.error($sformatf("pair %0d: %0d trailing credits since the clear fell, for %0d leading records",
+                          p, epoch_trail_crd[p], epoch_lead_sent[p]));
+    if (epoch_lead_crd[p] > longint'(env.model.slack_entries(p)) + epoch_trail_sent[p])
+      env.error($sformatf("pair %0d: %0d leading credits since the clear fell, region %0d and %0d trailing records",
+                          p, epoch_lead_crd[p], env.model.slack_entries(p), epoch_trail_sent[p]));
+  endfunction
+
+  // Register writes credited to trailing threads and not yet verified, per lane
+  function void check_reservations();
+    int held[2][8];
+    for (int d = 0; d < 2; d++)
+      for (int l = 0; l < 8; l++)
+        held[d][l] = 0;
+    for (int p = 0; p < PAIRS; p++) begin
+      rcu_pair_model pm;
+      rcu_tb_core tc;
+      int mine[8];
+      int dir;
+      longint last;
+      pm = env.model.pairs[p];
+      tc = env.cores[1 - pm.lead_core()];
+      if (!pm.enabled || pm.state != STATE_RUNNING || pm.halted_at >= 0 || tc.halted[p] || env.model.mbist_mode)
+        continue;
+      for (int l = 0; l < 8; l++)
+        mine[l] = 0;
+      last = tc.next_count[p] + tc.ret_credits[p] - 1;
+      for (longint c = env.obs_verified[p] + 1; c <= last; c++) begin
+        rec_t r;
+        r = pm.lead_rec.exists(c) ? pm.lead_rec[c] : pm.record(c);
+        if (rec_kind(r) == KIND_REG) begin
+          int lane;
+          lane = int'(c % longint'(env.lanes));
+          mine[lane] = mine[lane] + 1;
+        end
+      end
+      dir = pm.dir();
+      for (int l = 0; l < env.lanes; l++) begin
+        if (mine[l] > RESERVE_PAIR_MAX)
+          env.miss("reservation_pair", $sformatf("pair %0d holds %0d register writes of lane %0d credited and unverified (records %0d to %0d), at most %0d",
+                                                 p, mine[l], l, env.obs_verified[p] + 1, last, RESERVE_PAIR_MAX));
+        held[dir][l] = held[dir][l] + mine[l];
+        if (mine[l] > env.most_reserved)
+          env.most_reserved = mine[l];
+      end
+    end
+    for (int d = 0; d < 2; d++)
+      for (int l = 0; l < env.lanes; l++)
+        if (held[d][l] > RESERVE_LANE_MAX)
+          env.miss("reservation_lane", $sformatf("direction %s lane %0d: %0d register writes credited and unverified, queue has %0d",
+                              d == 0 ? "AB" : "BA", l, held[d][l], RESERVE_LANE_MAX));
+  endfunction
+
   // Clk domain in reset: every port idle
   function void check_reset(core_in_t x[2], south_in_t s);
     if (env.cycle < env.settle_until)
@@ -110,6 +284,35 @@ class rcu_tb_monitor;
     end
     if (s.ras_valid !== 1'b0 || s.ras_fatal !== 1'b0 || s.mbist_done !== 1'b0 || s.mbist_fail !== 1'b0)
       env.error("RAS or MBIST outputs not idle in reset");
+  endfunction
+
+  // Flush from the cycle after the verdict until drained, then the log clear
+  function void check_recovery_ports(core_in_t x[2], int p, int lead);
+    int index;
+    longint verdict;
+    index = env.model.find_recovery(p);
+    if (index < 0 || env.model.recoveries[index].unrecoverable)
+      return;
+    verdict = env.model.recoveries[index].verdict_cycle;
+    if (env.cycle <= verdict)
+      return;
+    if ((x[0].ret_clear[p] !== 1'b1 || x[1].ret_clear[p] !== 1'b1) && env.cycle > verdict + 1)
+      env.error($sformatf("retire clear of pair %0d low during its recovery", p));
+    if (env.drained_at[p] < 0 || env.cycle <= env.drained_at[p]) begin
+      if (x[lead].log_flush[p] !== 1'b1)
+        env.error($sformatf("core %s: flush of pair %0d low %0d cycles after its mismatch verdict, before drained",
+                            core_name(lead), p, env.cycle - verdict));
+      if (x[lead].log_clear[p] !== 1'b0)
+        env.error($sformatf("core %s: log clear of pair %0d asserted in its recovery before drained",
+                            core_name(lead), p));
+    end
+    else begin
+      if (x[lead].log_flush[p] !== 1'b0)
+        env.error($sformatf("core %s: flush of pair %0d still asserted after drained was sampled",
+                            core_name(lead), p));
+      if (x[lead].log_clear[p] !== 1'b1)
+        env.error($sformatf("core %s: log clear of pair %0d low after drained was sampled", core_name(lead), p));
+    end
   endfunction
 
   // Clear, log clear and flush of pair p against its state
@@ -150,6 +353,7 @@ class rcu_tb_monitor;
       if (x[lead].log_clear[p] !== 1'b0)
         env.error($sformatf("core %s: log clear of running leading thread %0d asserted", core_name(lead), p));
     end
+    check_recovery_ports(x, p, lead);
     if (env.sb.active_pair == p && (x[0].ret_clear[p] !== 1'b1 || x[1].ret_clear[p] !== 1'b1))
       env.error($sformatf("retire clear of pair %0d low during its replay or restore", p));
     if (env.sb.active_pair == p && x[lead].log_clear[p] !== 1'b1)

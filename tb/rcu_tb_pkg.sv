@@ -6,6 +6,10 @@ package rcu_tb_pkg;
 
   import rcu_model_pkg::*;
 
+  // Checkpoint write queue of one lane: nine common entries and one per pair
+  localparam int RESERVE_LANE_MAX = 13;
+  localparam int RESERVE_PAIR_MAX = 10;
+
   // Core ports as the bench sees them
   typedef struct packed {
     logic [15:0] ret_crd;

@@ -249,20 +249,28 @@ task automatic run_limits();
   env.rpl_ready_pm[1] = 1000;
   set_profile(3, 5, 2);
 
-  // a store that drains 2040 records late, across the wrap of the compare
+  // a store held until the leading thread is 2040 records past it, then past the wrap
   for (int p = 0; p < PAIRS; p++)
     if (p != 2) begin
       env.run_lead[p] = 0;
       env.run_trail[p] = 0;
     end
   set_profile(2, 5, 2);
-  set_drain(2, 700, 700);
-  cycles(40);
   set_drain(2, 1, 4);
-  mark = lead_of(2).next_count[2];
-  wait_verified(2, mark + 2030, 20000);
-  cycles(400);
-  env.info($sformatf("pair 2 verified to %0d, oldest store waited at %0d", env.obs_verified[2], mark));
+  lead = lead_of(2);
+  env.drain_hold[2] = 1;
+  mark_cycle = env.cycle;
+  while (!(lead.sbuf[2].size() > 0 && lead.next_count[2] >= lead.sbuf[2][0].count + 2040) && !env.finished)
+    tick(mark_cycle, 20000, "leading thread stopped by its oldest undrained store");
+  count = lead.sbuf[2][0].count;
+  wait_verified(2, lead.next_count[2] - 1, 3000);
+  mark = lead.next_count[2];
+  cycles(50);
+  if (lead.next_count[2] != mark)
+    env.error($sformatf("pair 2: leading thread went on to %0d past its store %0d", lead.next_count[2], count));
+  env.info($sformatf("pair 2 verified to %0d, store %0d drains now", env.obs_verified[2], count));
+  env.drain_hold[2] = 0;
+  wait_verified(2, (env.obs_verified[2] / 4096 + 1) * 4096 + 200, 20000);
   recover(2, 1, FAULT_DATA, 30);
   for (int p = 0; p < PAIRS; p++) begin
     env.run_lead[p] = 1;
@@ -282,11 +290,56 @@ task automatic run_limits();
   quiesce(4'hF);
 endtask
 
+// Writes and reads of REGION 2 addressed during a reset and just after it
+task automatic case_address_in_reset(bit clk_domain);
+  bit [31:0] values[4];
+  values[0] = env.model.region_word(7'd64, 2'd0, 9'd256, 2'd0);
+  values[1] = env.model.region_word(7'd80, 2'd0, 9'd320, 2'd0);
+  values[2] = env.model.region_word(7'd64, 2'd2, 9'd256, 2'd2);
+  values[3] = env.model.region_word(7'd64, 2'd1, 9'd256, 2'd1);
+  env.info($sformatf("case ahb_address_phase_in_reset, %s", clk_domain ? "rst_n" : "hrst_n"));
+  fork
+    if (clk_domain)
+      clk_reset(30);
+    else
+      hclk_reset(10);
+    begin
+      hcycles(3);
+      void'(ahb.push(0, 1, 8'h08, 32'h1));
+      region_pair(values[0]);
+    end
+  join
+  for (int i = 1; i < 4; i++) begin
+    hcycles(1);
+    region_pair(values[i]);
+  end
+  if (clk_domain)
+    clk_reset_end();
+  else begin
+    hcycles(3);
+    env.hclk_reset = 0;
+  end
+  mark_cycle = env.cycle;
+  while (!ahb.idle() && !env.finished)
+    tick(mark_cycle, 4000, "transfers addressed in the reset");
+  env.model.write_region(2, values[3]);
+  reg_check(REG_REGION + 8);
+endtask
+
+function automatic void region_pair(bit [31:0] value);
+  int id;
+  void'(ahb.push(1, 1, REG_REGION + 8, value));
+  id = ahb.push(1, 0, REG_REGION + 8, 0);
+  ahb.expect_read(id, value, 32'hFFFF_FFFF);
+endfunction
+
 // Each reset alone in mid-traffic, and an access right after each
 task automatic run_resets();
   int id;
   int id_other;
   longint mark;
+  case_address_in_reset(0);
+  case_address_in_reset(1);
   start_all(4'b0110, 5, 2);
   cycles(300);
 
@@ -635,4 +688,338 @@ task automatic run_recovery();
   done = env.recoveries_done;
   recover(1, 0, FAULT_DATA);
   quiesce(4'hF);
+endtask
+
+// Scenarios of the protocol models, each at full size
+
+// Enable the pairs in mask from a fresh start and wait past their start phase
+task automatic start_pairs(bit [3:0] enable, bit [3:0] lead_b);
+  write_ctrl(4'h0, lead_b);
+  write_ctrl(enable, lead_b);
+  cycles(2);
+  for (int p = 0; p < PAIRS; p++)
+    if (enable[p])
+      wait_verified(p, 80);
+endtask
+
+// Bring the pairs in mask to rest, then disable every pair and clear the knobs
+task automatic end_scenario(bit [3:0] mask, bit [3:0] lead_b);
+  quiesce(mask);
+  write_ctrl(4'h0, lead_b);
+  for (int p = 0; p < PAIRS; p++) begin
+    env.model.pairs[p].profile.unforce();
+    set_profile(p, 5, 2);
+    set_drain(p, 2, 24);
+    env.model.pairs[p].profile.shared_per16 = 0;
+    env.run_lead[p] = 1;
+    env.run_trail[p] = 1;
+    env.trail_stop[p] = 64'h7FFF_FFFF_FFFF;
+    env.stop_count[p] = 64'h7FFF_FFFF_FFFF;
+    env.drain_hold[p] = 0;
+  end
+  env.track_reservations = 0;
+  cycles(20);
+endtask
+
+// Wait for the next mismatch verdict of pair p
+task automatic wait_mismatch(int p, longint after);
+  longint start;
+  start = env.cycle;
+  while (env.mismatch_cycle[p] <= after && !env.finished)
+    tick(start, 8000, $sformatf("mismatch verdict of pair %0d", p));
+endtask
+
+// Straggler groups, shortest clear, dropped group, stale slack write
+task automatic case_straggler();
+  longint count;
+  longint n;
+  longint mark;
+  longint r;
+  env.info("case straggler_group_after_mismatch, clear_minimum_length, dropped_group_writeback, stale_slack_write_after_clear");
+  write_ctrl(4'h0, 4'b1110);
+  write_region(0, env.model.region_word(7'd0, 2'd0, 9'd0, 2'd1));
+  set_profile(0, 5, 0);
+  start_pairs(4'b0001, 4'b1110);
+  wait_verified(0, 400);
+
+  // both threads at full rate, the trailing group of cycle n differs
+  count = core_b.next_count[0] + 48;
+  mark = env.cycle;
+  env.add_fault(0, 1, count, FAULT_DATA);
+  wait_mismatch(0, mark);
+  n = env.mismatch_sent[0];
+  r = core_a.resume[0];
+  env.run_lead[0] = 0;
+  for (longint c = n + 1; c <= n + 6; c++)
+    if (!core_b.sent_in(0, c))
+      env.error($sformatf("scenario: core B sent no pair 0 group in cycle %0d after the faulty one in %0d", c, n));
+  if (!core_a.sent_in(0, n + 5))
+    env.error($sformatf("scenario: core A sent no leading group of pair 0 in cycle %0d", n + 5));
+
+  // after the restart the leading thread gets exactly its region
+  recover_wait(env.recoveries_done);
+  mark_cycle = env.cycle;
+  while ((a_ret_clear[0] !== 1'b0 || b_ret_clear[0] !== 1'b0) && !env.finished)
+    tick(mark_cycle, 2000, "clear release after the recovery");
+  cycles(40);
+  if (core_a.ret_credits[0] != env.model.slack_entries(0) || core_b.ret_credits[0] != 0)
+    env.error($sformatf("after the restart: leading credits %0d (region %0d), trailing credits %0d",
+                        core_a.ret_credits[0], env.model.slack_entries(0), core_b.ret_credits[0]));
+  env.run_lead[0] = 1;
+
+  // the pair runs on from r
+  wait_verified(0, r + 800, 3000);
+  quiesce(4'b0001);
+  reg_check(REG_VERIFIED);
+  resume_pairs(4'b0001);
+  end_scenario(4'b0001, 4'b1110);
+  write_region(0, env.model.region_word(7'd0, 2'd1, 9'd0, 2'd1));
+endtask
+
+// Groups of one pair in consecutive cycles, with and without a mismatch
+task automatic case_bypass();
+  env.info("case consecutive_groups_bypass");
+  set_profile(0, 5, 0);
+  set_profile(1, 5, 0);
+  start_pairs(4'b0011, 4'b0000);
+  for (int round = 0; round < 2; round++) begin
+    longint t0;
+    longint t1;
+    longint n;
+    t0 = ((core_b.next_count[0] + 64) / 8) * 8;
+    t1 = ((core_b.next_count[1] + 16) / 8) * 8;
+    env.trail_stop[0] = t0;
+    env.trail_stop[1] = t1;
+    mark_cycle = env.cycle;
+    while ((core_b.next_count[0] != t0 || core_b.next_count[1] != t1 || core_b.ret_credits[0] < 32 ||
+            core_b.ret_credits[1] < 8) && !env.finished)
+      tick(mark_cycle, 3000, "trailing threads aligned");
+    if (round == 1)
+      env.add_fault(0, 1, t0 + 3, FAULT_DATA);
+    env.trail_stop[0] = 64'h7FFF_FFFF_FFFF;
+    env.trail_stop[1] = 64'h7FFF_FFFF_FFFF;
+    env.script[1] = '{0, 0, 1, 0};
+    n = env.cycle + 1;
+    cycles(12);
+    if (round == 0 && env.obs_verified[0] < t0 + 23)
+      env.error($sformatf("pair 0 verified to %0d after its groups to %0d", env.obs_verified[0], t0 + 23));
+    if (env.obs_verified[1] < t1 + 7)
+      env.error($sformatf("pair 1 verified to %0d after its group to %0d", env.obs_verified[1], t1 + 7));
+    env.info($sformatf("groups of pairs 0, 0, 1, 0 from cycle %0d, pair 0 from record %0d", n, t0));
+    if (round == 1)
+      wait_recoveries();
+  end
+  end_scenario(4'b0011, 4'b0000);
+endtask
+
+// A stalled trailing thread keeps its reservations, the other pair goes on
+task automatic case_stalled_reservations();
+  longint last;
+  env.info("case stalled_trailing_thread_reservations");
+  set_profile(0, 16, 0);
+  set_profile(1, 16, 0);
+  start_pairs(4'b0011, 4'b0000);
+  env.track_reservations = 1;
+  cycles(200);
+  env.run_trail[0] = 0;
+  for (int window = 0; window < 20; window++) begin
+    last = env.obs_verified[1];
+    cycles(100);
+    if (env.obs_verified[1] <= last)
+      env.error($sformatf("pair 1 made no progress in 100 cycles with pair 0's trailing thread stalled (at %0d)",
+                          last));
+  end
+  env.info($sformatf("pair 0 stalled: trailing thread holds %0d credits, at most %0d register writes of a lane",
+                     core_b.ret_credits[0], env.most_reserved));
+
+  // disable the stalled pair, then start it again
+  write_ctrl(4'b0010, 4'b0000);
+  env.run_trail[0] = 1;
+  last = env.obs_verified[1];
+  cycles(100);
+  if (env.obs_verified[1] <= last)
+    env.error("pair 1 stopped when pair 0 was disabled");
+  write_ctrl(4'b0011, 4'b0000);
+  wait_verified(0, 300);
+  end_scenario(4'b0011, 4'b0000);
+endtask
+
+// Two pairs that contend for the common part of every lane, one register bank
+task automatic case_reservation_race();
+  env.info("case reservation_same_cycle");
+  for (int p = 0; p < 2; p++) begin
+    set_profile(p, 16, 0);
+    env.model.pairs[p].profile.dest_and = 60;
+  end
+  set_profile(2, 5, 0);
+  set_profile(3, 5, 0);
+  env.run_lead[2] = 0;
+  env.run_trail[2] = 0;
+  env.run_lead[3] = 0;
+  env.run_trail[3] = 0;
+  start_pairs(4'b0011, 4'b0000);
+  write_ctrl(4'b1111, 4'b0000);
+  env.track_reservations = 1;
+  cycles(1000);
+  env.run_lead[2] = 1;
+  env.run_trail[2] = 1;
+  wait_verified(2, 100, 3000);
+  env.info($sformatf("at most %0d register writes of one pair credited and unverified in a lane", env.most_reserved));
+  env.track_reservations = 0;
+
+  // the checkpoint after the contention
+  recover(0, 1, FAULT_DATA);
+  recover(1, 1, FAULT_DATA);
+  recover(2, 0, FAULT_DATA);
+  env.run_lead[3] = 1;
+  env.run_trail[3] = 1;
+  end_scenario(4'b0111, 4'b0000);
+endtask
+
+// Writes of one register from two lanes while the lanes are unevenly loaded
+task automatic case_bank_order();
+  rcu_profile prof;
+  env.info("case checkpoint_bank_order");
+  for (int p = 1; p < PAIRS; p++) begin
+    set_profile(p, 16, 0);
+    env.model.pairs[p].profile.reg_lanes = 8'hF0;
+    env.model.pairs[p].profile.dest_and = 60;
+    env.model.pairs[p].profile.dest_or = 1;
+  end
+  set_profile(0, 4, 0);
+  prof = env.model.pairs[0].profile;
+  write_ctrl(4'h0, 4'b0000);
+  prof.force_reg(1006, 5);
+  prof.force_none(1007);
+  prof.force_none(1008);
+  prof.force_reg(1009, 5);
+  env.trail_stop[0] = 1010;
+  start_pairs(4'b1111, 4'b0000);
+  wait_verified(0, 1009, 8000);
+  env.add_fault(0, 1, 1010, FAULT_DATA);
+  env.trail_stop[0] = 64'h7FFF_FFFF_FFFF;
+  wait_recoveries();
+  end_scenario(4'b1111, 4'b0000);
+endtask
+
+// Verified store drained after the mismatch, while the flush is up
+task automatic case_late_verified_store();
+  longint b;
+  longint mark;
+  longint credits;
+  longint writes;
+  env.info("case recovery_verified_store_drains_late");
+  set_profile(0, 5, 2);
+  set_drain(0, 40, 60);
+  start_pairs(4'b0001, 4'b0000);
+  wait_verified(0, 200);
+  b = core_a.next_count[0] + 40;
+  env.model.pairs[0].profile.force_store(b + 90, {4'h0, 8'h00, 8'h0, 20'h0_0007}, 8'hFF);
+  env.trail_stop[0] = b + 100;
+  mark_cycle = env.cycle;
+  while (core_a.next_count[0] < b + 80 && !env.finished)
+    tick(mark_cycle, 2000, "leading thread near the store");
+  env.drain_hold[0] = 1;
+  wait_verified(0, b + 99, 3000);
+  if (core_a.sbuf[0].size() == 0 || core_a.sbuf[0][core_a.sbuf[0].size() - 1].count < b + 90)
+    env.error($sformatf("scenario: store %0d not waiting in core A's store queue", b + 90));
+
+  // trailing record b+100 differs, then core A drains what is left
+  mark = env.cycle;
+  writes = env.late_log_writes;
+  env.add_fault(0, 1, b + 100, FAULT_DATA);
+  env.trail_stop[0] = 64'h7FFF_FFFF_FFFF;
+  wait_mismatch(0, mark);
+  cycles(3);
+  env.drain_hold[0] = 0;
+  credits = 0;
+  mark_cycle = env.cycle;
+  while (env.drained_at[0] < 0 && !env.finished) begin
+    tick(mark_cycle, 3000, "drained after the late stores");
+    if (a_log_crd[0] === 1'b1)
+      credits++;
+  end
+  env.info($sformatf("pair 0: %0d log writes after the mismatch verdict, %0d log credits before drained",
+                     env.late_log_writes - writes, credits));
+  if (env.late_log_writes == writes)
+    env.error("scenario: no log write after the mismatch verdict");
+  if (credits == 0)
+    env.error("no log credit returned between the flush and drained");
+  recover_wait(env.recoveries_done);
+  end_scenario(4'b0001, 4'b0000);
+endtask
+
+// A word that two pairs store to, one of them rolled back; then two recoveries around it
+task automatic case_common_word();
+  bit [39:0] word;
+  longint c0;
+  longint c1;
+  longint mark;
+  longint done;
+  int first;
+  env.info("case common_word_rollback, recovery_order_common_word");
+  set_profile(0, 5, 2);
+  set_profile(1, 5, 2);
+  set_drain(0, 2, 6);
+  set_drain(1, 2, 6);
+  word = env.model.pairs[0].profile.shared_addr;
+  start_pairs(4'b0011, 4'b0000);
+  for (int round = 0; round < 3; round++) begin
+    // pair 1's store drains unverified, pair 0's store waits behind it
+    c1 = core_a.next_count[1] + 30;
+    env.model.pairs[1].profile.force_store(c1, word, round == 1 ? 8'h0F : 8'hFF);
+    env.run_trail[1] = 0;
+    mark_cycle = env.cycle;
+    while (!(core_a.owner_pair.exists(word) && core_a.owner_pair[word] == 1 && core_a.owner_count[word] == c1) &&
+           !env.finished)
+      tick(mark_cycle, 3000, $sformatf("pair 1's store %0d drained into the common word (leading at %0d, %0d stores waiting, %0d log credits)",
+                                       c1, core_a.next_count[1], core_a.sbuf[1].size(), core_a.log_credits[1]));
+    c0 = core_a.next_count[0] + 20;
+    env.model.pairs[0].profile.force_store(c0, word, round == 1 ? 8'hF0 : 8'hFF);
+    wait_verified(0, c0 + 16, 3000);
+    if (core_a.sbuf[0].size() == 0 || core_a.sbuf[0][0].count != c0)
+      env.error($sformatf("scenario: pair 0's store %0d is not held behind pair 1's", c0));
+    done = env.recoveries_done;
+    if (round < 2) begin
+      // pair 1 rolls back, then pair 0's store drains
+      env.add_fault(1, 1, c1, FAULT_DATA);
+      env.run_trail[1] = 1;
+      recover_wait(done);
+    end
+    else begin
+      // pair 0 waits for drained behind the held word when pair 1 fails too
+      mark = env.cycle;
+      env.add_fault(0, 1, core_b.next_count[0] + 16, FAULT_DATA);
+      wait_mismatch(0, mark);
+      cycles(60);
+      if (env.drained_at[0] >= 0)
+        env.error("scenario: pair 0 answered drained with its verified store held");
+      env.add_fault(1, 1, c1, FAULT_DATA);
+      env.run_trail[1] = 1;
+      mark_cycle = env.cycle;
+      while (env.recoveries_done < done + 2 && !env.finished)
+        tick(mark_cycle, 8000, "both recoveries around the common word");
+      first = sb.order_log.size() >= 2 ? sb.order_log[sb.order_log.size() - 2] : -1;
+      if (first != 1)
+        env.error($sformatf("recovery of pair %0d ran first, pair 1 answered drained first", first));
+      wait_recoveries();
+    end
+    cycles(200);
+    quiesce(4'b0011);
+    resume_pairs(4'b0011);
+    env.run_trail[1] = 1;
+  end
+  end_scenario(4'b0011, 4'b0000);
+endtask
+
+task automatic run_protocol();
+  case_straggler();
+  case_bypass();
+  case_late_verified_store();
+  case_common_word();
+  if (LANES == 8) begin
+    case_stalled_reservations();
+    case_reservation_race();
+    case_bank_order();
+  end
 endtask

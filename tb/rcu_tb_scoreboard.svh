@@ -12,6 +12,7 @@ class rcu_tb_scoreboard;
 
   longint ras_events;
   longint fatal_since;
+  int order_log[$];
 
   function new(rcu_tb_env e);
     env = e;
@@ -117,6 +118,10 @@ class rcu_tb_scoreboard;
     end
     else begin
       env.mismatches++;
+      env.mismatch_cycle[e.v.pair] = env.cycle;
+      env.mismatch_sent[e.v.pair] = e.sent;
+      env.clear_from[e.v.pair] = env.cycle + 1;
+      env.clear_to[e.v.pair] = env.cycle + 4;
       if (e.v.unrecoverable)
         env.info($sformatf("mismatch verdict in the start phase: pair %0d stops", e.v.pair));
       else
@@ -128,7 +133,8 @@ class rcu_tb_scoreboard;
     end
   endfunction
 
-  // Recovery: which one runs, and in the order of arrival
+  // Recovery: which one runs, in the order in which drained arrived. Verdicts of one
+  // cycle may run in either order.
   function int take_recovery(int p);
     int index;
     index = env.model.find_recovery(p);
@@ -137,9 +143,18 @@ class rcu_tb_scoreboard;
     if (active_pair < 0) begin
       rcu_model m;
       m = env.model;
-      if (index != 0 && m.recoveries[index].verdict_cycle != m.recoveries[0].verdict_cycle)
-        env.error($sformatf("recovery of pair %0d ran before the older one of pair %0d",
-                            p, m.recoveries[0].pair));
+      if (env.drained_at[p] < 0)
+        env.error($sformatf("recovery of pair %0d replays or restores before its drained was sampled", p));
+      foreach (m.recoveries[i]) begin
+        int q;
+        q = m.recoveries[i].pair;
+        if (q != p && m.recoveries[i].verdict_cycle != m.recoveries[index].verdict_cycle && env.drained_at[q] >= 0 &&
+            (env.drained_at[p] < 0 || env.drained_at[q] < env.drained_at[p]))
+          env.error($sformatf("recovery of pair %0d ran before pair %0d, whose drained came %0d cycles earlier",
+                              p, q, env.drained_at[p] < 0 ? 0 : env.drained_at[p] - env.drained_at[q]));
+      end
+      if (order_log.size() < 16)
+        order_log.push_back(p);
       active_pair = p;
       active_since = env.cycle;
     end
@@ -179,22 +194,31 @@ class rcu_tb_scoreboard;
     int index;
     int p;
     replay_t w;
+    // the port carries no pair: take the running recovery, else the first that answered drained
     p = -1;
     if (active_pair >= 0)
       p = active_pair;
     else
+      foreach (env.model.recoveries[i]) begin
+        int q;
+        q = env.model.recoveries[i].pair;
+        if (env.model.recoveries[i].dir == c && env.drained_at[q] >= 0 &&
+            (p < 0 || env.drained_at[q] < env.drained_at[p]))
+          p = q;
+      end
+    if (p < 0)
       foreach (env.model.recoveries[i])
         if (p < 0 && env.model.recoveries[i].dir == c)
           p = env.model.recoveries[i].pair;
     if (p < 0) begin
-      env.error($sformatf("core %s: replay write %h without a recovery", c ? "B" : "A", addr));
+      env.error($sformatf("core %s: replay write %h without a recovery", c != 0 ? "B" : "A", addr));
       return;
     end
     index = take_recovery(p);
     if (index < 0)
       return;
     if (env.model.recoveries[index].dir != c) begin
-      env.error($sformatf("replay of pair %0d on core %s, which trails", p, c ? "B" : "A"));
+      env.error($sformatf("replay of pair %0d on core %s, which trails", p, c != 0 ? "B" : "A"));
       return;
     end
     plan(index, c);

@@ -296,6 +296,7 @@ module vidalia_rcu_tb;
   // CTRL write: disabled pairs stop at once, the model follows at completion
   task automatic write_ctrl(bit [3:0] enable, bit [3:0] lead_b);
     bit [31:0] value;
+    int lives[PAIRS];
     value = {24'h0, lead_b, enable};
     for (int p = 0; p < PAIRS; p++) begin
       if (env.model.cfg_enable[p] && !enable[p]) begin
@@ -306,9 +307,13 @@ module vidalia_rcu_tb;
       end
       env.unsettle(p, 400);
     end
+    for (int p = 0; p < PAIRS; p++)
+      lives[p] = env.model.pairs[p].life;
     reg_write(REG_CTRL, value);
     env.model.write_ctrl(value);
     for (int p = 0; p < PAIRS; p++) begin
+      if (env.model.pairs[p].life != lives[p])
+        env.obs_verified[p] = -1;
       env.hold[p] = 0;
       env.pair_settle[p] = env.cycle + 24;
     end
@@ -593,6 +598,9 @@ module vidalia_rcu_tb;
   task automatic mbist_exit();
     tst_mbist_en = 0;
     env.model.set_mbist_mode(0);
+    for (int p = 0; p < PAIRS; p++)
+      if (env.model.pairs[p].enabled)
+        env.obs_verified[p] = -1;
     env.unsettle_all(24);
   endtask
 
@@ -714,6 +722,7 @@ module vidalia_rcu_tb;
       "mbist": run_mbist();
       "mbist_fault": run_mbist_fault();
       "recovery": run_recovery();
+      "protocol": run_protocol();
       default: env.error($sformatf("unknown test %s", test));
     endcase
 
