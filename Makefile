@@ -3,6 +3,7 @@
 SHELL := /bin/bash
 
 include tools/tools.mk
+include tools/equiv.mk
 include flow/flow.mk
 
 SIGNOFF_CONFIG := signoff/vidalia_rcu.toml
@@ -40,7 +41,7 @@ early: $(FLOW_DIR)/4_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(SIGNOFF_OUT)/early
 
 # Own checks of the targets that the sign-off command does not measure
-CHECK_STAGE   ?= 6_route
+CHECK_STAGE   ?= 6_final
 CHECK_NETLIST ?= $(FLOW_DIR)/$(CHECK_STAGE).v
 CHECK_DEF     ?= $(FLOW_DIR)/$(CHECK_STAGE).def
 VIEWER_RUN     = $(VIEWER) -no_splash -exit -threads 4
@@ -76,7 +77,29 @@ CI_STAGE ?= route
 ci: ci-function ci-flow early check-floorplan equiv
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_function
 
 ci-flow:
 	$(MAKE) $(CI_STAGE)
+
+# Rebuild to GDS, then the sign-off command and the own checks
+# A whole run of the command does not fit 48 GB at this size, so its groups run one after another,
+# each in a folder of its own; SIGNOFF_GROUPS= (empty) runs it whole.
+SIGNOFF_GROUPS ?= function logic timing layout decks project
+
+signoff:
+	$(MAKE) gds ir final-timing final-picture views
+	@set -e; if [ -z "$(SIGNOFF_GROUPS)" ]; then \
+		signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --out $(SIGNOFF_OUT)/whole; \
+	else \
+		status=0; \
+		for group in $(SIGNOFF_GROUPS); do \
+			signoff run $(SIGNOFF_CONFIG) -j 2 -D flow=$(FLOW_DIR) --only $$group --out $(SIGNOFF_OUT)/$$group || status=1; \
+		done; \
+		exit $$status; \
+	fi
+	$(MAKE) checks CHECK_STAGE=6_final
+
+# Layout picture of the README, from the final layout's picture
+doc/layout.png: $(FLOW_DIR)/6_final.png
+	convert $< -resize 420x -colors 64 -strip $@

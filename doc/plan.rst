@@ -7,7 +7,8 @@ leading on one core and trailing on the other, in the chip-level redundant
 threading of "Detailed Design and Evaluation of Redundant Multithreading
 Alternatives", sections 2 and 5, and has one unit per core pair. The unit is
 one flat ASAP7 block, ``vidalia_rcu``, at 1.4 GHz (``clk``, 714 ps), with 44
-SRAM macros and about 85,000 cells (estimate). What it does at its ports is
+SRAM macros and 136,838 cells after synthesis, of which 43,443 are registers
+(run 08 of the run records), against a first estimate of 85,000. What it does at its ports is
 specified in "Vidalia-RCU interface". This document gives the design behind
 it, its budgets, and its floorplan and clocking.
 
@@ -367,8 +368,8 @@ Test
 
 Scan uses SDFHx1, whose only output is QN, swapped in after the floorplan and
 stitched by location after a first global placement into 24 chains, one per
-``tst_si[k]`` and ``tst_so[k]``. With about 26,000 registers (estimate) a chain
-holds about 1,080 flops, and the chains stay within 5% of each other in
+``tst_si[k]`` and ``tst_so[k]``. With 43,443 registers a chain holds 1,810 or
+1,811 flops (run 08), and the chains stay within 5% of each other in
 length. A chain that holds hclk registers has a lockup latch where the clock
 changes, and no chain ends on the first stage of a synchronizer. In scan mode
 ``tst_mode`` enables every clock gate and bypasses the reset synchronizers.
@@ -409,15 +410,18 @@ Outline
 
 The die stands between the two cores and is 1.5 times as tall as wide, sized
 for 62% starting utilization, taken as the standard-cell area of the
-scan-inserted netlist plus the macro area, over the core area. From the area
-estimate below the core is about 184 x 276 um. The floorplan check in CI holds
+scan-inserted netlist plus the macro area, over the core area. The netlist of
+run 08 holds 25,230 um2 of standard cells with every flop counted as SDFHx1,
+and the macros 16,479 um2, so the core is 211.680 x 317.520 um (starting
+utilization 0.6206) inside a die of 216.000 x 324.000 um. The floorplan check in CI holds
 the placed design to the ratio and the utilization.
 
 Regions
 ~~~~~~~
 
 The regions follow the data flow from west to east. Coordinates are in um
-from the core's south-west corner, for the first cut.
+from the core's south-west corner, as the floorplan script cuts them for
+run 08.
 
 .. list-table::
    :header-rows: 1
@@ -425,21 +429,21 @@ from the core's south-west corner, for the first cut.
 
    * - region
      - content
-   * - x 0 to 30
+   * - x 0 to 40.2
      - core A's ingest and port registers, restore output registers, and A's
        two log macros in the south part
-   * - x 30 to 82
+   * - x 40.2 to 92.2
      - slack AB, 16 macros in three columns of 6, 5 and 5, with a 9 um pin
        channel east of each column for its collars, write, read-address and
        compare registers, compare lanes and hold buffers
-   * - x 82 to 102
+   * - x 92.2 to 119.5
      - verdict logic and verdict output registers of both directions,
        recovery sequencer
-   * - x 102 to 154
+   * - x 119.5 to 171.5
      - slack BA, the mirror image of slack AB
-   * - x 154 to 184
+   * - x 171.5 to 211.7
      - core B's mirror image of the west region
-   * - y 0 to 56
+   * - y 0 to 96.1
      - checkpoint banks in a row below the verdict logic, AHB slave, MBIST
        controllers, RAS, test logic
 
@@ -504,16 +508,16 @@ Pins
      - 147
      - clocks, resets, AHB-Lite, RAS, test and scan
 
-At 276 um, the west edge offers about 2,870 M4 and 2,150 M6 slots at one pin
-every second track, so the core edges are about a third full. The pin orders
+At 317.5 um, the west edge offers about 3,300 M4 and 2,480 M6 slots at one pin
+every second track, so the core edges are about 28% full. The pin orders
 of both core edges are committed as files that the integrator receives.
 
 Routing and power
 ~~~~~~~~~~~~~~~~~
 
 Signals route up to M7. The retire buses cross the slack columns on M6, where
-a 202 um column of six macros offers about 3,150 tracks for 2,048 bits, or
-65%. The columns are kept as tall as the die allows for that reason.
+a column of six macros, about 217 um tall, offers about 3,390 M6 tracks for
+2,048 bits, or 60%. The columns are kept as tall as the die allows for that reason.
 
 Power straps are on M8 and M9 over the standard-cell rails, with a macro grid
 that joins each macro's M4 supply pins. Static IR drop stays within 3% per
@@ -529,22 +533,22 @@ together, with non-default rules on its trunk. Its insertion delay is at most
 380 ps and its skew at most 60 ps, to match the cores' port flops. ``hclk``
 has its own small tree in the south band.
 
-Area estimate
--------------
+Area
+----
 
 .. list-table::
    :header-rows: 1
    :widths: 50 20 30
 
-   * - item
+   * - item (run 08)
      - count
      - area (um2)
-   * - registers, SDFHx1 at 0.3645 um2
-     - 26,000
-     - 9,480
-   * - other cells, about 0.085 um2 each
-     - 65,000
-     - 5,525
+   * - registers, as SDFHx1 at 0.3645 um2
+     - 43,443
+     - 15,835
+   * - other cells after synthesis
+     - 93,395
+     - 9,395
    * - fakeregfile_128x64
      - 32
      - 8,990
@@ -556,16 +560,28 @@ Area estimate
      - 5,618
    * - total
      - 
-     - 31,490
+     - 41,709
    * - core at 62%
      - 
-     - 50,790
+     - 67,212
 
-The other cells are the 59,000 logic cells of the estimate and about 6,000
-hold buffers, one to five on each of about 3,700 macro inputs. A core of
-50,790 um2 at 1.5 times as tall as wide is 184 x 276 um. SLVT cells stay at
-most 28% of the cells.
+The registers are 1.7 times the first estimate of 26,000. Most of the
+difference is the checkpoint write queues (104 entries of about 90 bits a
+direction, where the first cut had 48 of 72) and the three copies of each
+trailing record that the compare lanes hold at n+2, n+3 and n+4. The final
+layout holds 181,856 cells (45,998 um2, 68% of the core) with the clock tree,
+hold and repair buffers and tie cells. SLVT cells stay at most 28% of the
+cells.
 
-``LANES`` is 8 in this estimate. At 4 the slack macros halve and the cell count
-drops by about 40%, and ``LANES`` may go down to 4 if the first synthesis
-shows that 8 does not fit.
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit b8f7ee6. The outline that it gives at 62%
+starting utilization and 1.5 times as tall as wide is a die of 216.000 x
+324.000 um (69,984 um2) around a core of 211.680 x 317.520 um (67,212 um2).
+Later RTL changes need a reason from a report, a review or a failing test.
+
+``LANES`` is 8. Below 8 a direction cannot verify 8 records a cycle, which the
+specification requires, so the planned size is corrected instead of the lane
+count (run 01). At this size a whole sign-off run does not fit the 48 GB build
+machine, so its checks run by group (run 07).

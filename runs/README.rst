@@ -1,0 +1,94 @@
+Runs
+====
+
+Every run that decided something has a record in this folder. Figures are at
+the slow corner (SS) unless a column says otherwise; WNS and TNS are of the
+func mode, with the mbist mode in parentheses where it differs. Hold is the
+fast corner's where the run loaded it. Overflow counts global-routing edges
+without a free track. DRC is the router's count. Area is the standard-cell
+area with the macros (16,479 um2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 16 14 12 12 9 8 8 9 6
+
+   * - record
+     - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - RTL
+   * - 01
+     - first synthesis
+     - synthesis
+     - -97 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 36,532
+     - 2741d36
+   * - 02
+     - repair in both modes
+     - placement
+     - +16 (-143)
+     - 0
+     - 
+     - 
+     - 
+     - about 41,000
+     - before 2741d36
+   * - 03
+     - mask fan-out
+     - placement
+     - +12.4 (-205.9)
+     - 0 (-34,399)
+     - -0.1 (SS)
+     - 
+     - 
+     - 41,195
+     - 2741d36
+   * - 03
+     - mask copies
+     - clock tree
+     - +5.4 (-8.4)
+     - 0 (-8.4)
+     - -0.1 (SS)
+     - 
+     - 
+     - 
+     - d8d54cd
+   * - 06
+     - first routing
+     - detailed route
+     - 
+     - 
+     - 
+     - 
+     - 4,988
+     - 
+     - before 6ea7f81
+   * - 07
+     - whole sign-off
+     - out of memory
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - before 6ea7f81
+   * - 08
+     - release candidate
+     - GDS
+     - +4.2 (-0.1)
+     - 0 (-0.1)
+     - +7.3
+     - 0
+     - 0
+     - 45,998
+     - b8f7ee6
