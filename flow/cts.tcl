@@ -1,5 +1,6 @@
 # Vidalia-RCU clock tree
 
+set flow_corners {slow fast}
 source flow/setup.tcl
 load_stage 4_place
 set block [ord::get_db_block]
@@ -98,7 +99,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
 
-# Setup at the slow corner, MBIST mode first
+# Setup at both corners, MBIST mode first
 set_case_analysis 1 [get_ports tst_mbist_en]
 repair_timing -setup
 set_case_analysis 0 [get_ports tst_mbist_en]
@@ -106,14 +107,15 @@ repair_timing -setup
 
 # Hold with the test controls free
 # Scan shift and MBIST paths exist only with tst_scan_en or tst_mbist_en set, so hold is repaired over all modes
-# at once. Only the slow corner is loaded: the margin stands in for the fast corner, which sign-off judges.
+# at once. The fast corner binds. The 5 ps margin covers the difference between estimated and extracted wires.
 set test_controls [get_ports {tst_mode tst_scan_en tst_mbist_en}]
 unset_case_analysis $test_controls
-repair_timing -hold -hold_margin 20
+repair_timing -hold -hold_margin 5
 set_case_analysis 0 $test_controls
 
 detailed_placement
 check_placement
+report_corners 5_cts
 
 save_stage 5_cts
 write_def $flow_dir/5_cts.def

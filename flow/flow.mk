@@ -4,6 +4,7 @@ DESIGN_TOP   := vidalia_rcu
 FLOW_DIR     ?= build/flow
 RTL_FILELIST ?= rtl/rtl.f
 VIEWER       ?= openroad
+LAYOUT_VIEWER ?= klayout
 export FLOW_DIR
 
 FLOW_NETLIST := $(FLOW_DIR)/1_synth/$(DESIGN_TOP).v
@@ -14,7 +15,8 @@ FLOW_COMMON  := flow/setup.tcl $(wildcard constraints/*.sdc)
 run_stage = @mkdir -p $(FLOW_LOGS) && echo "flow: $(1)" && \
 	$(2) > $(FLOW_LOGS)/$(1).log 2>&1 || (tail -30 $(FLOW_LOGS)/$(1).log; exit 1)
 
-.PHONY: synth floorplan pdn place place-reports place-picture cts cts-reports route check-floorplan
+.PHONY: synth floorplan pdn place place-reports place-picture cts cts-reports route check-floorplan \
+	final final-timing gds final-picture ir views
 
 synth: $(FLOW_NETLIST)
 $(FLOW_NETLIST): $(RTL_FILELIST) $(shell sed -e 's|//.*||' -e 's|#.*||' $(RTL_FILELIST) 2>/dev/null | grep -v '^+') \
@@ -58,11 +60,60 @@ $(FLOW_DIR)/reports/5_cts_%.txt: $(FLOW_DIR)/5_cts.odb flow/report.tcl $(FLOW_CO
 route: $(FLOW_DIR)/6_route.odb
 $(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/5_cts.odb flow/route.tcl $(FLOW_COMMON)
 	$(call run_stage,6_route,$(PNR_RUN) flow/route.tcl)
+	@grep -h "^route:\|^timing:" $(FLOW_LOGS)/6_route.log
+
+# Parasitics of a routed stage, extracted in a session of their own
+$(FLOW_DIR)/6_route.spef: $(FLOW_DIR)/6_route.odb flow/spef.tcl
+	$(call run_stage,spef_6_route,SPEF_STAGE=6_route SPEF_CORNER=slow SPEF_FILE=$@ $(PNR_RUN) flow/spef.tcl)
+
+# Timing ECO, fill and the final database
+final: $(FLOW_DIR)/6_final.odb
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_route.odb $(FLOW_DIR)/6_route.spef flow/eco.tcl $(FLOW_COMMON)
+	$(call run_stage,6_final,$(PNR_RUN) flow/eco.tcl)
+	@grep -h "^eco:\|^timing:" $(FLOW_LOGS)/6_final.log
+
+# Slack of the final database at both corners on its extracted parasitics
+final-timing: $(FLOW_DIR)/reports/6_final_timing.txt
+$(FLOW_DIR)/6_final.spef: $(FLOW_DIR)/6_final.odb flow/spef.tcl
+	$(call run_stage,spef_6_final,SPEF_STAGE=6_final SPEF_CORNER=slow SPEF_FILE=$@ $(PNR_RUN) flow/spef.tcl)
+$(FLOW_DIR)/reports/6_final_timing.txt: $(FLOW_DIR)/6_final.spef flow/report.tcl $(FLOW_COMMON)
+	$(call run_stage,report_6_final,REPORT_STAGE=6_final REPORT_MODE=func REPORT_SPEF=$< $(PNR_RUN) flow/report.tcl)
+	@cp $(FLOW_DIR)/reports/6_final_func.txt $@
+	@grep -h "^timing:" $(FLOW_LOGS)/report_6_final.log
+
+# GDS of the final layout, merged with the cell layouts
+# The SRAM macros have no GDS in the kit and stay empty cells.
+gds: $(FLOW_DIR)/6_final.gds
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.def flow/gds.py
+	$(call run_stage,6_final_gds,GDS_TOP=$(DESIGN_TOP) GDS_DEF=$< GDS_OUT=$@ GDS_BLACK_BOXES='fake(ram|regfile)_.*' \
+		$(LAYOUT_VIEWER) -zz -r flow/gds.py)
+	@grep -h "^gds:" $(FLOW_LOGS)/6_final_gds.log | tail -3
+
+# Static IR drop of the final layout, at most IR_LIMIT_PCT on each rail
+IR_LIMIT_PCT ?= 3
+ir: $(FLOW_DIR)/reports/6_final_ir.txt
+$(FLOW_DIR)/reports/6_final_ir.txt: $(FLOW_DIR)/6_final.odb flow/ir.tcl $(FLOW_COMMON)
+	$(call run_stage,ir_6_final,IR_STAGE=6_final $(PNR_RUN) flow/ir.tcl)
+	@grep -h "^ir:\|^Net \|Percentage drop\|Worstcase IR drop" $(FLOW_LOGS)/ir_6_final.log > $@.new
+	@cat $@.new
+	@awk -v limit=$(IR_LIMIT_PCT) '/Percentage drop/ { rails++; if ($$4 + 0 > limit) over++ } \
+		END { if (rails != 2 || over) { print "ir: " over + 0 " of " rails + 0 " rails over " limit "%"; exit 1 } }' $@.new
+	@mv $@.new $@
 
 place-picture: $(FLOW_DIR)/4_place.png
 $(FLOW_DIR)/4_place.png: $(FLOW_DIR)/4_place.odb flow/picture.tcl
 	$(call run_stage,picture_4_place,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/4_place.def PICTURE=$@ \
 		$(VIEWER) -no_splash -exit flow/picture.tcl)
+
+# Final layout with the wiring up to M4, and a small copy of cells and macros alone for the documents
+final-picture: $(FLOW_DIR)/6_final.png $(FLOW_DIR)/6_final_small.png
+$(FLOW_DIR)/6_final.png: $(FLOW_DIR)/6_final.def flow/picture.tcl
+	$(call run_stage,picture_6_final,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$@ \
+		PICTURE_HIDE="M5 M6 M7 M8 M9 V4 V5 V6 V7 V8" $(VIEWER) -no_splash -exit flow/picture.tcl)
+$(FLOW_DIR)/6_final_small.png: $(FLOW_DIR)/6_final.def flow/picture.tcl
+	$(call run_stage,picture_6_final_small,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=320 \
+		$(VIEWER) -no_splash -exit flow/picture.tcl)
+	@test $$(stat -c %s $@) -le 204800 || (echo "flow: $@ is over 200 kB"; exit 1)
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_DIR)/4_place.odb scripts/check_floorplan.tcl
@@ -74,3 +125,67 @@ $(FLOW_DIR)/2_floorplan.def: $(FLOW_DIR)/2_floorplan.odb ;
 $(FLOW_DIR)/4_place.def: $(FLOW_DIR)/4_place.odb ;
 $(FLOW_DIR)/5_cts.def: $(FLOW_DIR)/5_cts.odb ;
 $(FLOW_DIR)/6_route.def: $(FLOW_DIR)/6_route.odb ;
+
+# Equivalence of a stage netlist with the RTL
+# The scan chains drive tst_so, which the RTL ties low, so the port is left out of both designs and the
+# proof holds tst_scan_en low.
+EQUIV_STAGE      ?= 6_final
+EQUIV_NETLIST    ?= $(if $(filter 1_synth,$(EQUIV_STAGE)),$(FLOW_NETLIST),$(FLOW_DIR)/$(EQUIV_STAGE).v)
+EQUIV_HINTS      ?= $(FLOW_DIR)/1_synth/stages
+EQUIV_OUT        ?= $(FLOW_DIR)/equiv/$(EQUIV_STAGE)
+EQUIV_CLOCKS     := clk hclk
+EQUIV_HELD       := tst_scan_en=0
+EQUIV_UNCOMPARED := tst_so
+
+.PHONY: equiv
+equiv: $(EQUIV_NETLIST) $(RTL_FILELIST)
+	@$(if $(EQUIV_CHECK),true,echo "equiv: EQUIV_CHECK is not set (tools/equiv.mk is not included)"; exit 1)
+	@DESIGN_TOP=$(DESIGN_TOP) RTL_FILELIST=$(RTL_FILELIST) EQUIV_NETLIST=$(EQUIV_NETLIST) EQUIV_OUT=$(EQUIV_OUT) \
+		EQUIV_HINTS=$(EQUIV_HINTS) EQUIV_CLOCKS="$(EQUIV_CLOCKS)" EQUIV_HELD="$(EQUIV_HELD)" \
+		EQUIV_UNCOMPARED="$(EQUIV_UNCOMPARED)" $(EQUIV_CHECK)
+
+$(FLOW_DIR)/6_final.def: $(FLOW_DIR)/6_final.odb ;
+
+# Hand-off views
+# Each corner's timing model is written in a session with only that corner loaded, from a copy of the
+# functional constraints without set_driving_cell, which would add the port driver to every arc.
+VIEW_DIR := build/views
+VIEW_CORNERS := slow fast
+VIEW_MODES := func shift mbist
+
+views: $(VIEW_DIR)/vidalia_rcu.gds $(VIEW_DIR)/vidalia_rcu.lef $(VIEW_DIR)/vidalia_rcu.v \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/vidalia_rcu_$(corner).lib $(VIEW_DIR)/vidalia_rcu_$(corner).spef) \
+	$(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/vidalia_rcu_$(mode).sdc) $(VIEW_DIR)/vidalia_rcu.scan_chains \
+	$(addprefix $(VIEW_DIR)/pins/,$(notdir $(wildcard flow/pins/*.txt)))
+	@ls -l $(VIEW_DIR) $(VIEW_DIR)/pins
+
+$(VIEW_DIR)/vidalia_rcu.gds: $(FLOW_DIR)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_DIR)/vidalia_rcu_%.spef: $(FLOW_DIR)/6_final.odb flow/spef.tcl
+	@mkdir -p $(@D)
+	$(call run_stage,view_spef_$*,SPEF_STAGE=6_final SPEF_CORNER=$* SPEF_FILE=$@ $(PNR_RUN) flow/spef.tcl)
+
+$(VIEW_DIR)/model_sdc/vidalia_rcu_func.sdc: $(wildcard constraints/*.sdc)
+	@mkdir -p $(@D)
+	cp constraints/*.sdc $(@D)
+	sed -i '/set_driving_cell/d' $(@D)/vidalia_rcu_interface.sdc
+	@! grep -l set_driving_cell $(@D)/*.sdc
+
+$(VIEW_DIR)/vidalia_rcu_%.lib: $(VIEW_DIR)/vidalia_rcu_%.spef $(VIEW_DIR)/model_sdc/vidalia_rcu_func.sdc flow/view_model.tcl flow/setup.tcl
+	$(call run_stage,view_model_$*,VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) $(PNR_RUN) flow/view_model.tcl)
+
+$(VIEW_DIR)/vidalia_rcu.lef $(VIEW_DIR)/vidalia_rcu.v: $(VIEW_DIR)/vidalia_rcu_slow.lib ;
+
+$(VIEW_DIR)/vidalia_rcu_%.sdc: $(FLOW_DIR)/6_final.odb flow/view_sdc.tcl $(FLOW_COMMON)
+	@mkdir -p $(@D)
+	$(call run_stage,view_sdc_$*,VIEW_MODE=$* VIEW_DIR=$(VIEW_DIR) $(PNR_RUN) flow/view_sdc.tcl)
+
+$(VIEW_DIR)/vidalia_rcu.scan_chains: $(FLOW_DIR)/4_place.odb
+	@mkdir -p $(@D)
+	cp $(FLOW_DIR)/scan_chains.txt $@
+
+$(VIEW_DIR)/pins/%.txt: flow/pins/%.txt
+	@mkdir -p $(@D)
+	cp $< $@

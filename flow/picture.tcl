@@ -10,9 +10,17 @@ foreach cell {fakeregfile_128x64 fakeregfile_64x64 fakeram_256x128} {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells and macros, without supply straps and routing
+# Layers left out of the picture, all wiring by default
+set hidden {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8}
+if {[info exists ::env(PICTURE_HIDE)]} {
+    set hidden $::env(PICTURE_HIDE)
+}
 set options {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+foreach layer $hidden {
     lappend options -display_option [list Layers/$layer false]
 }
-save_image -width 1200 {*}$options $::env(PICTURE)
+set width 1200
+if {[info exists ::env(PICTURE_WIDTH)]} {
+    set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width {*}$options $::env(PICTURE)

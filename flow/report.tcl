@@ -1,16 +1,30 @@
 # Vidalia-RCU timing report
 
+# A routed stage is timed at both corners on its extracted parasitics, earlier ones at the slow corner on
+# placement estimates.
+if {[info exists ::env(REPORT_SPEF)]} {
+    set flow_corners {slow fast}
+}
 source flow/setup.tcl
 set stage $::env(REPORT_STAGE)
 set mode $::env(REPORT_MODE)
 load_stage $stage $mode
-estimate_parasitics -placement
+if {[info exists ::env(REPORT_SPEF)]} {
+    foreach corner $flow_corners {
+        read_spef -corner $corner $::env(REPORT_SPEF)
+    }
+    set parasitics "extracted parasitics"
+    report_corners $stage
+} else {
+    estimate_parasitics -placement
+    set parasitics "placement parasitics"
+}
 file mkdir $flow_dir/reports
 set report $flow_dir/reports/${stage}_$mode.txt
 
 # Summary
 set summary [open $report w]
-puts $summary "stage $stage, mode $mode, slow corner, placement parasitics"
+puts $summary "stage $stage, mode $mode, corners $flow_corners, $parasitics"
 puts $summary [format "setup wns %.1f ps" [sta::worst_slack -max]]
 puts $summary [format "setup tns %.1f ps" [sta::total_negative_slack -max]]
 puts $summary [format "hold wns %.1f ps" [sta::worst_slack -min]]
