@@ -23,6 +23,12 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
+# Slew and load limits with the test controls free
+set test_controls [get_ports {tst_mode tst_scan_en tst_mbist_en}]
+unset_case_analysis $test_controls
+repair_design
+set_case_analysis 0 $test_controls
+
 # Setup, MBIST mode first
 set_case_analysis 1 [get_ports tst_mbist_en]
 repair_timing -setup
@@ -30,7 +36,6 @@ set_case_analysis 0 [get_ports tst_mbist_en]
 repair_timing -setup
 
 # Hold with the test controls free, at the fast corner
-set test_controls [get_ports {tst_mode tst_scan_en tst_mbist_en}]
 unset_case_analysis $test_controls
 repair_timing -hold -hold_margin 5
 set_case_analysis 0 $test_controls

@@ -14,11 +14,13 @@ stitch_scan_chains $flow_dir/scan_chains.txt
 detailed_placement
 check_placement
 
-# Design rules with the test controls free
+# Port buffers and design rules with the test controls free
 # The functional mode holds tst_mode, tst_scan_en and tst_mbist_en constant, and repair then leaves the nets
 # behind them (scan enable, scan data, MBIST controls) unbuffered; they are freed for this step alone.
+# Every port that switches gets a buffer of its own, which sign-off asks for.
 set test_controls [get_ports {tst_mode tst_scan_en tst_mbist_en}]
 unset_case_analysis $test_controls
+buffer_ports
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 $test_controls

@@ -41,6 +41,13 @@ global_route -congestion_report_file $flow_dir/reports/6_route_congestion.rpt
 estimate_parasitics -global_routing
 report_corners 6_global
 
+# Slew and load limits on global routes, with the test controls free
+# The tst_mode net reaches every clock gate across the die, and its slew is only seen once it is routed.
+set test_controls [get_ports {tst_mode tst_scan_en tst_mbist_en}]
+unset_case_analysis $test_controls
+repair_design
+set_case_analysis 0 $test_controls
+
 # Setup on global routes, MBIST mode first
 set_case_analysis 1 [get_ports tst_mbist_en]
 repair_timing -setup
@@ -48,7 +55,6 @@ set_case_analysis 0 [get_ports tst_mbist_en]
 repair_timing -setup
 
 # Hold with the test controls free, at the fast corner
-set test_controls [get_ports {tst_mode tst_scan_en tst_mbist_en}]
 unset_case_analysis $test_controls
 repair_timing -hold -hold_margin 5
 set_case_analysis 0 $test_controls
