@@ -41,6 +41,8 @@ endtask
 task automatic run_checkpoint();
   real ab;
   real ba;
+  rcu_profile prof;
+  longint first[2];
   for (int p = 0; p < PAIRS; p++)
     set_profile(p, 16, 0);
   write_ctrl(4'h0, 4'b0010);
@@ -60,6 +62,33 @@ task automatic run_checkpoint();
   // restore every register after the heavy write traffic
   recover(0, 1, FAULT_DATA);
   recover(1, 0, FAULT_DATA);
+
+  // leave one lane idle behind writes of bank 3, then wrap bank 3's tickets from lanes 3 and 7
+  // Pair 0 leaves lane 2 idle and pair 1 lane 4. The records before the
+  // change may already be generated, so the forced writes start beyond the
+  // leading thread's region.
+  for (int p = 0; p < 2; p++) begin
+    prof = env.model.pairs[p].profile;
+    prof.dest_random = 0;
+    prof.reg_lanes = 8'h88;
+    prof.dest_and = 60;
+    prof.dest_or = 3;
+    first[p] = lead_of(p).next_count[p] + 320;
+    first[p] = first[p] - first[p] % 8 + 2 + 2 * p;
+    for (int j = 0; j < 16; j++)
+      prof.force_reg(first[p] + 8 * j, 4 * j + 3);
+  end
+  wait_verified(0, first[0] + 3200);
+  wait_verified(1, first[1] + 3200);
+  recover(0, 1, FAULT_DATA);
+  recover(1, 0, FAULT_DATA);
+  for (int p = 0; p < 2; p++) begin
+    prof = env.model.pairs[p].profile;
+    prof.unforce();
+    prof.reg_lanes = 8'h00;
+    prof.dest_and = 63;
+    prof.dest_or = 0;
+  end
   quiesce(4'b0011);
 endtask
 
@@ -186,6 +215,25 @@ task automatic run_mismatch();
   quiesce(4'hF);
 endtask
 
+// Stop the trailing thread of pair p until its region is full, then let it catch up
+task automatic fill_region(int p);
+  rcu_tb_core lead;
+  rcu_tb_core trail;
+  env.run_trail[p] = 0;
+  cycles(300);
+  lead = lead_of(p);
+  trail = trail_of(p);
+  if (lead.next_count[p] - trail.next_count[p] != env.model.slack_entries(p))
+    env.error($sformatf("pair %0d with its trailing thread stopped: leading %0d records ahead, region %0d",
+                        p, lead.next_count[p] - trail.next_count[p], env.model.slack_entries(p)));
+  if (lead.ret_credits[p] != 0)
+    env.error($sformatf("pair %0d: leading thread holds %0d credits with a full region", p, lead.ret_credits[p]));
+  if (trail.ret_credits[p] > env.model.slack_entries(p))
+    env.error($sformatf("pair %0d: trailing thread holds %0d credits", p, trail.ret_credits[p]));
+  env.run_trail[p] = 1;
+  wait_verified(p, lead.next_count[p] + 100);
+endtask
+
 // Full regions, exhausted credits, sequence wrap, full log ring and long drains
 task automatic run_limits();
   longint mark;
@@ -195,18 +243,7 @@ task automatic run_limits();
   start_all(4'b1010, 5, 2);
 
   // full slack region: the leading thread gets exactly the region
-  env.run_trail[1] = 0;
-  cycles(300);
-  lead = lead_of(1);
-  trail = trail_of(1);
-  if (lead.next_count[1] - trail.next_count[1] != env.model.slack_entries(1))
-    env.error($sformatf("pair 1 with its trailing thread stopped: leading %0d records ahead, region %0d",
-                        lead.next_count[1] - trail.next_count[1], env.model.slack_entries(1)));
-  if (lead.ret_credits[1] != 0)
-    env.error($sformatf("pair 1: leading thread holds %0d credits with a full region", lead.ret_credits[1]));
-  if (trail.ret_credits[1] > env.model.slack_entries(1))
-    env.error($sformatf("pair 1: trailing thread holds %0d credits", trail.ret_credits[1]));
-  env.run_trail[1] = 1;
+  fill_region(1);
 
   // one trailing thread stalled with register writes and stores, the other pair runs past 2048
   set_profile(0, 10, 4);
@@ -517,6 +554,24 @@ task automatic run_ahb();
   cycles(100);
   reg_check(REG_ERR_INFO);
   reg_check(REG_ERR_COUNT);
+
+  // send a second trailing log write on each port, of another pair
+  // Each log port is its own RAS source, so the second event must come from
+  // the next queue slot and not repeat the first one.
+  env.trail_log_tid[0] = 3;
+  env.trail_log_seq[0] = 12'h123;
+  env.trail_log_req[0] = 1;
+  cycles(40);
+  env.trail_log_tid[1] = 0;
+  env.trail_log_seq[1] = 12'h456;
+  env.trail_log_req[1] = 1;
+  cycles(40);
+  env.trail_log_tid[1] = 2;
+  env.trail_log_seq[1] = 12'h789;
+  env.trail_log_req[1] = 1;
+  cycles(100);
+  reg_check(REG_ERR_INFO);
+  reg_check(REG_ERR_COUNT);
   recover(0, 1, FAULT_DATA);
   reg_check(REG_ERR_INFO);
   reg_check(REG_ERR_COUNT);
@@ -557,7 +612,7 @@ endtask
 // MBIST of all 44 macros, then every pair started again
 task automatic run_mbist();
   longint length;
-  start_all(4'b1100, 5, 2);
+  start_all(4'b0101, 5, 2);
   cycles(300);
   mbist(0, -1, length);
   env.figure("mbist_cycles", $sformatf("%0d", length));
@@ -565,7 +620,15 @@ task automatic run_mbist();
   mbist_exit();
   for (int p = 0; p < PAIRS; p++)
     wait_verified(p, 150);
+
+  // fill pair 0's region on core B, then recover it while pair 2 runs in the same direction
+  // Register writes only, so that the trailing credits stop at the
+  // checkpoint queue and the region fills with uncredited records.
+  set_profile(0, 16, 0);
+  fill_region(0);
+  set_profile(0, 5, 2);
   recover(0, 1, FAULT_DATA);
+  wait_verified(2, env.obs_verified[2] + 200);
   recover(3, 1, FAULT_DATA);
   quiesce(4'hF);
 endtask
@@ -730,50 +793,52 @@ task automatic wait_mismatch(int p, longint after);
 endtask
 
 // Straggler groups, shortest clear, dropped group, stale slack write
-task automatic case_straggler();
+task automatic case_straggler(int p);
   longint count;
   longint n;
   longint mark;
   longint r;
-  env.info("case straggler_group_after_mismatch, clear_minimum_length, dropped_group_writeback, stale_slack_write_after_clear");
-  write_ctrl(4'h0, 4'b1110);
-  write_region(0, env.model.region_word(7'd0, 2'd0, 9'd0, 2'd1));
-  set_profile(0, 5, 0);
-  start_pairs(4'b0001, 4'b1110);
-  wait_verified(0, 400);
+  bit [3:0] lead_b;
+  lead_b = ~(4'b0001 << p);
+  env.info($sformatf("case straggler_group_after_mismatch, clear_minimum_length, dropped_group_writeback, stale_slack_write_after_clear, pair %0d", p));
+  write_ctrl(4'h0, lead_b);
+  write_region(p, env.model.region_word(7'(32 * p), 2'd0, 9'(128 * p), 2'd1));
+  set_profile(p, 5, 0);
+  start_pairs(4'b0001 << p, lead_b);
+  wait_verified(p, 400);
 
   // both threads at full rate, the trailing group of cycle n differs
-  count = core_b.next_count[0] + 48;
+  count = core_b.next_count[p] + 48;
   mark = env.cycle;
-  env.add_fault(0, 1, count, FAULT_DATA);
-  wait_mismatch(0, mark);
-  n = env.mismatch_sent[0];
-  r = core_a.resume[0];
-  env.run_lead[0] = 0;
+  env.add_fault(p, 1, count, FAULT_DATA);
+  wait_mismatch(p, mark);
+  n = env.mismatch_sent[p];
+  r = core_a.resume[p];
+  env.run_lead[p] = 0;
   for (longint c = n + 1; c <= n + 6; c++)
-    if (!core_b.sent_in(0, c))
-      env.error($sformatf("scenario: core B sent no pair 0 group in cycle %0d after the faulty one in %0d", c, n));
-  if (!core_a.sent_in(0, n + 5))
-    env.error($sformatf("scenario: core A sent no leading group of pair 0 in cycle %0d", n + 5));
+    if (!core_b.sent_in(p, c))
+      env.error($sformatf("scenario: core B sent no pair %0d group in cycle %0d after the faulty one in %0d", p, c, n));
+  if (!core_a.sent_in(p, n + 5))
+    env.error($sformatf("scenario: core A sent no leading group of pair %0d in cycle %0d", p, n + 5));
 
   // after the restart the leading thread gets exactly its region
   recover_wait(env.recoveries_done);
   mark_cycle = env.cycle;
-  while ((a_ret_clear[0] !== 1'b0 || b_ret_clear[0] !== 1'b0) && !env.finished)
+  while ((a_ret_clear[p] !== 1'b0 || b_ret_clear[p] !== 1'b0) && !env.finished)
     tick(mark_cycle, 2000, "clear release after the recovery");
   cycles(40);
-  if (core_a.ret_credits[0] != env.model.slack_entries(0) || core_b.ret_credits[0] != 0)
+  if (core_a.ret_credits[p] != env.model.slack_entries(p) || core_b.ret_credits[p] != 0)
     env.error($sformatf("after the restart: leading credits %0d (region %0d), trailing credits %0d",
-                        core_a.ret_credits[0], env.model.slack_entries(0), core_b.ret_credits[0]));
-  env.run_lead[0] = 1;
+                        core_a.ret_credits[p], env.model.slack_entries(p), core_b.ret_credits[p]));
+  env.run_lead[p] = 1;
 
   // the pair runs on from r
-  wait_verified(0, r + 800, 3000);
-  quiesce(4'b0001);
-  reg_check(REG_VERIFIED);
-  resume_pairs(4'b0001);
-  end_scenario(4'b0001, 4'b1110);
-  write_region(0, env.model.region_word(7'd0, 2'd1, 9'd0, 2'd1));
+  wait_verified(p, r + 800, 3000);
+  quiesce(4'b0001 << p);
+  reg_check(8'(REG_VERIFIED + 4 * p));
+  resume_pairs(4'b0001 << p);
+  end_scenario(4'b0001 << p, lead_b);
+  write_region(p, env.model.region_word(7'(32 * p), 2'd1, 9'(128 * p), 2'd1));
 endtask
 
 // Groups of one pair in consecutive cycles, with and without a mismatch
@@ -1013,7 +1078,8 @@ task automatic case_common_word();
 endtask
 
 task automatic run_protocol();
-  case_straggler();
+  case_straggler(0);
+  case_straggler(2);
   case_bypass();
   case_late_verified_store();
   case_common_word();
