@@ -18,11 +18,47 @@ protocol). [doc/design_review.rst](doc/design_review.rst) keeps the plan's
 review, and [doc/protocol_models.rst](doc/protocol_models.rst) the protocol
 models.
 
-**Status: not signed off.** RTL_FREEZE_LINE
+**Status: not signed off.** The RTL is frozen at commit b8f7ee6 (die
+216.000 x 324.000 um, core 211.680 x 317.520 um at 0.6206 starting
+utilization). The layout is routed to a GDS with no router violation, and
+setup and hold pass in all three modes at SS, TT and FF in the sign-off
+command's timing. Open items are listed in `signoff/pending` and below. At
+this size a whole run of the sign-off command does not fit the 48 GB build
+machine (run 07), so its checks run group by group.
 
 ## Targets and measured results
 
-RESULTS_TABLE
+Runs are in [runs/](runs/README.rst): run 08 is the release candidate (RTL
+b8f7ee6, flow cb8ee9c), run 09 the same RTL with the flow of 078f4e4.
+"Own" marks a script of the project (scripts/README.rst).
+
+| target (specification) | measured | source | state |
+|---|---|---|---|
+| clk 714 ps, setup at SS, all modes | worst +6.9 ps (func, mbist), shift +9.38 ns | sign-off timing, run 08 | met |
+| hold at FF, all modes | worst +6.9 ps | sign-off timing, run 08 | met |
+| setup uncertainty 25 ps, hold 8 ps | in every SDC | sign-off sdc, run 08 | RESULT_SDC |
+| port budgets (285, 355, 390 ps, AHB 1.0 ns) | from the mean clock arrival | sign-off sdc, run 08 | RESULT_SDC |
+| insertion delay at most 380 ps | 280.2 ps SS, 163.6 ps FF | own, run 08 | met |
+| skew at most 60 ps | 109.9 ps SS, 63.6 ps FF | own, run 08 | **open** |
+| slew, capacitance, port buffers | 53 slews over on `tst_mode`, 2,135 ports unbuffered | sign-off electrical, run 08 | **open**, fixed in run 09's flow, not re-signed |
+| SLVT at most 28% of cells | 10.78% | own, run 08 | met |
+| outline 1.5:1 at 62% | 1.5000, 0.6206 | own floorplan check, run 08 | met |
+| signals to M7, pins M4 to M7, power M8 and M9 | as specified | own floorplan and pin checks, run 08 | met |
+| static IR drop at most 3% per rail | 2.69% VDD, 1.73% VSS (flow); RESULT_IR | flow run 08; sign-off ir, run 09 | RESULT_IR_STATE |
+| routing, no DRC | 0 router violations | flow run 08; RESULT_ROUTING | RESULT_ROUTING_STATE |
+| DRC and LVS | RESULT_DECKS | sign-off decks, run 09 | RESULT_DECKS_STATE |
+| collars: one gate on inputs, none on read data | 1 gate on all 44 macros | own, run 08 | met |
+| 24 scan chains within 5% | 1,810 to 1,811 flops; shift simulation passes | own, run 08 | met |
+| MBIST of 44 macros under 50,000 cycles | 5,133 cycles on RTL | testbench (sign-off bench) | met on RTL; netlist not run |
+| 8 records verified a cycle | 8.000 | testbench, `bench_verify_rate` | met |
+| 4 checkpoint writes a cycle | 4.000 | testbench, `bench_checkpoint_rate` | met |
+| verdict within 6 cycles | 6 | testbench, `bench_max_verdict_latency` | met |
+| cells at most 170,000 after synthesis | 136,838 | sign-off size | met |
+| equivalence, final netlist to RTL | proved | `make equiv` and sign-off equiv | met |
+| coverage 90% of lines and branches | 99.3% and 98.3% | sign-off coverage, RTL b8f7ee6 (runs/10) | met |
+| mutants 26 of 30 and 14 of 20 | 28 of 30, 16 of 20 | sign-off mutants, RTL b8f7ee6, bench of this commit | met |
+| bench on netlists (gatesim) | not run | | **open** |
+
 
 ## Building
 
