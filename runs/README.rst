@@ -92,3 +92,23 @@ area with the macros (16,479 um2).
      - 0
      - 45,998
      - b8f7ee6
+   * - 09
+     - port buffers
+     - GDS
+     - +2.2
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 46,084
+     - b8f7ee6
+   * - 10
+     - function checks
+     - bench, mutants, coverage
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - b8f7ee6

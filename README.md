@@ -36,17 +36,17 @@ b8f7ee6, flow cb8ee9c), run 09 the same RTL with the flow of 078f4e4.
 |---|---|---|---|
 | clk 714 ps, setup at SS, all modes | worst +6.9 ps (func, mbist), shift +9.38 ns | sign-off timing, run 08 | met |
 | hold at FF, all modes | worst +6.9 ps | sign-off timing, run 08 | met |
-| setup uncertainty 25 ps, hold 8 ps | in every SDC | sign-off sdc, run 08 | RESULT_SDC |
-| port budgets (285, 355, 390 ps, AHB 1.0 ns) | from the mean clock arrival | sign-off sdc, run 08 | RESULT_SDC |
+| setup uncertainty 25 ps, hold 8 ps | 25 ps and 8 ps on both clocks in every mode | SDC as read by the sign-off timing, run 08 | met |
+| port budgets (285, 355, 390 ps, AHB 1.0 ns) | set from the mean clock arrival | sign-off early run (sdc, constrained, exceptions) on the first placed design; its rerun on run 08 had not finished at this commit | met on the first placement |
 | insertion delay at most 380 ps | 280.2 ps SS, 163.6 ps FF | own, run 08 | met |
 | skew at most 60 ps | 109.9 ps SS, 63.6 ps FF | own, run 08 | **open** |
 | slew, capacitance, port buffers | 53 slews over on `tst_mode`, 2,135 ports unbuffered | sign-off electrical, run 08 | **open**, fixed in run 09's flow, not re-signed |
 | SLVT at most 28% of cells | 10.78% | own, run 08 | met |
 | outline 1.5:1 at 62% | 1.5000, 0.6206 | own floorplan check, run 08 | met |
 | signals to M7, pins M4 to M7, power M8 and M9 | as specified | own floorplan and pin checks, run 08 | met |
-| static IR drop at most 3% per rail | 2.69% VDD, 1.73% VSS (flow); RESULT_IR | flow run 08; sign-off ir, run 09 | RESULT_IR_STATE |
-| routing, no DRC | 0 router violations | flow run 08; RESULT_ROUTING | RESULT_ROUTING_STATE |
-| DRC and LVS | RESULT_DECKS | sign-off decks, run 09 | RESULT_DECKS_STATE |
+| static IR drop at most 3% per rail | 8.01% VDD, 5.23% VSS at the slack AB macros (the flow's own analysis read 2.71% and 1.75%) | sign-off ir, run 09 | **open** |
+| routing, no DRC | 0 router violations, no global-route overflow | flow, runs 08 and 09; the sign-off routing check of run 09 had not finished at this commit | met in the flow |
+| DRC and LVS | LVS 7 of 7 (metal traced to the cells' pins, SRAMs as black boxes); DRC had not finished at this commit | sign-off decks, run 09 | LVS met; DRC open |
 | collars: one gate on inputs, none on read data | 1 gate on all 44 macros | own, run 08 | met |
 | 24 scan chains within 5% | 1,810 to 1,811 flops; shift simulation passes | own, run 08 | met |
 | MBIST of 44 macros under 50,000 cycles | 5,133 cycles on RTL | testbench (sign-off bench) | met on RTL; netlist not run |
