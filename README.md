@@ -12,6 +12,9 @@ a 500 MHz AHB-Lite slave (`hclk`), 44 SRAM macros and, at `LANES` = 8, about
 
 ![Placed and routed layout](doc/layout.png)
 
+The picture is the final layout of run 08, drawn by `flow/picture.tcl` and
+reduced by `make doc/layout.png`.
+
 The specification is in [doc/plan.rst](doc/plan.rst) (design, budgets,
 floorplan) and [doc/interface.rst](doc/interface.rst) (ports, registers,
 protocol). [doc/design_review.rst](doc/design_review.rst) keeps the plan's
