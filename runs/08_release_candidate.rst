@@ -67,5 +67,17 @@ own one level above a leaf (run 05), which keeps the macro read paths within
 the period but leaves them early against the registers. Balancing them with
 the register leaves is the open fix.
 
-Not run on this layout: the function, logic, layout and decks groups of the
-sign-off command (see runs 07 and 09).
+An early run of the sign-off command on this run's placed design
+(``--early build/release/flow/4_place.def``) passed its constraint checks:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 490 s
+   PASS  constrained  26 of 26 items passed, 491 s
+     note: timed by set_max_delay alone, with no port budget: hrst_n, rst_n, tst_mbist_start
+   PASS  sdc          30 of 30 items passed, 494 s
+
+The whole-layout clocks, sdc, constrained and exceptions checks of the timing
+group had not finished when this record was written. Not run on this layout:
+the function, logic, layout and decks groups of the sign-off command (see
+runs 07 and 09).

@@ -40,7 +40,7 @@ b8f7ee6, flow cb8ee9c), run 09 the same RTL with the flow of 078f4e4.
 | clk 714 ps, setup at SS, all modes | worst +6.9 ps (func, mbist), shift +9.38 ns | sign-off timing, run 08 | met |
 | hold at FF, all modes | worst +6.9 ps | sign-off timing, run 08 | met |
 | setup uncertainty 25 ps, hold 8 ps | 25 ps and 8 ps on both clocks in every mode | SDC as read by the sign-off timing, run 08 | met |
-| port budgets (285, 355, 390 ps, AHB 1.0 ns) | set from the mean clock arrival | sign-off early run (sdc, constrained, exceptions) on the first placed design; its rerun on run 08 had not finished at this commit | met on the first placement |
+| port budgets (285, 355, 390 ps, AHB 1.0 ns), constraints and exceptions | sdc 30 of 30, constrained 26 of 26, exceptions 3 of 3 | sign-off early run on run 08's placed design (build/signoff/rel_early) | met |
 | insertion delay at most 380 ps | 280.2 ps SS, 163.6 ps FF | own, run 08 | met |
 | skew at most 60 ps | 109.9 ps SS, 63.6 ps FF | own, run 08 | **open** |
 | slew, capacitance, port buffers | 53 slews over on `tst_mode`, 2,135 ports unbuffered | sign-off electrical, run 08 | **open**, fixed in run 09's flow, not re-signed |
