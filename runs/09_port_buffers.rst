@@ -46,6 +46,7 @@ Sign-off on this layout:
    PASS  lvs          7 of 7 items passed
    PASS  macros       15 of 15 items passed
    PASS  power        4 of 4 items passed
+   PASS  routing      6 of 6 items passed, 4748 s
    FAIL  ir           0 of 2 items passed
      fail drop/VDD: 8.0089 % (at most 3), 56.1 mV at u_slack_ab.g_lane[0].u_sram_hi.u_macro (63.85, 302.064)
      fail drop/VSS: 5.2329 % (at most 3), 36.6 mV at u_slack_ab.g_lane[4].u_sram_lo.u_macro (81.184, 228.24)
@@ -56,7 +57,7 @@ only every eighth M8 strap per net, so that M6 and M7 stay free for the
 retire buses that cross the columns, and the macros' current then has few
 paths to M9. The flow's own analysis read 2.71% and 1.75% with its own power
 estimate and layer resistances, so it did not show this. A denser macro grid
-over the slack columns is the next fix; it stays open. Routing and DRC had
-not finished when this record was written.
+over the slack columns is the next fix; it stays open. DRC had not finished
+when this record was written.
 
 The timing group was not run on this layout; its figures are run 08's.

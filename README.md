@@ -48,7 +48,7 @@ b8f7ee6, flow cb8ee9c), run 09 the same RTL with the flow of 078f4e4.
 | outline 1.5:1 at 62% | 1.5000, 0.6206 | own floorplan check, run 08 | met |
 | signals to M7, pins M4 to M7, power M8 and M9 | as specified | own floorplan and pin checks, run 08 | met |
 | static IR drop at most 3% per rail | 8.01% VDD, 5.23% VSS at the slack AB macros (the flow's own analysis read 2.71% and 1.75%) | sign-off ir, run 09 | **open** |
-| routing, no DRC | 0 router violations, no global-route overflow | flow, runs 08 and 09; the sign-off routing check of run 09 had not finished at this commit | met in the flow |
+| routing, no DRC | 0 router violations, no global-route overflow; sign-off routing 6 of 6 (rules, opens, shorts) | flow, runs 08 and 09; sign-off routing, run 09 | met |
 | DRC and LVS | LVS 7 of 7 (metal traced to the cells' pins, SRAMs as black boxes); DRC had not finished at this commit | sign-off decks, run 09 | LVS met; DRC open |
 | collars: one gate on inputs, none on read data | 1 gate on all 44 macros | own, run 08 | met |
 | 24 scan chains within 5% | 1,810 to 1,811 flops; shift simulation passes | own, run 08 | met |
