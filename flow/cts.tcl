@@ -62,6 +62,7 @@ proc net_driver {net} {
 # fed from the net above the leaf buffers brings the macro's clock about when the leaves reach their registers.
 set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set index 0
+set sram_clock_buffers {}
 foreach entry $sram_clock_pins {
     lassign $entry iterm net
     set box [$iterm getBBox]
@@ -86,6 +87,7 @@ foreach entry $sram_clock_pins {
     $iterm connect $output
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    lappend sram_clock_buffers [list $buffer $iterm]
     incr index
 }
 detailed_placement
@@ -96,6 +98,87 @@ puts "cts: $index SRAM clock buffers"
 set ::clock_tree_built 1
 read_sdc constraints/vidalia_rcu_func.sdc
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+
+# Bring the SRAM clocks to the registers' earliest arrival
+# Fed one level above a leaf, a macro clock arrives up to 110 ps before the latest register at SS, more than
+# the 60 ps of skew that the plan allows over registers and macro clock pins together. Delay buffers go in
+# front of each SRAM's clock buffer, one a round, until its arrival at SS is no earlier than the earliest
+# register's. The macro read paths give up that time, and the paths into the macros gain it.
+# The database escapes the brackets of bus names, and the timer's names have none.
+proc sta_pin_name {iterm} {
+    return [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+proc late_arrival {pin_name} {
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL"} { error "no pin $pin_name" }
+    set vertex [lindex [$pin vertices] 0]
+    set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+    if {$path eq "NULL"} { error "no clock arrival at $pin_name" }
+    return [sta::time_sta_ui [$path arrival]]
+}
+proc register_arrival_range {} {
+    set low 1e9
+    set high -1e9
+    foreach pin [all_registers -clock clk -clock_pins] {
+        # The timer counts the macros as registers too
+        if {[dict exists $::sram_pin_names [get_full_name $pin]]} continue
+        set vertex [lindex [$pin vertices] 0]
+        set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+        if {$path eq "NULL"} continue
+        set arrival [sta::time_sta_ui [$path arrival]]
+        if {$arrival < $low} { set low $arrival }
+        if {$arrival > $high} { set high $arrival }
+    }
+    return [list $low $high]
+}
+set sram_pin_names {}
+foreach entry $sram_clock_buffers {
+    lassign $entry head iterm
+    dict set sram_pin_names [sta_pin_name $iterm] 1
+}
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set delay_count 0
+for {set round 1} {$round <= 16} {incr round} {
+    lassign [register_arrival_range] register_low register_high
+    set sram_low 1e9
+    set sram_high -1e9
+    set early {}
+    foreach entry $sram_clock_buffers {
+        lassign $entry head iterm
+        set arrival [late_arrival [sta_pin_name $iterm]]
+        if {$arrival < $sram_low} { set sram_low $arrival }
+        if {$arrival > $sram_high} { set sram_high $arrival }
+        if {$arrival < $register_low} { lappend early $entry }
+    }
+    puts [format "cts: round %d, registers %.1f to %.1f ps, SRAM clocks %.1f to %.1f ps, %d early" \
+        $round $register_low $register_high $sram_low $sram_high [llength $early]]
+    if {![llength $early]} break
+    set kept {}
+    foreach entry $sram_clock_buffers {
+        lassign $entry head iterm
+        if {$entry in $early} {
+            set source [[$head findITerm A] getNet]
+            set delay [odb::dbInst_create $block $delay_master "sram_clock_delay_$delay_count"]
+            set output [odb::dbNet_create $block "sram_clock_delay_net_$delay_count"]
+            [$head findITerm A] disconnect
+            [$delay findITerm A] connect $source
+            [$delay findITerm Y] connect $output
+            [$head findITerm A] connect $output
+            lassign [$head getLocation] head_x head_y
+            $delay setLocation $head_x $head_y
+            $delay setPlacementStatus PLACED
+            incr delay_count
+            set entry [list $delay $iterm]
+        }
+        lappend kept $entry
+    }
+    set sram_clock_buffers $kept
+    estimate_parasitics -placement
+}
+puts "cts: $delay_count SRAM clock delay buffers"
+detailed_placement
 estimate_parasitics -placement
 report_clock_skew
 
