@@ -23,6 +23,69 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
+# Bring the early clock leaves within the skew window
+# On the extracted wires, a few leaf nets of the register tree reach their registers more than 40 ps before
+# the tree's latest sink at SS, where the plan allows 60 ps of skew. Each leaf net whose earliest sink
+# arrives more than clock_window before the latest gets a delay buffer in front of its driver, one a round.
+# The estimates before routing rank the leaves differently, so this is done here.
+set clock_window 38.0
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+proc clock_leaves {} {
+    # Earliest late arrival at SS of each net that feeds register or macro clock pins, and the latest of all
+    set leaves {}
+    set latest -1e9
+    foreach pin [all_registers -clock clk -clock_pins] {
+        set vertex [lindex [$pin vertices] 0]
+        set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
+        if {$path eq "NULL"} continue
+        set arrival [sta::time_sta_ui [$path arrival]]
+        if {$arrival > $latest} { set latest $arrival }
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {![dict exists $leaves $net] || $arrival < [dict get $leaves $net]} {
+            dict set leaves $net $arrival
+        }
+    }
+    return [list $leaves $latest]
+}
+set leaf_delays 0
+for {set round 1} {$round <= 3} {incr round} {
+    lassign [clock_leaves] leaves latest
+    set early {}
+    set earliest 1e9
+    dict for {net arrival} $leaves {
+        if {$arrival < $earliest} { set earliest $arrival }
+        if {$arrival < $latest - $clock_window} { lappend early $net }
+    }
+    puts [format "eco: round %d, clock sinks from %.1f to %.1f ps at SS, %d of %d leaf nets early" \
+        $round $earliest $latest [llength $early] [dict size $leaves]]
+    if {![llength $early]} break
+    foreach net $early {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "NULL"} continue
+        set input NULL
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} { set input $iterm }
+        }
+        if {$input eq "NULL"} continue
+        set source [$input getNet]
+        set delay [odb::dbInst_create $block $delay_master "clock_leaf_delay_$leaf_delays"]
+        set output [odb::dbNet_create $block "clock_leaf_delay_net_$leaf_delays"]
+        $output setSigType CLOCK
+        $input disconnect
+        [$delay findITerm A] connect $source
+        [$delay findITerm Y] connect $output
+        $input connect $output
+        lassign [$driver getLocation] x y
+        $delay setLocation $x $y
+        $delay setPlacementStatus PLACED
+        incr leaf_delays
+    }
+}
+puts "eco: $leaf_delays clock leaf delay buffers"
+
 # Slew and load limits with the test controls free
 set test_controls [get_ports {tst_mode tst_scan_en tst_mbist_en}]
 unset_case_analysis $test_controls
@@ -96,6 +159,21 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 check_placement
+
+# Every cell on the supply nets
+# Cells that the scan and clock scripts create by database calls have no supply until global_connect joins
+# them, and a supply net marked dont_touch would stop that.
+set unjoined {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+        if {[$iterm getNet] eq "NULL"} { lappend unjoined [$inst getName] }
+    }
+}
+if {[llength $unjoined]} {
+    error "eco: [llength $unjoined] supply pins on no net, such as [lrange $unjoined 0 2]"
+}
+puts "eco: every supply pin is on its net"
 
 save_stage 6_final
 write_def $flow_dir/6_final.def

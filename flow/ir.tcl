@@ -10,10 +10,10 @@ file mkdir $flow_dir/reports
 estimate_parasitics -placement
 
 # Resistance of the top straps
-# The platform gives M8 and M9 no resistance, and the drop analysis stops without it. These are the
-# extraction rules' values.
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0.15
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0.15
+# The platform gives M8 and M9 no resistance, and the drop analysis stops without it. 0.01 kohm/um at the
+# 40 nm minimum width is 0.4 ohm a square, the value that the sign-off drop analysis takes.
+set_layer_rc -layer M8 -resistance 0.01 -capacitance 0.15
+set_layer_rc -layer M9 -resistance 0.01 -capacitance 0.15
 
 # Macro power of the specification
 set macro_watts {fakeregfile_128x64 0.002 fakeregfile_64x64 0.002 fakeram_256x128 0.0035}

@@ -15,10 +15,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M8 runs along the rows, so a strap over a rail would cut the via stacks of the other net's rails below it,
 # and pdngen stops on the rows that it leaves unjoined. Each strap is therefore drawn here, 0.136 um wide in
 # the middle of a gap between two rails, where it clears the stacks of both. The gaps take VDD and VSS in
-# turn. Over the macros only every eighth strap of a net is kept, since each crossing of a macro's M5 strap
-# takes a via stack that M6 signals must pass around.
+# turn. Each crossing of a macro's M5 strap with an M8 strap takes a via stack that M6 signals must pass
+# around, so over a macro only some straps of a net join its M5 straps: every eighth over the slack macros,
+# which the retire buses cross on M6, and every fourth over the checkpoint and log macros. The other straps
+# are cut over the macro here and drawn across it after pdngen, without vias, so that M8 still carries
+# current across the macro columns.
 set strap_width 0.136
-set macro_strap_step 8
+set macro_strap_steps {fakeregfile_128x64 8 fakeregfile_64x64 4 fakeram_256x128 4}
 set core [$block getCoreArea]
 set halo [expr {round(0.5 * $dbu)}]
 set macro_boxes {}
@@ -26,12 +29,14 @@ foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
     lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}] \
+        [dict get $macro_strap_steps [[$inst getMaster] getName]]]
 }
 set m8 [[ord::get_db_tech] findLayer M8]
 set half [expr {round($strap_width * $dbu / 2)}]
 set row_height [expr {round(0.27 * $dbu)}]
 set strap_count 0
+set crossings {}
 foreach net_name {VDD VSS} first {0 1} {
     set swire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
     set index 0
@@ -39,19 +44,21 @@ foreach net_name {VDD VSS} first {0 1} {
         set center [expr {[$core yMin] + $gap * $row_height + $row_height / 2}]
         if {$center + $half > [$core yMax]} break
         set spans [list [list [$core xMin] [$core xMax]]]
-        if {$index % $macro_strap_step != 0} {
-            foreach macro $macro_boxes {
-                lassign $macro x0 y0 x1 y1
-                if {$center + $half <= $y0 || $center - $half >= $y1} continue
-                set kept {}
-                foreach span $spans {
-                    lassign $span from to
-                    if {$to <= $x0 || $from >= $x1} { lappend kept $span; continue }
-                    if {$from < $x0} { lappend kept [list $from $x0] }
-                    if {$to > $x1} { lappend kept [list $x1 $to] }
-                }
-                set spans $kept
+        foreach macro $macro_boxes {
+            lassign $macro x0 y0 x1 y1 step
+            if {$index % $step == 0} continue
+            if {$center + $half <= $y0 || $center - $half >= $y1} continue
+            set kept {}
+            foreach span $spans {
+                lassign $span from to
+                if {$to <= $x0 || $from >= $x1} { lappend kept $span; continue }
+                # The crossing overlaps the cut ends by 10 nm, so that the metal is continuous.
+                lappend crossings [list $net_name [expr {max($from, $x0) - 40}] [expr {$center - $half}] \
+                    [expr {min($to, $x1) + 40}] [expr {$center + $half}]]
+                if {$from < $x0} { lappend kept [list $from $x0] }
+                if {$to > $x1} { lappend kept [list $x1 $to] }
             }
+            set spans $kept
         }
         foreach span $spans {
             lassign $span from to
@@ -88,6 +95,16 @@ define_pdn_grid -existing -name straps
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078}
 pdngen
+
+# M8 across the macros
+# pdngen has rebuilt the straps above, so the crossings go into new wires of each net.
+set crossing_wires [dict create VDD [odb::dbSWire_create [$block findNet VDD] ROUTED] \
+    VSS [odb::dbSWire_create [$block findNet VSS] ROUTED]]
+foreach crossing $crossings {
+    lassign $crossing net_name x0 y0 x1 y1
+    odb::dbSBox_create [dict get $crossing_wires $net_name] $m8 $x0 $y0 $x1 $y1 STRIPE
+}
+puts "pdn: [llength $crossings] M8 crossings over macros without vias"
 
 foreach net {VDD VSS} {
     check_power_grid -net $net

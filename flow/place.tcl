@@ -22,16 +22,17 @@ set test_controls [get_ports {tst_mode tst_scan_en tst_mbist_en}]
 unset_case_analysis $test_controls
 buffer_ports
 # Each port net then joins its port to its buffer alone; later repairs must not hang gates on it.
-# The clock ports stay free for the tree builder.
-set port_nets {}
-foreach port [get_ports *] {
-    set name [get_full_name $port]
-    if {$name in {clk hclk}} continue
-    set net [get_nets -quiet -of_objects $port]
-    if {$net ne ""} { lappend port_nets $net }
+# The clock ports stay free for the tree builder, and the supply nets for the global connections of cells
+# added later.
+set port_nets 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getName] in {clk hclk}} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    $net setDoNotTouch 1
+    incr port_nets
 }
-set_dont_touch $port_nets
-puts "place: [llength $port_nets] port nets kept as buffered"
+puts "place: $port_nets port nets kept as buffered"
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 $test_controls
