@@ -54,16 +54,13 @@ proc run_check {} {
         set_timing_derate -late 1.0 $kind
     }
 
-    # Parasitics: sign-off's SPEF, else an extraction of the routed wires
-    if {[info exists ::env(CLOCK_TREE_SPEF)] && $::env(CLOCK_TREE_SPEF) ne ""} {
-        if {![file readable $::env(CLOCK_TREE_SPEF)]} { error "cannot read $::env(CLOCK_TREE_SPEF)" }
-        puts "clock_tree: reading $::env(CLOCK_TREE_SPEF)"
-        read_spef $::env(CLOCK_TREE_SPEF)
-    } else {
-        puts "clock_tree: extracting the routed wires with the platform's rules"
-        source $platform_dir/setRC.tcl
-        extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    }
+    # Parasitics of the sign-off run
+    # An extraction here would leave the vias without resistance, which the sign-off extraction gives them, and
+    # read the insertion delay about 130 ps short at SS.
+    if {![info exists ::env(CLOCK_TREE_SPEF)] || $::env(CLOCK_TREE_SPEF) eq ""} { error "CLOCK_TREE_SPEF is not set" }
+    if {![file readable $::env(CLOCK_TREE_SPEF)]} { error "cannot read $::env(CLOCK_TREE_SPEF)" }
+    puts "clock_tree: reading $::env(CLOCK_TREE_SPEF)"
+    read_spef $::env(CLOCK_TREE_SPEF)
 
     # Sinks of clk: register clock pins and macro clock pins
     set sinks [all_registers -clock clk -clock_pins]
