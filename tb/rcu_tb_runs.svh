@@ -324,6 +324,19 @@ task automatic run_limits();
     env.oversize[0] = 0;
     wait_recoveries();
   end
+
+  // restart pair 3 with its log ring left partly used in the upper half of the sequence space
+  // After the restart from 0 the ring's old entries look verified, so a head
+  // that kept its old place would free the new entries too early.
+  mark = lead_of(3).next_count[3] + 100;
+  if (mark % 4096 < 3000)
+    mark = mark + 3000 - mark % 4096;
+  else if (mark % 4096 > 3900)
+    mark = mark + 4096 + 3000 - mark % 4096;
+  wait_verified(3, mark, 40000);
+  write_ctrl(4'b0111, 4'b1010);
+  write_ctrl(4'b1111, 4'b1010);
+  wait_verified(3, 600);
   quiesce(4'hF);
 endtask
 
