@@ -922,6 +922,47 @@ task automatic case_stalled_reservations();
   end_scenario(4'b0011, 4'b0000);
 endtask
 
+// Stalled trailing threads in direction BA, register writes bunched in some lanes
+// The second pair writes registers from lanes 0 to 5 only, so its credits
+// stop at a lane before 6 while the entries of lanes 6 and 7 behind it could
+// go. The first pair mixes register writes into every lane.
+task automatic case_stalled_lanes(int first);
+  longint last;
+  bit [3:0] pairs;
+  pairs = 4'b0011 << first;
+  env.info($sformatf("case stalled_trailing_thread_reservations, direction BA, pairs %0d and %0d", first, first + 1));
+  set_profile(first, 12, 0, 1);
+  set_profile(first + 1, 16, 0);
+  env.model.pairs[first + 1].profile.reg_lanes = 8'h3F;
+  start_pairs(pairs, pairs);
+  env.track_reservations = 1;
+  cycles(200);
+
+  // stall each trailing thread in turn while the other pair runs
+  for (int p = first; p < first + 2; p++) begin
+    int other;
+    other = 2 * first + 1 - p;
+    env.run_trail[p] = 0;
+    last = env.obs_verified[other];
+    cycles(400);
+    if (env.obs_verified[other] <= last)
+      env.error($sformatf("pair %0d made no progress with pair %0d's trailing thread stalled", other, p));
+    env.info($sformatf("pair %0d stalled: trailing thread holds %0d credits, at most %0d register writes of a lane",
+                       p, core_a.ret_credits[p], env.most_reserved));
+    env.run_trail[p] = 1;
+    wait_verified(p, lead_of(p).next_count[p] + 200, 4000);
+  end
+  env.track_reservations = 0;
+  quiesce(pairs);
+  resume_pairs(pairs);
+
+  // restore both pairs' registers after the stalls
+  recover(first, 1, FAULT_DATA);
+  recover(first + 1, 1, FAULT_DATA);
+  env.model.pairs[first + 1].profile.reg_lanes = 8'h00;
+  end_scenario(pairs, pairs);
+endtask
+
 // Two pairs that contend for the common part of every lane, one register bank
 task automatic case_reservation_race();
   env.info("case reservation_same_cycle");
@@ -1098,6 +1139,8 @@ task automatic run_protocol();
   case_common_word();
   if (LANES == 8) begin
     case_stalled_reservations();
+    case_stalled_lanes(0);
+    case_stalled_lanes(2);
     case_reservation_race();
     case_bank_order();
   end
