@@ -59,10 +59,40 @@ lane, and a stuck-at-0 cell that only the inverse MBIST background exposes.
    mutants pass: all 93.333 % (at least 85), 28 of 30 caught (1 set aside)
                  control 80 % (at least 70), 16 of 20 caught (1 proved equivalent)
 
-Still surviving: the drop of core B's thread-2 records in the first cycle of
-a clear raised by a disable (the ingest state is cleared in that cycle
-anyway, and no port timing found lines a group up with it), a head-select
-write address bit of slack BA, and four control mutants (95, 96, 97, 109)
-that no test was written for.
+Still surviving after those tests: the drop of core B's thread-2 records in
+the first cycle of a clear raised by a disable, a head-select write address
+bit of slack BA, and four control mutants (95, 96, 97, 109).
+
+Two more scenarios followed (build/signoff/mutants of the branch tb-mutants,
+same RTL). The limits run disables and enables pair 3, which leads on core
+B, while its log ring holds entries of sequence numbers 3,000 to 3,900. A
+ring head that keeps its place through the ring reset then frees the new
+entries early, and mutant 95 fails at rest:
+
+.. code-block:: text
+
+   fail run/test=limits: BENCH FAIL cycle 7687: pair 3 at rest: leading thread holds 921 log credits, ring has 128
+
+The protocol run stalls trailing threads in direction BA, with one pair of
+each couple writing registers from lanes 0 to 5 only, and brings the pairs
+to rest before they recover. That catches mutant 109 (a start lane of slack
+BA stuck), whose stalled pair held 66 credits instead of 80.
+
+======================  ===========  ===========
+figure                  tb3_mutants  tb-mutants
+======================  ===========  ===========
+mutants caught, all     28 of 30     28 of 30
+mutants caught, control 16 of 20     18 of 20
+bench_verify_rate       8.000        8.000
+bench_checkpoint_rate   4.000        4.000
+verdict latency         6            6
+mbist_cycles            5,133        5,133
+======================  ===========  ===========
+
+The bench run (build/signoff/bench of the branch) passed all 12 runs in
+about 16 s of run time together. Still surviving: mutants 4, 20, 96 and
+97, with the reasons in the testbench README, section Surviving mutants.
+Mutant 96 changes a reset value that is always overwritten before it is
+read, but the equivalence proof did not finish in time.
 
 Not run: the bench on the synthesized and final netlists (gatesim).
