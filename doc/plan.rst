@@ -523,7 +523,18 @@ Power straps are on M8 and M9 over the standard-cell rails, with a macro grid
 that joins each macro's M4 supply pins. Static IR drop stays within 3% per
 rail, taking 2.0 mW for each two-port macro and 3.5 mW for each 256x128, 94 mW
 of macros in all. Because drops of the levels add, the 3% is this block's
-share, and the core-pair level keeps its own.
+share, and the core-pair level keeps its own. The chip feeds each rail from
+bumps 50 um apart, the two rails offset by 25 um.
+
+A via stack from a macro's M5 strap to M8 takes M6 tracks, so over a slack
+macro only every eighth M8 strap of a net has stacks, and every fourth over
+the checkpoint and log macros. The other M8 straps cross the macros without
+vias and still carry current across the columns. With the specification's
+macro power and the workload's cell power, the drop is about 1.3% on each
+rail. The sign-off drop analysis adds the macro power to the Liberty
+estimate of the macros (about 7.7 mW for each fakeregfile on the workload),
+which gives 418 mW of macros and a drop over 3% (run record "Static drop over
+the macros").
 
 Clock tree
 ~~~~~~~~~~
@@ -532,6 +543,12 @@ Clock tree
 together, with non-default rules on its trunk. Its insertion delay is at most
 380 ps and its skew at most 60 ps, to match the cores' port flops. ``hclk``
 has its own small tree in the south band.
+
+Each SRAM clock pin has a buffer of its own, fed one level above the nearest
+leaf, because a macro clock pin loads as much as fifty flops. Delay buffers in
+front of it bring the macro clock to the earliest register's arrival. After
+routing, a leaf net whose registers are reached more than 38 ps before the
+latest sink at SS gets a delay buffer in front of its driver.
 
 Area
 ----

@@ -112,3 +112,33 @@ area with the macros (16,479 um2).
      - 
      - 
      - b8f7ee6
+   * - 11
+     - clock tree balance, runs 10 to 12
+     - GDS
+     - +0.1 to +10.5 (+1.7)
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 
+     - b8f7ee6
+   * - 12
+     - static drop over the macros
+     - drop analysis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - b8f7ee6
+   * - 13
+     - release candidate, run 12
+     - GDS, sign-off by group
+     - +10.5 (+1.7)
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 46,401
+     - b8f7ee6

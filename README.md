@@ -12,7 +12,7 @@ a 500 MHz AHB-Lite slave (`hclk`), 44 SRAM macros and, at `LANES` = 8, about
 
 ![Placed and routed layout](doc/layout.png)
 
-The picture is the final layout of run 08, drawn by `flow/picture.tcl` and
+The picture is the final layout of run 12, drawn by `flow/picture.tcl` and
 reduced by `make doc/layout.png`.
 
 The specification is in [doc/plan.rst](doc/plan.rst) (design, budgets,
@@ -23,44 +23,66 @@ models.
 
 **Status: not signed off.** The RTL is frozen at commit b8f7ee6 (die
 216.000 x 324.000 um, core 211.680 x 317.520 um at 0.6206 starting
-utilization). The layout is routed to a GDS with no router violation, and
-setup and hold pass in all three modes at SS, TT and FF in the sign-off
-command's timing. Open items are listed in `signoff/pending` and below. At
-this size a whole run of the sign-off command does not fit the 48 GB build
-machine (run 07), so its checks run group by group.
+utilization). Run 12 routes it to a GDS with no router violation, and setup
+and hold pass in all three modes at SS, TT and FF in the sign-off command's
+timing. Open items are listed in `signoff/pending` and below. At this size a
+whole run of the sign-off command has not fitted the 48 GB build machine
+(run 07), so its checks run group by group on the same layout.
 
 ## Targets and measured results
 
-Runs are in [runs/](runs/README.rst): run 08 is the release candidate (RTL
-b8f7ee6, flow cb8ee9c), run 09 the same RTL with the flow of 078f4e4.
+Runs are in [runs/](runs/README.rst). Run 12 is the release candidate: RTL
+b8f7ee6, flow 966bdef, sign-off groups in `build/signoff/run12_*` (timing,
+layout, decks, logic, crossings, rtl, gatesim) and the RTL checks of commit
+27e5473 in `build/signoff/tb4_coverage` and the mutant run named below.
 "Own" marks a script of the project (scripts/README.rst).
 
 | target (specification) | measured | source | state |
 |---|---|---|---|
-| clk 714 ps, setup at SS, all modes | worst +6.9 ps (func, mbist), shift +9.38 ns | sign-off timing, run 08 | met |
-| hold at FF, all modes | worst +6.9 ps | sign-off timing, run 08 | met |
-| setup uncertainty 25 ps, hold 8 ps | 25 ps and 8 ps on both clocks in every mode | SDC as read by the sign-off timing, run 08 | met |
-| port budgets (285, 355, 390 ps, AHB 1.0 ns), constraints and exceptions | sdc 30 of 30, constrained 26 of 26, exceptions 3 of 3 | sign-off early run on run 08's placed design (build/signoff/rel_early) | met |
-| insertion delay at most 380 ps | 280.2 ps SS, 163.6 ps FF | own, run 08 | met |
-| skew at most 60 ps | 109.9 ps SS, 63.6 ps FF | own, run 08 | **open** |
-| slew, capacitance, port buffers | 53 slews over on `tst_mode`, 2,135 ports unbuffered | sign-off electrical, run 08 | **open**, fixed in run 09's flow, not re-signed |
-| SLVT at most 28% of cells | 10.78% | own, run 08 | met |
-| outline 1.5:1 at 62% | 1.5000, 0.6206 | own floorplan check, run 08 | met |
-| signals to M7, pins M4 to M7, power M8 and M9 | as specified | own floorplan and pin checks, run 08 | met |
-| static IR drop at most 3% per rail | 8.01% VDD, 5.23% VSS at the slack AB macros (the flow's own analysis read 2.71% and 1.75%) | sign-off ir, run 09 | **open** |
-| routing, no DRC | 0 router violations, no global-route overflow; sign-off routing 6 of 6 (rules, opens, shorts) | flow, runs 08 and 09; sign-off routing, run 09 | met |
-| DRC and LVS | LVS 7 of 7 (metal traced to the cells' pins, SRAMs as black boxes); DRC had not finished at this commit | sign-off decks, run 09 | LVS met; DRC open |
-| collars: one gate on inputs, none on read data | 1 gate on all 44 macros | own, run 08 | met |
-| 24 scan chains within 5% | 1,810 to 1,811 flops; shift simulation passes | own, run 08 | met |
-| MBIST of 44 macros under 50,000 cycles | 5,133 cycles on RTL | testbench (sign-off bench) | met on RTL; netlist not run |
+| clk 714 ps, setup at SS, all modes | worst +15.6 ps (func and mbist), shift +4.90 ns | sign-off slack, run 12 | met |
+| hold at FF, all modes | worst +6.5 ps | sign-off slack, run 12 | met |
+| setup uncertainty 25 ps, hold 8 ps, 5% OCV | as specified in every mode | SDC as read by the sign-off timing, run 12 | not finished at this commit |
+| port budgets (285, 355, 390 ps, AHB 1.0 ns), constraints and exceptions | not finished at this commit | sign-off timing group, run 12 | not finished at this commit |
+| insertion delay at most 380 ps | 372.8 ps SS, 233.7 ps FF | own, on the sign-off parasitics of run 12 | met |
+| skew at most 60 ps | 58.8 ps SS, 42.5 ps FF | own, on the sign-off parasitics of run 12 | met |
+| slew, capacitance, port buffers | no violation, every port buffered | sign-off electrical, run 12 | met |
+| SLVT at most 28% of cells | 9.58% | own, run 12 | met |
+| outline 1.5:1 at 62% | 1.5000, 0.6206 | own floorplan check, run 12 | met |
+| signals to M7, pins M4 to M7, power M8 and M9 | as specified | own floorplan and pin checks, run 12 | met |
+| static IR drop at most 3% per rail, with 2.0 mW per two-port macro and 3.5 mW per 256x128 | 5.21% VDD, 4.60% VSS at the slack macros, with each macro at its Liberty power plus the specified figure (418 mW of macros); 1.32% and 1.27% with the macros at the specified figures alone (94 mW), by the flow's own analysis with the sign-off cell power | sign-off ir and the flow's own analysis, run 12 | **open** (see below) |
+| routing, no DRC | 0 router violations, no global-route overflow; sign-off routing not finished at this commit | flow and sign-off routing, run 12 | router met; sign-off open |
+| DRC and LVS | LVS 7 of 7 (metal traced to the cells' pins, SRAMs as black boxes); DRC not finished at this commit | sign-off decks, run 12 | LVS met; DRC open |
+| collars: one gate on inputs, none on read data | 1 gate on all 44 macros | own, run 12 | met |
+| 24 scan chains within 5% | 1,810 to 1,811 flops; shift simulation passes on the final netlist | own, run 12 | met |
+| no control output unknown after reset | 27 of 27 outputs known | own four-state simulation | met |
+| MBIST of 44 macros under 50,000 cycles | 5,133 cycles | testbench on RTL and on both netlists of run 12 (sign-off gatesim, 24 of 24 runs) | met |
 | 8 records verified a cycle | 8.000 | testbench, `bench_verify_rate` | met |
 | 4 checkpoint writes a cycle | 4.000 | testbench, `bench_checkpoint_rate` | met |
 | verdict within 6 cycles | 6 | testbench, `bench_max_verdict_latency` | met |
-| cells at most 170,000 after synthesis | 136,838 | sign-off size | met |
-| equivalence, final netlist to RTL | proved | `make equiv` and sign-off equiv | met |
-| coverage 90% of lines and branches | 99.3% and 98.3% | sign-off coverage, RTL b8f7ee6 (runs/10) | met |
-| mutants 26 of 30 and 14 of 20 | 28 of 30, 16 of 20 | sign-off mutants, RTL b8f7ee6, bench of this commit | met |
-| bench on netlists (gatesim) | not run | | **open** |
+| cells at most 170,000 after synthesis | 136,838 | sign-off size, run 12 | met |
+| equivalence, final netlist to RTL | proved: final to synthesized netlist (sign-off equiv), final netlist to RTL (`make equiv`, 64 s); the sign-off rtl check did not finish (out of memory beside other groups) | sign-off equiv and rtl, run 12 | met by `make equiv`; sign-off rtl **open** |
+| clock-domain crossings | every listed crossing passes; 1,479 registers reached from the raw `rst_n` through the synchronizer's scan bypass, which synthesis merged into their reset logic | sign-off crossings, run 12 | **open** |
+| coverage 90% of lines and branches | 99.28% and 98.29% | sign-off coverage, commit 27e5473 | met |
+| mutants 26 of 30 and 14 of 20 | 28 of 30, 18 of 20 | sign-off mutants, bench of commit 27e5473 | met |
+
+
+### Open items
+
+- Static drop: the sign-off power adds the specified macro power to each
+  macro's Liberty power on the workload, so it takes 418 mW of macros where
+  the specification takes 94 mW. With bumps 50 um apart on each rail, no M8
+  and M9 grid that was tried meets 3% at that power (best 3.20% and 2.91%, with
+  a via stack at every crossing over the macros, which would take the retire
+  buses' M6 tracks). See the run record "Static drop over the macros".
+- Crossings: synthesis merged the reset synchronizer's scan bypass into the
+  reset logic of 1,479 registers, so the raw `rst_n` still reaches them in
+  the netlist, although `tst_mode` holds the bypass off in func and mbist. A
+  bypass cell that synthesis keeps is the fix, an RTL change not yet made.
+- The sign-off rtl check ran out of memory beside other groups and has not
+  run alone. `make equiv` proves the final netlist equal to the RTL.
+- No whole run of the sign-off command in one call (the `record` check);
+  each group ran on the same layout in a folder of its own.
+- Mutants 4, 20, 96 and 97 survive; tb/README.rst gives the reason for each.
 
 
 ## Building
