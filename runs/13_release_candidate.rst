@@ -56,8 +56,8 @@ equivalence proof of the final netlist against the RTL holds, but the
 structure keeps the path. A bypass cell that synthesis keeps is the fix, an
 RTL change that was not made in this run.
 
-The rtl check's RTL reader was stopped by the kernel at 17.5 GB, twice, while
-other groups shared the machine. ``make equiv`` proved the final netlist of
+The rtl check's RTL reader was stopped by the kernel three times, at 17.5 to
+22 GB, while other groups shared the machine. ``make equiv`` proved the final netlist of
 run 12 equal to the RTL in 64 s instead, with ``tst_scan_en`` at 0.
 
 The layout group passed placement, grid, macros and power; its drop
