@@ -62,6 +62,23 @@ run 12 equal to the RTL in 64 s instead, with ``tst_scan_en`` at 0.
 
 The layout group passed placement, grid, macros and power; its drop
 analysis read 5.21% on VDD and 4.60% on VSS (run record "Static drop over the
-macros"), and ASAP7 has no antenna rules. The sign-off routing check, the DRC
-deck, and the timing group's clocks, sdc, constrained and exceptions checks
-had not finished when this record was written.
+macros"), and ASAP7 has no antenna rules.
+
+.. code-block:: text
+
+   FAIL  drc          3 of 5 items passed, 5868 s
+     fail rule/M8.S.1: 82 of 'Min. spacing between two M8' edges, when both edges are >= 80 nm : 40nm' at (81.15, 43.34) ...; stock blocks have none
+     fail rule/V6.S.1-2-3: 48028 of 'Min. spacing between V6 : 45nm' at (100.51, 260.28) ...; stock blocks have none (in the grid's via arrays, give add_pdn_connect a wider -cut_pitch)
+     note: the deck ran on 146 of the die's 726 windows; --seed draws others
+
+The DRC deck ran for the first time to the end. The V6 markers lie in the
+standard-cell grid's via stacks from M2 to M9, whose connection has no cut
+pitch, so pdngen sets the V6 cuts 34 nm apart. The M8 markers lie between
+checkpoint banks 1 and 2, whose halos are 0.09 um apart: the strap between
+them is too short to be drawn, and the crossings of both macros end a few
+nanometres from each other. Both are fixes to the power grid script (a cut
+pitch on the M2 to M9 connection, and crossings joined across short gaps),
+which need a new run and were not made here.
+
+The sign-off routing check and the timing group's clocks, sdc, constrained
+and exceptions checks had not finished when this record was written.

@@ -51,7 +51,7 @@ layout, decks, logic, crossings, rtl, gatesim) and the RTL checks of commit
 | signals to M7, pins M4 to M7, power M8 and M9 | as specified | own floorplan and pin checks, run 12 | met |
 | static IR drop at most 3% per rail, with 2.0 mW per two-port macro and 3.5 mW per 256x128 | 5.21% VDD, 4.60% VSS at the slack macros, with each macro at its Liberty power plus the specified figure (418 mW of macros); 1.32% and 1.27% with the macros at the specified figures alone (94 mW), by the flow's own analysis with the sign-off cell power | sign-off ir and the flow's own analysis, run 12 | **open** (see below) |
 | routing, no DRC | 0 router violations, no global-route overflow; sign-off routing not finished at this commit | flow and sign-off routing, run 12 | router met; sign-off open |
-| DRC and LVS | LVS 7 of 7 (metal traced to the cells' pins, SRAMs as black boxes); DRC not finished at this commit | sign-off decks, run 12 | LVS met; DRC open |
+| DRC and LVS | LVS 7 of 7 (metal traced to the cells' pins, SRAMs as black boxes); DRC: 48,028 V6 spacing markers in the grid's via stacks and 82 M8 spacing markers between two macro crossings, in 146 of 726 windows | sign-off decks, run 12 | LVS met; DRC **open** |
 | collars: one gate on inputs, none on read data | 1 gate on all 44 macros | own, run 12 | met |
 | 24 scan chains within 5% | 1,810 to 1,811 flops; shift simulation passes on the final netlist | own, run 12 | met |
 | no control output unknown after reset | 27 of 27 outputs known | own four-state simulation | met |
@@ -78,6 +78,10 @@ layout, decks, logic, crossings, rtl, gatesim) and the RTL checks of commit
   reset logic of 1,479 registers, so the raw `rst_n` still reaches them in
   the netlist, although `tst_mode` holds the bypass off in func and mbist. A
   bypass cell that synthesis keeps is the fix, an RTL change not yet made.
+- DRC: the standard-cell grid's via stacks from M2 to M9 put V6 cuts 34 nm
+  apart (the rule is 45 nm), and the M8 crossings of two checkpoint macros
+  1.1 um apart end a few nanometres from each other. Both are fixes to
+  `flow/pdn.tcl` that need a new run.
 - The sign-off rtl check ran out of memory beside other groups and has not
   run alone. `make equiv` proves the final netlist equal to the RTL.
 - No whole run of the sign-off command in one call (the `record` check);
