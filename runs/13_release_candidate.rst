@@ -80,5 +80,6 @@ nanometres from each other. Both are fixes to the power grid script (a cut
 pitch on the M2 to M9 connection, and crossings joined across short gaps),
 which need a new run and were not made here.
 
-The sign-off routing check and the timing group's clocks, sdc, constrained
-and exceptions checks had not finished when this record was written.
+The sign-off routing check passed 6 of 6 items in 7,827 s. The timing
+group's clocks, sdc, constrained and exceptions checks had not finished when
+this record was written.

@@ -50,7 +50,7 @@ layout, decks, logic, crossings, rtl, gatesim) and the RTL checks of commit
 | outline 1.5:1 at 62% | 1.5000, 0.6206 | own floorplan check, run 12 | met |
 | signals to M7, pins M4 to M7, power M8 and M9 | as specified | own floorplan and pin checks, run 12 | met |
 | static IR drop at most 3% per rail, with 2.0 mW per two-port macro and 3.5 mW per 256x128 | 5.21% VDD, 4.60% VSS at the slack macros, with each macro at its Liberty power plus the specified figure (418 mW of macros); 1.32% and 1.27% with the macros at the specified figures alone (94 mW), by the flow's own analysis with the sign-off cell power | sign-off ir and the flow's own analysis, run 12 | **open** (see below) |
-| routing, no DRC | 0 router violations, no global-route overflow; sign-off routing not finished at this commit | flow and sign-off routing, run 12 | router met; sign-off open |
+| routing, no DRC | 0 router violations, no global-route overflow; sign-off routing 6 of 6 (rules, opens, shorts) | flow and sign-off routing, run 12 | met |
 | DRC and LVS | LVS 7 of 7 (metal traced to the cells' pins, SRAMs as black boxes); DRC: 48,028 V6 spacing markers in the grid's via stacks and 82 M8 spacing markers between two macro crossings, in 146 of 726 windows | sign-off decks, run 12 | LVS met; DRC **open** |
 | collars: one gate on inputs, none on read data | 1 gate on all 44 macros | own, run 12 | met |
 | 24 scan chains within 5% | 1,810 to 1,811 flops; shift simulation passes on the final netlist | own, run 12 | met |
