@@ -75,15 +75,19 @@ pins:
 # Continuous integration: the README's test command
 CI_STAGE ?= route
 
-.PHONY: ci ci-function ci-flow
+.PHONY: ci ci-function ci-flow ci-equiv
 
-ci: ci-function ci-flow early check-floorplan equiv
+ci: ci-function ci-flow early check-floorplan ci-equiv
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_function
 
 ci-flow:
 	$(MAKE) $(CI_STAGE)
+
+# The routed netlist against the RTL: the last stage that CI builds
+ci-equiv:
+	$(MAKE) equiv EQUIV_STAGE=6_route
 
 # Rebuild to GDS, then the sign-off command and the own checks
 # A whole run of the command does not fit 48 GB at this size, so its groups run one after another,

@@ -126,6 +126,12 @@ $(FLOW_DIR)/4_place.def: $(FLOW_DIR)/4_place.odb ;
 $(FLOW_DIR)/5_cts.def: $(FLOW_DIR)/5_cts.odb ;
 $(FLOW_DIR)/6_route.def: $(FLOW_DIR)/6_route.odb ;
 
+# Netlists written beside each stage's database
+$(FLOW_DIR)/4_place.v: $(FLOW_DIR)/4_place.odb ;
+$(FLOW_DIR)/5_cts.v: $(FLOW_DIR)/5_cts.odb ;
+$(FLOW_DIR)/6_route.v: $(FLOW_DIR)/6_route.odb ;
+$(FLOW_DIR)/6_final.v: $(FLOW_DIR)/6_final.odb ;
+
 # Equivalence of a stage netlist with the RTL
 # The scan chains drive tst_so, which the RTL ties low, so the port is left out of both designs and the
 # proof holds tst_scan_en low.
