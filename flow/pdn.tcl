@@ -52,7 +52,7 @@ foreach net_name {VDD VSS} first {0 1} {
             foreach span $spans {
                 lassign $span from to
                 if {$to <= $x0 || $from >= $x1} { lappend kept $span; continue }
-                # The crossing overlaps the cut ends by 10 nm, so that the metal is continuous.
+                # The crossing overlaps the cut ends by 40 nm, so that the metal is continuous.
                 lappend crossings [list $net_name [expr {max($from, $x0) - 40}] [expr {$center - $half}] \
                     [expr {min($to, $x1) + 40}] [expr {$center + $half}]]
                 if {$from < $x0} { lappend kept [list $from $x0] }
@@ -62,7 +62,15 @@ foreach net_name {VDD VSS} first {0 1} {
         }
         foreach span $spans {
             lassign $span from to
-            if {$to - $from < 2 * $dbu} continue
+            if {$to - $from < 2 * $dbu} {
+                # A short span between two cut macros joins their crossings, which would otherwise end closer
+                # than the M8 spacing rule allows.
+                if {$from > [$core xMin] && $to < [$core xMax]} {
+                    lappend crossings [list $net_name [expr {$from - 40}] [expr {$center - $half}] \
+                        [expr {$to + 40}] [expr {$center + $half}]]
+                }
+                continue
+            }
             odb::dbSBox_create $swire $m8 $from [expr {$center - $half}] $to [expr {$center + $half}] STRIPE
             incr strap_count
         }
@@ -74,13 +82,14 @@ puts "pdn: $strap_count M8 straps of $strap_width um"
 # Standard-cell grid
 # The rails on M1 and M2 reach each M9 strap by a via stack of up to four cuts a layer. The straps are narrow
 # and 2.7 um apart, so that no cell sits far from a stack: with 5.4 um, the rails of the strongest buffers
-# alone dropped over 3%.
+# alone dropped over 3%. The stack's cuts stand 0.078 um apart, since V6 cuts need 45 nm between them and
+# pdngen's default pitch leaves 34 nm.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M9 -width 0.8 -spacing 0.55 -pitch 2.7 -offset 1.08
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -max_rows 1 -max_columns 4
+add_pdn_connect -grid core -layers {M2 M9} -max_rows 1 -max_columns 4 -cut_pitch {0.078 0.078}
 
 # Macro grid
 # M5 straps cross the supply rails that every macro has on M4.
