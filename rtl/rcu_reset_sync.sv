@@ -8,6 +8,7 @@ module rcu_reset_sync (
 );
 
   logic [1:0] stage;
+  logic       test_mode_n;
 
   // Both edges of the reset are synchronized, because every register takes
   // it as a synchronous reset. The clock must run while the pin is low.
@@ -15,7 +16,18 @@ module rcu_reset_sync (
     stage <= {stage[0], rst_n_async};
   end
 
+  assign test_mode_n = ~test_mode;
+
   // Bypass in scan test
-  assign rst_n = test_mode ? rst_n_async : stage[1];
+  // The select is one instantiated AO22, so that synthesis cannot merge the
+  // raw reset into the reset logic of the registers behind it: with test_mode
+  // held at 0, the raw reset then reaches only the first stage.
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (rst_n_async),
+    .A2 (test_mode),
+    .B1 (stage[1]),
+    .B2 (test_mode_n),
+    .Y  (rst_n)
+  );
 
 endmodule
