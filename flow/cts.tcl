@@ -22,9 +22,12 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off the tree"
 
 # Register tree
+# The tree is built of SLVT buffers. In LVT, placements that differ only by a gate reached 372.8 ps (run 12,
+# sign-off parasitics) and 418 ps (run 14, the flow's extraction) at SS, against the 380 ps that the plan
+# allows; a few thousand SLVT buffers move the SLVT share by under two points of the 28% allowed.
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -root_buf BUFx24_ASAP7_75t_L -max_skew 50
+clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+    -root_buf BUFx24_ASAP7_75t_SL -max_skew 50
 
 # Nets of a clock tree that reach registers
 proc tree_leaves {net} {
@@ -60,7 +63,7 @@ proc net_driver {net} {
 # Give each SRAM a clock buffer of its own, one level above the nearest leaf
 # A macro clock pin loads 25 fF, as much as fifty flops, so a leaf that took it on would run late. A buffer
 # fed from the net above the leaf buffers brings the macro's clock about when the leaves reach their registers.
-set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
 set index 0
 set sram_clock_buffers {}
 foreach entry $sram_clock_pins {
