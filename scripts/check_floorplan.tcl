@@ -44,11 +44,12 @@ proc clock_root {inst} {
 }
 
 # Next element of a scan chain: the SI pin of a scan flop or the D pin of a lockup latch behind a net,
-# through buffers and inverters; or the scan output port
+# through buffers and inverters; or the scan output port. Repair can string several inverters between a
+# chain's last flop and its port (nine cells on run 15's placement), so the search goes 64 cells deep.
 proc chain_step {net} {
     set found {}
     set nets [list $net]
-    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    for {set depth 0} {$depth < 64 && [llength $nets]} {incr depth} {
         set next_nets {}
         foreach current $nets {
             foreach bterm [$current getBTerms] {
