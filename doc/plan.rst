@@ -542,7 +542,10 @@ Clock tree
 ``clk`` has one balanced tree to the registers and the macro clock pins
 together, with non-default rules on its trunk. Its insertion delay is at most
 380 ps and its skew at most 60 ps, to match the cores' port flops. ``hclk``
-has its own small tree in the south band.
+has its own small tree in the south band. The tree's buffers are SLVT: with
+LVT buffers, the latest sink at SS on the flow's extraction was 385.5 ps in
+run 12 and 418.4 ps in run 14, two placements of nearly the same netlist, so
+LVT left no margin under the 380 ps limit.
 
 Each SRAM clock pin has a buffer of its own, fed one level above the nearest
 leaf, because a macro clock pin loads as much as fifty flops. Delay buffers in
@@ -597,6 +600,11 @@ The RTL is frozen at commit b8f7ee6. The outline that it gives at 62%
 starting utilization and 1.5 times as tall as wide is a die of 216.000 x
 324.000 um (69,984 um2) around a core of 211.680 x 317.520 um (67,212 um2).
 Later RTL changes need a reason from a report, a review or a failing test.
+One has followed: commit fd7833a makes the reset synchronizer's scan bypass
+one instantiated AO22, because synthesis had merged the bypass into the reset
+logic of 1,479 registers and the crossings check of run 12 found the raw
+``rst_n`` reaching them (run record "Reset bypass, grid vias and a faster
+tree").
 
 ``LANES`` is 8. Below 8 a direction cannot verify 8 records a cycle, which the
 specification requires, so the planned size is corrected instead of the lane
