@@ -142,3 +142,23 @@ area with the macros (16,479 um2).
      - 0
      - 46,401
      - b8f7ee6
+   * - 14
+     - reset bypass, grid vias, SLVT tree (runs 14 and 15)
+     - GDS
+     - +1.9 (-0.2)
+     - 0 (-0.2)
+     - +7.0
+     - 0
+     - 0
+     - 
+     - fd7833a
+   * - 15
+     - release candidate, run 15
+     - GDS, sign-off by group
+     - +3.9 (-0.4)
+     - 0 (-0.4)
+     - +6.9
+     - 0
+     - 0
+     - 45,435
+     - fd7833a

@@ -1,0 +1,96 @@
+Release candidate, run 15
+=========================
+
+Run: ``make gds ir final-timing final-picture views``, 8 threads, RTL of
+commit fd7833a and flow of commit 119c4dc (run record "Reset bypass, grid vias
+and a faster tree"); the final files were copied to build/run15/flow. The
+sign-off command then ran on that folder group by group, each with
+``-D flow=build/run15/flow --record`` and its own ``--out``: timing (-j 4),
+layout (-j 3), decks (-j 3), crossings, gatesim (-j 2), then size, equiv and
+structure, the RTL checks (lock, design, bench, coverage, mutants) and the rtl
+check. Their figures are in runs/signoff.csv.
+
+.. code-block:: text
+
+   build/signoff/run15_timing
+   PASS  electrical   19 of 19 items passed, 4724 s
+   PASS  parasitics   3 of 3 items passed, 4730 s
+   PASS  corners      14 of 14 items passed, 4748 s
+   PASS  slack        54 of 54 items passed, 4749 s
+   (clocks, sdc, constrained and exceptions not finished at this commit)
+
+   worst slack from the sign-off reports (timing/MODE/CORNER/setup.rpt, hold.rpt), in ns
+   func  SS setup 0.0032 hold 0.0196    FF setup 0.1369 hold 0.0067
+   mbist SS setup 0.0032 hold 0.0196    FF setup 0.1369 hold 0.0067
+   shift SS setup 4.8697 hold 0.0196    FF setup 4.9196 hold 0.0067
+
+   build/signoff/run15_layout
+   PASS  placement    4 of 4 items passed, 375 s
+   PASS  grid         7 of 7 items passed, 486 s
+   PASS  macros       15 of 15 items passed, 715 s
+   PASS  power        4 of 4 items passed, 2868 s
+   OPEN  ir           0 of 2 items passed, 3967 s
+     fail drop/VDD: 5.2234 % (at most 3), 36.6 mV at u_slack_ab.g_lane[0].u_sram_hi.u_macro (63.85, 302.064)
+     fail drop/VSS: 4.6153 % (at most 3), 32.3 mV at u_slack_ba.g_lane[4].u_sram_lo.u_macro (134.806, 228.24)
+   PASS  routing      6 of 6 items passed, 6112 s
+   figures: die_area_um2=69984 core_area_um2=67213 cell_area_um2=28956 wire_length_um=1.7483e+06 power_mw=509.07
+
+   build/signoff/run15_decks
+   PASS  lvs          7 of 7 items passed, 792 s
+   FAIL  drc          3 of 4 items passed, 4017 s
+     fail pending/*: nothing fails under the pending row vidalia_rcu:drc: remove the row
+     note: the deck ran on 146 of the die's 726 windows; --seed draws others
+     note: 339864 markers lie in 17 rules that stock blocks break too, and are not judged
+
+   build/signoff/run15_crossings
+   FAIL  crossings    10 of 11 items passed, 771 s
+     fail pending/*: nothing fails under the pending row vidalia_rcu:crossings: remove the row
+
+   build/signoff/run15_gatesim
+   PASS  gatesim      24 of 24 items passed, 1949 s
+
+   build/signoff/run15_logic
+   PASS  size         2 of 2 items passed, 86 s
+   PASS  structure    7 of 7 items passed, 124 s
+   PASS  equiv        6 of 6 items passed, 634 s
+   figures: synth_cells=1.3645e+05
+
+   build/signoff/run15_function
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 92 s
+   PASS  bench        16 of 16 items passed, 292 s
+   PASS  coverage     3 of 3 items passed, 317 s
+   PASS  mutants      2 of 2 items passed, 915 s
+   rtl: not finished at this commit (build/signoff/run15_rtl)
+
+Against run 12, setup at SS fell from +15.6 to +3.2 ps and hold at FF rose
+from +6.5 to +6.7 ps. The worst setup path now runs from the retire port
+``b_ret_rec[978]``, whose 285 ps budget counts from the registers' mean
+clock arrival, through the parity tree to ``u_ingest_b.parity_error_q[7]``; the clock tree's insertion fell from 372.8 to 351.1 ps
+and its skew from 58.8 to 50.1 ps at SS (own check on the sign-off
+parasitics, ``make clock-tree``). The DRC and crossings rows of run 12 are
+closed: the decks find no judged marker and every crossing passes, so each
+check failed only to ask for its open row to go, and the rows were removed.
+The drop is unchanged (5.22% and 4.62%, run 12: 5.21% and 4.60%), since
+neither the grid's straps nor the power changed.
+
+=================================  ================  ================
+figure                             run 12            run 15
+=================================  ================  ================
+setup WNS at SS (sign-off)         +15.6 ps          +3.2 ps
+hold WNS at FF (sign-off)          +6.5 ps           +6.7 ps
+insertion at SS, skew at SS        372.8, 58.8 ps    351.1, 50.1 ps
+insertion at FF, skew at FF        233.7, 42.5 ps    232.2, 33.2 ps
+DRC markers judged                 48,110            0
+unlisted crossings (func)          1,479             0
+static drop, VDD and VSS           5.21, 4.60%       5.22, 4.62%
+SLVT share                         9.58%             15.89%
+cells after synthesis              136,838           136,446
+power (sign-off)                   508.6 mW          509.07 mW
+coverage, lines and branches       99.28, 98.29%     99.28, 98.49%
+=================================  ================  ================
+
+The own checks of run 15 (``make checks`` with ``FLOW_DIR=build/run15/flow``
+and the sign-off SPEF of run15_timing) all pass: four-state (27 of 27
+outputs known), scan shift (24 chains), collar depth (44 macros), SLVT share,
+clock tree, pins and floorplan.

@@ -8,11 +8,11 @@ registers in a checkpoint and the prior word of every drained leading store in
 an undo log, and on a mismatch rolls memory back and restores both cores to the
 last verified point. It is one flat ASAP7 block at 1.4 GHz (`clk`, 714 ps) with
 a 500 MHz AHB-Lite slave (`hclk`), 44 SRAM macros and, at `LANES` = 8, about
-137,000 cells after synthesis.
+136,000 cells after synthesis.
 
 ![Placed and routed layout](doc/layout.png)
 
-The picture is the final layout of run 12, drawn by `flow/picture.tcl` and
+The picture is the final layout of run 15, drawn by `flow/picture.tcl` and
 reduced by `make doc/layout.png`.
 
 The specification is in [doc/plan.rst](doc/plan.rst) (design, budgets,
@@ -21,49 +21,51 @@ protocol). [doc/design_review.rst](doc/design_review.rst) keeps the plan's
 review, and [doc/protocol_models.rst](doc/protocol_models.rst) the protocol
 models.
 
-**Status: not signed off.** The RTL is frozen at commit b8f7ee6 (die
-216.000 x 324.000 um, core 211.680 x 317.520 um at 0.6206 starting
-utilization). Run 12 routes it to a GDS with no router violation, and setup
-and hold pass in all three modes at SS, TT and FF in the sign-off command's
-timing. Open items are listed in `signoff/pending` and below. At this size a
-whole run of the sign-off command has not fitted the 48 GB build machine
-(run 07), so its checks run group by group on the same layout.
+**Status: not signed off.** The RTL was frozen at commit b8f7ee6 (die
+216.000 x 324.000 um, core 211.680 x 317.520 um at 0.62 starting
+utilization); one change followed for a reason from the crossings check
+(commit fd7833a, the reset synchronizer's bypass kept as one gate). Run 15
+routes it to a GDS with no router violation; setup and hold pass in all three
+modes at SS, TT and FF in the sign-off command's timing, and DRC, LVS and
+crossings pass. Open items are listed in `signoff/pending` and below. At this
+size a whole run of the sign-off command has not fitted the 48 GB build
+machine (run 07), so its checks run group by group on the same layout.
 
 ## Targets and measured results
 
-Runs are in [runs/](runs/README.rst). Run 12 is the release candidate: RTL
-b8f7ee6, flow 966bdef, sign-off groups in `build/signoff/run12_*` (timing,
-layout, decks, logic, crossings, rtl, gatesim) and the RTL checks of commit
-27e5473 in `build/signoff/tb4_coverage` and the mutant run named below.
-"Own" marks a script of the project (scripts/README.rst).
+Runs are in [runs/](runs/README.rst). Run 15 is the release candidate: RTL
+fd7833a, flow 119c4dc, sign-off groups in `build/signoff/run15_*` (timing,
+layout, decks, crossings, gatesim, logic, function, rtl), all run with
+`--record`, whose figures are in `runs/signoff.csv`. "Own" marks a script of
+the project (scripts/README.rst).
 
 | target (specification) | measured | source | state |
 |---|---|---|---|
-| clk 714 ps, setup at SS, all modes | worst +15.6 ps (func and mbist), shift +4.90 ns | sign-off slack, run 12 | met |
-| hold at FF, all modes | worst +6.5 ps | sign-off slack, run 12 | met |
-| setup uncertainty 25 ps, hold 8 ps, 5% OCV | as specified in every mode | SDC as read by the sign-off timing, run 12 | not finished at this commit |
-| port budgets (285, 355, 390 ps, AHB 1.0 ns), constraints and exceptions | not finished at this commit | sign-off timing group, run 12 | not finished at this commit |
-| insertion delay at most 380 ps | 372.8 ps SS, 233.7 ps FF | own, on the sign-off parasitics of run 12 | met |
-| skew at most 60 ps | 58.8 ps SS, 42.5 ps FF | own, on the sign-off parasitics of run 12 | met |
-| slew, capacitance, port buffers | no violation, every port buffered | sign-off electrical, run 12 | met |
-| SLVT at most 28% of cells | 9.58% | own, run 12 | met |
-| outline 1.5:1 at 62% | 1.5000, 0.6206 | own floorplan check, run 12 | met |
-| signals to M7, pins M4 to M7, power M8 and M9 | as specified | own floorplan and pin checks, run 12 | met |
-| static IR drop at most 3% per rail, with 2.0 mW per two-port macro and 3.5 mW per 256x128 | 5.21% VDD, 4.60% VSS at the slack macros, with each macro at its Liberty power plus the specified figure (418 mW of macros); 1.32% and 1.27% with the macros at the specified figures alone (94 mW), by the flow's own analysis with the sign-off cell power | sign-off ir and the flow's own analysis, run 12 | **open** (see below) |
-| routing, no DRC | 0 router violations, no global-route overflow; sign-off routing 6 of 6 (rules, opens, shorts) | flow and sign-off routing, run 12 | met |
-| DRC and LVS | LVS 7 of 7 (metal traced to the cells' pins, SRAMs as black boxes); DRC: 48,028 V6 spacing markers in the grid's via stacks and 82 M8 spacing markers between two macro crossings, in 146 of 726 windows | sign-off decks, run 12 | LVS met; DRC **open** |
-| collars: one gate on inputs, none on read data | 1 gate on all 44 macros | own, run 12 | met |
-| 24 scan chains within 5% | 1,810 to 1,811 flops; shift simulation passes on the final netlist | own, run 12 | met |
-| no control output unknown after reset | 27 of 27 outputs known | own four-state simulation | met |
-| MBIST of 44 macros under 50,000 cycles | 5,133 cycles | testbench on RTL and on both netlists of run 12 (sign-off gatesim, 24 of 24 runs) | met |
-| 8 records verified a cycle | 8.000 | testbench, `bench_verify_rate` | met |
-| 4 checkpoint writes a cycle | 4.000 | testbench, `bench_checkpoint_rate` | met |
-| verdict within 6 cycles | 6 | testbench, `bench_max_verdict_latency` | met |
-| cells at most 170,000 after synthesis | 136,838 | sign-off size, run 12 | met |
-| equivalence, final netlist to RTL | proved: final to synthesized netlist (sign-off equiv), final netlist to RTL (`make equiv`, 64 s); the sign-off rtl check did not finish (out of memory beside other groups) | sign-off equiv and rtl, run 12 | met by `make equiv`; sign-off rtl **open** |
-| clock-domain crossings | every listed crossing passes; 1,479 registers reached from the raw `rst_n` through the synchronizer's scan bypass, which synthesis merged into their reset logic | sign-off crossings, run 12 | **open** |
-| coverage 90% of lines and branches | 99.28% and 98.29% | sign-off coverage, commit 27e5473 | met |
-| mutants 26 of 30 and 14 of 20 | 28 of 30, 18 of 20 | sign-off mutants, bench of commit 27e5473 | met |
+| clk 714 ps, setup at SS, all modes | worst +3.2 ps (func and mbist), shift +4.87 ns | sign-off slack, run 15 | met |
+| hold at FF, all modes | worst +6.7 ps | sign-off slack, run 15 | met |
+| setup uncertainty 25 ps, hold 8 ps, 5% OCV | as specified in every mode | SDC as read by the sign-off timing, run 15 | not finished at this commit |
+| port budgets (285, 355, 390 ps, AHB 1.0 ns), constraints and exceptions | not finished at this commit | sign-off timing group, run 15 | not finished at this commit |
+| insertion delay at most 380 ps | 351.1 ps SS, 232.2 ps FF | own, on the sign-off parasitics of run 15 | met |
+| skew at most 60 ps | 50.1 ps SS, 33.2 ps FF | own, on the sign-off parasitics of run 15 | met |
+| slew, capacitance, port buffers | no violation, every port buffered | sign-off electrical, run 15 (19 of 19) | met |
+| SLVT at most 28% of cells | 15.89% of 180,862 cells | own, run 15 | met |
+| outline 1.5:1 at 62% | 1.5000, 0.6200 | own floorplan check, run 15 | met |
+| signals to M7, pins M4 to M7, power M8 and M9 | as specified | own floorplan and pin checks, run 15 | met |
+| static IR drop at most 3% per rail, with 2.0 mW per two-port macro and 3.5 mW per 256x128 | 5.22% VDD, 4.62% VSS at the slack macros, with each macro at its Liberty power plus the specified figure (418 mW of macros); on run 12's grid, 1.32% and 1.27% with the macros at the specified figures alone (94 mW), by the flow's own analysis with the sign-off cell power | sign-off ir, run 15; run record "Static drop over the macros" | **open** (see below) |
+| routing, no DRC | 0 detailed-router violations; at global route 1,741 gcell edges over the adjusted capacity, all with free tracks; sign-off routing 6 of 6 (rules, opens, shorts) | flow and sign-off routing, run 15 | met |
+| DRC and LVS | DRC: no judged marker in 146 of 726 windows; LVS 7 of 7 (metal traced to the cells' pins, SRAMs as black boxes) | sign-off decks, run 15 | met |
+| collars: one gate on inputs, none on read data | 1 gate on all 44 macros | own, run 15 | met |
+| 24 scan chains within 5% | 1,810 to 1,811 flops; shift simulation passes on the final netlist | own, run 15 | met |
+| no control output unknown after reset | 27 of 27 outputs known | own four-state simulation, RTL fd7833a | met |
+| MBIST of 44 macros under 50,000 cycles | 5,133 cycles | testbench on RTL and on both netlists of run 15 (sign-off gatesim, 24 of 24 runs) | met |
+| 8 records verified a cycle | 8.000 | testbench, `bench_verify_rate`, run15_function | met |
+| 4 checkpoint writes a cycle | 4.000 | testbench, `bench_checkpoint_rate`, run15_function | met |
+| verdict within 6 cycles | 6 | testbench, `bench_verdict_latency`, run15_function | met |
+| cells at most 170,000 after synthesis | 136,446 | sign-off size, run 15 | met |
+| equivalence, final netlist to RTL | final to synthesized netlist (sign-off equiv, 6 of 6); final and routed netlists to RTL (`make equiv`, 75 s and 71 s); the sign-off rtl check had not finished at this commit | sign-off equiv and rtl, run 15 | met by `make equiv`; sign-off rtl not finished |
+| clock-domain crossings | every crossing listed and passing in func and mbist | sign-off crossings, run 15 | met |
+| coverage 90% of lines and branches | 99.28% and 98.49% | sign-off coverage, run15_function | met |
+| mutants 26 of 30 and 14 of 20 | 28 of 30, 18 of 20 | sign-off mutants, run15_function | met |
 
 
 ### Open items
@@ -74,19 +76,13 @@ layout, decks, logic, crossings, rtl, gatesim) and the RTL checks of commit
   and M9 grid that was tried meets 3% at that power (best 3.20% and 2.91%, with
   a via stack at every crossing over the macros, which would take the retire
   buses' M6 tracks). See the run record "Static drop over the macros".
-- Crossings: synthesis merged the reset synchronizer's scan bypass into the
-  reset logic of 1,479 registers, so the raw `rst_n` still reaches them in
-  the netlist, although `tst_mode` holds the bypass off in func and mbist. A
-  bypass cell that synthesis keeps is the fix, an RTL change not yet made.
-- DRC: the standard-cell grid's via stacks from M2 to M9 put V6 cuts 34 nm
-  apart (the rule is 45 nm), and the M8 crossings of two checkpoint macros
-  1.1 um apart end a few nanometres from each other. Both are fixes to
-  `flow/pdn.tcl` that need a new run.
-- The sign-off rtl check ran out of memory beside other groups and has not
-  run alone. `make equiv` proves the final netlist equal to the RTL.
-- No whole run of the sign-off command in one call (the `record` check);
-  each group ran on the same layout in a folder of its own.
+- The sign-off rtl check of run 15 and the timing group's sdc, constrained,
+  exceptions and clocks checks had not finished at this commit.
+- No whole run of the sign-off command in one call: at this size its groups
+  run one by one in folders of their own (run 07).
 - Mutants 4, 20, 96 and 97 survive; tb/README.rst gives the reason for each.
+- The DRC deck judges a sample of 146 of the die's 726 windows; the other
+  windows of run 15 were not run.
 
 
 ## Building
@@ -95,10 +91,10 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, the
-flow at full size through detailed routing (`CI_STAGE`, default `route`), the
-early constraint check on the placed design, the floorplan and scan check and
-the equivalence proof of the last netlist against the RTL.
+It runs the sign-off command's lock, design, bench, mutant and coverage
+checks, the flow at full size through detailed routing (`CI_STAGE`, default
+`route`), the early constraint check on the placed design, the floorplan and
+scan check and the equivalence proof of the routed netlist against the RTL.
 
 | target | what it does |
 |---|---|
