@@ -61,7 +61,12 @@ check. Their figures are in runs/signoff.csv.
    PASS  bench        16 of 16 items passed, 292 s
    PASS  coverage     3 of 3 items passed, 317 s
    PASS  mutants      2 of 2 items passed, 915 s
-   rtl: not finished at this commit (build/signoff/run15_rtl)
+
+   build/signoff/run15_rtl (alone on the machine)
+   FAIL  rtl          7 of 8 items passed, 2955 s
+     fail pending/*: nothing fails under the pending row vidalia_rcu:rtl: remove the row
+     note: compared only with tst_scan_en = 0, tst_mode = 0
+     note: not a full proof: 8 of 137042 compare points rest on 20000 random cycles (u_checkpoint.g_queue[0].u_queue.shared_free_q[0][3], ...)
 
 Against run 12, setup at SS fell from +15.6 to +3.2 ps and hold at FF rose
 from +6.5 to +6.7 ps. The worst setup path now runs from the retire port
@@ -71,7 +76,11 @@ and its skew from 58.8 to 50.1 ps at SS (own check on the sign-off
 parasitics, ``make clock-tree``). The DRC and crossings rows of run 12 are
 closed: the decks find no judged marker and every crossing passes, so each
 check failed only to ask for its open row to go, and the rows were removed.
-The drop is unchanged (5.22% and 4.62%, run 12: 5.21% and 4.60%), since
+The rtl check, run with no other group beside it, read the RTL this time
+(its reader had been stopped by the kernel at 17.5 to 22 GB in run 12 while
+other groups ran) and proves the final netlist equal to the RTL in func,
+except 8 compare points, bit 3 of the checkpoint queues' shared free counts,
+which rest on 20,000 random cycles; its open row was removed. The drop is unchanged (5.22% and 4.62%, run 12: 5.21% and 4.60%), since
 neither the grid's straps nor the power changed.
 
 =================================  ================  ================

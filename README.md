@@ -62,7 +62,7 @@ the project (scripts/README.rst).
 | 4 checkpoint writes a cycle | 4.000 | testbench, `bench_checkpoint_rate`, run15_function | met |
 | verdict within 6 cycles | 6 | testbench, `bench_verdict_latency`, run15_function | met |
 | cells at most 170,000 after synthesis | 136,446 | sign-off size, run 15 | met |
-| equivalence, final netlist to RTL | final to synthesized netlist (sign-off equiv, 6 of 6); final and routed netlists to RTL (`make equiv`, 75 s and 71 s); the sign-off rtl check had not finished at this commit | sign-off equiv and rtl, run 15 | met by `make equiv`; sign-off rtl not finished |
+| equivalence, final netlist to RTL | final to synthesized netlist (sign-off equiv, 6 of 6); final and routed netlists to RTL (`make equiv`, 75 s and 71 s); sign-off rtl 7 of 7 (2,955 s, run alone), with 8 of 137,042 compare points resting on 20,000 random cycles instead of a proof | sign-off equiv and rtl, run 15 | met |
 | clock-domain crossings | every crossing listed and passing in func and mbist | sign-off crossings, run 15 | met |
 | coverage 90% of lines and branches | 99.28% and 98.49% | sign-off coverage, run15_function | met |
 | mutants 26 of 30 and 14 of 20 | 28 of 30, 18 of 20 | sign-off mutants, run15_function | met |
@@ -76,8 +76,11 @@ the project (scripts/README.rst).
   and M9 grid that was tried meets 3% at that power (best 3.20% and 2.91%, with
   a via stack at every crossing over the macros, which would take the retire
   buses' M6 tracks). See the run record "Static drop over the macros".
-- The sign-off rtl check of run 15 and the timing group's sdc, constrained,
-  exceptions and clocks checks had not finished at this commit.
+- The sign-off rtl check passes, but 8 of its 137,042 compare points (bit 3
+  of the checkpoint queues' shared free counts, `shared_free_q`) rest on
+  20,000 random cycles, not on a proof.
+- The timing group's sdc, constrained, exceptions and clocks checks had not
+  finished at this commit.
 - No whole run of the sign-off command in one call: at this size its groups
   run one by one in folders of their own (run 07).
 - Mutants 4, 20, 96 and 97 survive; tb/README.rst gives the reason for each.
