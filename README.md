@@ -62,7 +62,7 @@ the project (scripts/README.rst).
 | 4 checkpoint writes a cycle | 4.000 | testbench, `bench_checkpoint_rate`, run15_function | met |
 | verdict within 6 cycles | 6 | testbench, `bench_verdict_latency`, run15_function | met |
 | cells at most 170,000 after synthesis | 136,446 | sign-off size, run 15 | met |
-| equivalence, final netlist to RTL | final to synthesized netlist (sign-off equiv, 6 of 6); final and routed netlists to RTL (`make equiv`, 75 s and 71 s); sign-off rtl 7 of 7 (2,955 s, run alone), with 8 of 137,042 compare points resting on 20,000 random cycles instead of a proof | sign-off equiv and rtl, run 15 | met |
+| equivalence, final netlist to RTL | final to synthesized netlist (sign-off equiv, 6 of 6); final and routed netlists to RTL (`make equiv`, 75 s and 71 s); sign-off rtl 7 of 8 items, the eighth asking for its open row to go (2,955 s, run alone), with 8 of 137,042 compare points resting on 20,000 random cycles instead of a proof | sign-off equiv and rtl, run 15 | met |
 | clock-domain crossings | every crossing listed and passing in func and mbist | sign-off crossings, run 15 | met |
 | coverage 90% of lines and branches | 99.28% and 98.49% | sign-off coverage, run15_function | met |
 | mutants 26 of 30 and 14 of 20 | 28 of 30, 18 of 20 | sign-off mutants, run15_function | met |
