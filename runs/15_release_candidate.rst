@@ -62,6 +62,12 @@ check. Their figures are in runs/signoff.csv.
    PASS  coverage     3 of 3 items passed, 317 s
    PASS  mutants      2 of 2 items passed, 915 s
 
+   build/signoff/run15_project
+   PASS  design       14 of 14 items passed, 93 s
+   PASS  bench        16 of 16 items passed, 227 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   rebuilt, levels, faults (nothing of theirs is listed), record (figures written, not compared)
+
    build/signoff/run15_rtl (alone on the machine)
    FAIL  rtl          7 of 8 items passed, 2955 s
      fail pending/*: nothing fails under the pending row vidalia_rcu:rtl: remove the row
