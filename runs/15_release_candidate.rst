@@ -17,7 +17,15 @@ check. Their figures are in runs/signoff.csv.
    PASS  parasitics   3 of 3 items passed, 4730 s
    PASS  corners      14 of 14 items passed, 4748 s
    PASS  slack        54 of 54 items passed, 4749 s
-   (clocks, sdc, constrained and exceptions not finished at this commit)
+   clocks, sdc, constrained, exceptions: not finished when this record was written; the
+   port-by-port audit (timing/MODE/SS/audit.tsv) had passed its first sweep over the 3,373
+   ports after about two hours and was at port 200 of its second
+
+   CI's build of commit cc61abb, placed design, signoff run --early
+   PASS  placement    2 of 2 items passed, 47 s
+   PASS  exceptions   3 of 3 items passed, 565 s
+   PASS  constrained  26 of 26 items passed, 568 s
+   PASS  sdc          30 of 30 items passed, 578 s
 
    worst slack from the sign-off reports (timing/MODE/CORNER/setup.rpt, hold.rpt), in ns
    func  SS setup 0.0032 hold 0.0196    FF setup 0.1369 hold 0.0067

@@ -43,8 +43,8 @@ the project (scripts/README.rst).
 |---|---|---|---|
 | clk 714 ps, setup at SS, all modes | worst +3.2 ps (func and mbist), shift +4.87 ns | sign-off slack, run 15 | met |
 | hold at FF, all modes | worst +6.7 ps | sign-off slack, run 15 | met |
-| setup uncertainty 25 ps, hold 8 ps, 5% OCV | as specified in every mode | SDC as read by the sign-off timing, run 15 | not finished at this commit |
-| port budgets (285, 355, 390 ps, AHB 1.0 ns), constraints and exceptions | not finished at this commit | sign-off timing group, run 15 | not finished at this commit |
+| setup uncertainty 25 ps, hold 8 ps, 5% OCV | as specified in every mode; sdc 30 of 30 on the placed design | sign-off `--early` on the placed design of CI's build of commit cc61abb; on run 15's final layout the check had not finished (see below) | met on the placed design |
+| port budgets (285, 355, 390 ps, AHB 1.0 ns), constraints and exceptions | constrained 26 of 26, exceptions 3 of 3 on the placed design | sign-off `--early`, CI's build of commit cc61abb; on run 15's final layout not finished (see below) | met on the placed design |
 | insertion delay at most 380 ps | 351.1 ps SS, 232.2 ps FF | own, on the sign-off parasitics of run 15 | met |
 | skew at most 60 ps | 50.1 ps SS, 33.2 ps FF | own, on the sign-off parasitics of run 15 | met |
 | slew, capacitance, port buffers | no violation, every port buffered | sign-off electrical, run 15 (19 of 19) | met |
@@ -79,8 +79,12 @@ the project (scripts/README.rst).
 - The sign-off rtl check passes, but 8 of its 137,042 compare points (bit 3
   of the checkpoint queues' shared free counts, `shared_free_q`) rest on
   20,000 random cycles, not on a proof.
-- The timing group's sdc, constrained, exceptions and clocks checks had not
-  finished at this commit.
+- The timing group's sdc, constrained, exceptions and clocks checks did not
+  finish on run 15's final layout: their port-by-port audit runs on one
+  thread a mode and corner, and after about two hours it had passed the
+  first of its two sweeps over the 3,373 ports (build/signoff/run15_timing).
+  The early run on the placed design passes sdc, constrained and exceptions;
+  the clocks check has no result on this layout.
 - No whole run of the sign-off command in one call: at this size its groups
   run one by one in folders of their own (run 07).
 - Mutants 4, 20, 96 and 97 survive; tb/README.rst gives the reason for each.
