@@ -43,7 +43,7 @@ the project (scripts/README.rst).
 |---|---|---|---|
 | clk 714 ps, setup at SS, all modes | worst +3.2 ps (func and mbist), shift +4.87 ns | sign-off slack, run 15 | met |
 | hold at FF, all modes | worst +6.7 ps | sign-off slack, run 15 | met |
-| setup uncertainty 25 ps, hold 8 ps, 5% OCV | as specified in every mode; sdc 30 of 30 on the placed design | sign-off `--early` on the placed design of CI's build of commit cc61abb; on run 15's final layout the check had not finished (see below) | met on the placed design |
+| setup uncertainty 25 ps, hold 8 ps, 5% OCV | 25 ps and 8 ps on clk and hclk, derates 0.95 and 1.05, in func, mbist and shift as the sign-off timing of run 15 read them (timing/MODE/SS/sta.tsv); sdc 30 of 30 on the placed design | sign-off timing, run 15; sign-off `--early` on the placed design of CI's build of commit cc61abb (on run 15's final layout the sdc check had not finished, see below) | met |
 | port budgets (285, 355, 390 ps, AHB 1.0 ns), constraints and exceptions | constrained 26 of 26, exceptions 3 of 3 on the placed design | sign-off `--early`, CI's build of commit cc61abb; on run 15's final layout not finished (see below) | met on the placed design |
 | insertion delay at most 380 ps | 351.1 ps SS, 232.2 ps FF | own, on the sign-off parasitics of run 15 | met |
 | skew at most 60 ps | 50.1 ps SS, 33.2 ps FF | own, on the sign-off parasitics of run 15 | met |
