@@ -50,6 +50,10 @@ check. Their figures are in runs/signoff.csv.
      note: the deck ran on 146 of the die's 726 windows; --seed draws others
      note: 339864 markers lie in 17 rules that stock blocks break too, and are not judged
 
+   build/signoff/run15_drc_seed2 (--seed 2, another draw of windows)
+   PASS  drc          3 of 3 items passed, 2371 s
+     note: the deck ran on 146 of the die's 726 windows; --seed draws others
+
    build/signoff/run15_crossings
    FAIL  crossings    10 of 11 items passed, 771 s
      fail pending/*: nothing fails under the pending row vidalia_rcu:crossings: remove the row
