@@ -54,6 +54,9 @@ check. Their figures are in runs/signoff.csv.
    PASS  drc          3 of 3 items passed, 2371 s
      note: the deck ran on 146 of the die's 726 windows; --seed draws others
 
+   build/signoff/run15_drc_seed3 (--seed 3)
+   PASS  drc          3 of 3 items passed, 2022 s
+
    build/signoff/run15_crossings
    FAIL  crossings    10 of 11 items passed, 771 s
      fail pending/*: nothing fails under the pending row vidalia_rcu:crossings: remove the row
