@@ -26,7 +26,7 @@ proc net_source {net} {
         }
         if {$driver eq "NULL"} { return {} }
         set inst [$driver getInst]
-        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} { return [list inst $inst] }
+        if {![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} { return [list inst $inst] }
         set net [[$inst findITerm A] getNet]
     }
     return {}
@@ -64,7 +64,7 @@ proc chain_step {net} {
                     lappend found [list flop $inst]
                 } elseif {[string match DLL* $master] && $pin eq "D"} {
                     lappend found [list latch $inst]
-                } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+                } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
                     set output [$inst getFirstOutput]
                     if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend next_nets [$output getNet] }
                 }
@@ -180,6 +180,76 @@ proc run_checks {} {
     }
     report_item keep_outs [expr {![llength $intrusions]}] \
         [expr {[llength $intrusions] ? "[llength $intrusions] rows inside a halo, such as [lrange $intrusions 0 1]" : "no row within 0.54 um beside or 1.62 um above and below a macro"}]
+    # Placed utilization and the density of the slack pin channels ("Vidalia-RCU design review", R9)
+    # A channel is the strip between a slack column's pin edge and the next column (or the centre): east of
+    # the AB columns, whose pins face east, and west of the BA columns. Its density is the area of the
+    # standard cells whose centres lie in it over the area of the rows in it. The plan expects about 55%;
+    # the bar is 65%, leaving ten points for repair. Filler and decap cells are not counted.
+    set cell_area 0.0
+    set macro_area 0.0
+    set cells {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+        if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] ; continue }
+        if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
+        set cell_area [expr {$cell_area + $area}]
+        set box [$inst getBBox]
+        lappend cells [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $area]
+    }
+    puts [format "check: placed utilization %.4f (%.1f um2 of cells, %.1f um2 of macros, core %.1f um2)" \
+        [expr {($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]
+    set columns {}
+    foreach inst $macros {
+        if {![regexp {^u_slack_(ab|ba)[./]} [plain_name $inst] -> direction]} continue
+        set box [$inst getBBox]
+        dict lappend columns [list $direction [$box xMin] [$box xMax]] [list [$box yMin] [$box yMax]]
+    }
+    set densities {}
+    set dense {}
+    set gaps {}
+    foreach one [dict keys $columns] {
+        foreach other [dict keys $columns] {
+            if {[lindex $one 0] eq [lindex $other 0] && [lindex $other 1] > [lindex $one 2]} {
+                lappend gaps [expr {[lindex $other 1] - [lindex $one 2]}]
+            }
+        }
+    }
+    if {![llength $gaps]} { error "no two slack columns of one direction to measure a channel between" }
+    set channel_width [tcl::mathfunc::min {*}$gaps]
+    dict for {key spans} $columns {
+        lassign $key direction x0 x1
+        set y0 [tcl::mathfunc::min {*}[lmap span $spans { lindex $span 0 }]]
+        set y1 [tcl::mathfunc::max {*}[lmap span $spans { lindex $span 1 }]]
+        # Every channel is as wide as the gap between neighbouring columns of a direction; the innermost one
+        # has the centre beside it, so it takes the same width
+        set width $channel_width
+        if {$direction eq "ab"} { set sx0 $x1 ; set sx1 [expr {$x1 + $width}] } else { set sx0 [expr {$x0 - $width}] ; set sx1 $x0 }
+        set row_area 0.0
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            set dx [expr {min($sx1, [$box xMax]) - max($sx0, [$box xMin])}]
+            set dy [expr {min($y1, [$box yMax]) - max($y0, [$box yMin])}]
+            if {$dx > 0 && $dy > 0} { set row_area [expr {$row_area + [um $dx] * [um $dy]}] }
+        }
+        if {$row_area <= 0} { error "the channel of slack column $direction at [um $x0] um holds no row" }
+        set used 0.0
+        foreach cell $cells {
+            lassign $cell cx cy area
+            if {$cx >= $sx0 && $cx < $sx1 && $cy >= $y0 && $cy < $y1} { set used [expr {$used + $area}] }
+        }
+        set density [expr {$used / $row_area}]
+        lappend densities $density
+        set label [format "%s %.2f-%.2f um" $direction [um $sx0] [um $sx1]]
+        puts [format "check: channel %s, %.2f um wide: %.1f of %.1f um2, %.3f" $label [um $width] $used $row_area $density]
+        if {$density > 0.65} { lappend dense [format "%s at %.3f" $label $density] }
+    }
+    if {[llength $densities] != 6} {
+        report_item channel_density 0 "[llength $densities] slack channels found (6 expected)"
+    } else {
+        report_item channel_density [expr {![llength $dense]}] [expr {[llength $dense] ? "[llength $dense] channels over 0.65, such as [lrange $dense 0 1]" : [format "6 slack pin channels at %.3f to %.3f (at most 0.65)" [tcl::mathfunc::min {*}$densities] [tcl::mathfunc::max {*}$densities]]}]
+    }
+
     set unplaced 0
     foreach inst [$block getInsts] {
         if {![$inst isPlaced]} { incr unplaced }
@@ -284,19 +354,39 @@ proc run_checks {} {
     set text [read $setup]
     close $setup
     set top_ok [regexp {set_routing_layers -signal M2-M7 -clock M2-M7} $text]
+    # Signal wiring above M7, read from the DEF's NETS section (a placed DEF has none; a routed one is judged too):
+    # a net counts when one of its wires or vias names M8 or M9
     set high 0
-    set top_level [[[$db getTech] findLayer M7] getRoutingLevel]
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set wire [$net getWire]
-        if {$wire eq "NULL"} continue
-        foreach shape [$wire getShapes] {
-            if {[$shape isVia]} continue
-            if {[[$shape getTechLayer] getRoutingLevel] > $top_level} { incr high ; break }
+    set wired 0
+    set def [open $::env(CHECK_PLACED_DEF)]
+    set section ""
+    set net_name ""
+    set net_high 0
+    set net_wired 0
+    while {[gets $def line] >= 0} {
+        if {$section eq ""} {
+            if {[regexp {^NETS\s} $line]} { set section nets }
+            continue
+        }
+        if {[regexp {^END NETS} $line]} break
+        if {[regexp {^\s*- (\S+)} $line -> name]} {
+            incr high $net_high
+            incr wired $net_wired
+            set net_name $name
+            set net_high 0
+            set net_wired 0
+        }
+        if {[regexp {\m(ROUTED|FIXED|COVER|NEW)\s+(\S+)} $line]} {
+            set net_wired 1
+            if {[regexp {\mM(8|9)\M|\mM(8|9)_} $line]} { set net_high 1 }
         }
     }
+    close $def
+    if {$section eq ""} { error "$::env(CHECK_PLACED_DEF) has no NETS section" }
+    incr high $net_high
+    incr wired $net_wired
     report_item routing_layers [expr {$top_ok && $high == 0}] \
-        "flow routes signals and clocks on M2 to M7: [expr {$top_ok ? "yes" : "no"}]; nets wired above M7: $high"
+        "flow routes signals and clocks on M2 to M7: [expr {$top_ok ? "yes" : "no"}]; $wired nets wired, $high of them above M7"
 }
 
 if {[catch run_checks message]} {
