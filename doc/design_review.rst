@@ -121,6 +121,23 @@ First review
      - placed and signed-off timing of the verdict paths, and the
        verdict_latency figure of the workload run
 
+R9 and R10 on run 15
+~~~~~~~~~~~~~~~~~~~~
+
+Both findings were judged on the release candidate, run 15 (run record
+"Release candidate, run 15").
+
+- R9: on the placed design the floorplan check reads a placed utilization of
+  0.6450 and slack pin channels at 0.551 to 0.594 of their row area, where
+  the plan expects about 55% (bar 0.65). After the tree and repair, the
+  final layout's channels hold 0.591 to 0.687.
+- R10: in the sign-off timing of run 15 (func at SS, the tool's
+  timing/func/SS/sta.tsv), the worst setup slack into a verdict register is
+  +72.5 ps (``u_verdict_ab.verified[2][0]``, from the compare stage), out of
+  the verdict ports +96.9 ps (``a_vrd_seq[11]``), and from the verdict
+  registers into recovery +59.1 ps; the workload run's verdict_latency is 6
+  cycles.
+
 Second review
 -------------
 

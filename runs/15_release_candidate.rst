@@ -17,9 +17,18 @@ check. Their figures are in runs/signoff.csv.
    PASS  parasitics   3 of 3 items passed, 4730 s
    PASS  corners      14 of 14 items passed, 4748 s
    PASS  slack        54 of 54 items passed, 4749 s
-   clocks, sdc, constrained, exceptions: not finished when this record was written; the
-   port-by-port audit (timing/MODE/SS/audit.tsv) had passed its first sweep over the 3,373
-   ports after about two hours and was at port 200 of its second
+   clocks, sdc, constrained, exceptions: not finished; each mode's port-by-port audit
+   (timing/MODE/SS/audit.tsv) was stopped by the three-hour time-out of patience = 3
+   (func and shift at 23:16, in their second sweep over the 3,373 ports)
+
+   build/signoff/run15_early_final (signoff run --early build/run15/flow/6_final.def, -j 2,
+   commit 0276c45: the final layout with ideal clocks and no parasitics)
+   PASS  placement    2 of 2 items passed, 143 s
+   PASS  exceptions   3 of 3 items passed, 2700 s
+   PASS  constrained  26 of 26 items passed, 2704 s
+         note: timed by set_max_delay alone, with no port budget: hrst_n, rst_n, tst_mbist_start
+   PASS  sdc          30 of 30 items passed, 2712 s
+   figures: timed_endpoints=2.7763e+05 exceptions=17 excepted_endpoints=6450 max_delays_ns=12.714
 
    CI's build of commit cc61abb, placed design, signoff run --early
    PASS  placement    2 of 2 items passed, 47 s
@@ -124,3 +133,22 @@ The own checks of run 15 (``make checks`` with ``FLOW_DIR=build/run15/flow``
 and the sign-off SPEF of run15_timing) all pass: four-state (27 of 27
 outputs known), scan shift (24 chains), collar depth (44 macros), SLVT share,
 clock tree, pins and floorplan.
+
+Review findings R9 and R10
+--------------------------
+
+"Vidalia-RCU design review" names R9 and R10 to be judged on this run.
+
+- R9 (channel width and area): the floorplan check (commit cfceb07, run on
+  build/run15/flow/4_place.def) reads a placed utilization of 0.6450 and the
+  six slack pin channels at 0.551 to 0.594 of their row area (plan: about
+  55%; bar 0.65). On the final DEF, after the tree, hold buffers and repair,
+  they hold 0.591 to 0.687, and the check fails there as it should on a
+  design denser than its bar.
+- R10 (verdict stage): read from the sign-off timing's facts
+  (build/signoff/run15_timing/timing/func/SS/sta.tsv), the worst setup slack
+  at SS into a verdict register is +72.5 ps
+  (``u_verdict_ab.verified[2][0]`` from ``u_compare_ab.pair_4[1]``), out of
+  the verdict ports +96.9 ps (``a_vrd_seq[11]``), and from the verdict
+  registers into recovery +59.1 ps (``u_recovery.pair_restart_seq[41]``);
+  the workload run's verdict_latency is 6 cycles (run15_function).
