@@ -68,6 +68,7 @@ CHECK_SPEF ?= $(SIGNOFF_OUT)/timing/parasitics/SS.spef
 clock-tree:
 	CLOCK_TREE_CORNER=slow CLOCK_TREE_INPUT=$(CHECK_DEF) CLOCK_TREE_SPEF=$(CHECK_SPEF) $(VIEWER_RUN) scripts/clock_tree.tcl
 	CLOCK_TREE_CORNER=fast CLOCK_TREE_INPUT=$(CHECK_DEF) CLOCK_TREE_SPEF=$(CHECK_SPEF) $(VIEWER_RUN) scripts/clock_tree.tcl
+	CLOCK_TREE_CORNER=typical CLOCK_TREE_INPUT=$(CHECK_DEF) CLOCK_TREE_SPEF=$(CHECK_SPEF) $(VIEWER_RUN) scripts/clock_tree.tcl
 
 pins:
 	PINS_DEF=$(CHECK_DEF) $(VIEWER_RUN) scripts/pins.tcl

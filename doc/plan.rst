@@ -609,4 +609,5 @@ tree").
 ``LANES`` is 8. Below 8 a direction cannot verify 8 records a cycle, which the
 specification requires, so the planned size is corrected instead of the lane
 count (run 01). At this size a whole sign-off run does not fit the 48 GB build
-machine, so its checks run by group (run 07).
+machine in one working session (run 07; on run 15 the timing audit alone needs
+about eight hours), so its checks run by group.

@@ -152,3 +152,41 @@ Review findings R9 and R10
   the verdict ports +96.9 ps (``a_vrd_seq[11]``), and from the verdict
   registers into recovery +59.1 ps (``u_recovery.pair_restart_seq[41]``);
   the workload run's verdict_latency is 6 cycles (run15_function).
+
+Timing audit on the final layout
+--------------------------------
+
+Run: ``signoff run signoff/vidalia_rcu.toml -D flow=build/run15/flow -j 6
+--record --only clocks,sdc,constrained,exceptions --out
+build/signoff/run15_audit``, commit 0276c45 (patience 6), started at 00:22.
+The nine timed sessions (three modes at SS, TT and FF) took until 01:39, two
+at a time. The audits of func and shift then started together, and mbist
+waits for one of them. Each traces the 3,373 ports one at a time, before and
+after the exceptions: func had traced 507 ports by 02:16 and 1,792 by 02:55
+(about 2,000 an hour once past the first ports), so each audit takes about
+3.5 h and the mbist audit cannot end before the session does. The command
+reserves 60 times the database (379 MB) for itself and 22 times for each
+session, which on this machine lets two sessions run at once. The four checks
+stay open in ``signoff/pending`` with rows starting with ``tool:``.
+
+Standing in for them on the same layout:
+
+.. code-block:: text
+
+   build/signoff/run15_early_final (signoff run --early on 6_final.def, see above)
+   PASS  exceptions 3 of 3, constrained 26 of 26, sdc 30 of 30
+
+   make clock-tree on build/run15/flow/6_final.def with run15_timing's SPEF (commit of this record)
+   PASS clocked: 0 of 43489 register clock pins reached by no clock           (each corner)
+   PASS port_skew_slow_clk: 14.5 ps from the mean 323.3 ps at u_ingest_b.rec_q[99]$_DFF_P_/CLK (308.8 ps); 0 of 3314 port registers over 35.7 ps
+   PASS port_skew_slow_hclk: 0.7 ps from the mean 68.1 ps at u_ahb.ahb_hrdata[27]$_DFFE_PP_/CLK (68.8 ps); 0 of 64 port registers over 100.0 ps
+   PASS port_skew_typical_clk: 12.0 ps from the mean 252.2 ps at u_ingest_b.rec_q[533]$_DFF_P_/CLK (240.2 ps); 0 of 3314 port registers over 35.7 ps
+   PASS port_skew_typical_hclk: 0.8 ps from the mean 52.2 ps at u_ahb.ahb_hrdata[24]$_DFFE_PP_/CLK (51.4 ps); 0 of 64 port registers over 100.0 ps
+   PASS clock_slew_typical: 33.1 ps at u_compare_ab.g_lane[2].read_compare[21]$_DFF_P_/CLK; 0 of 43445 clock pins over 60 ps
+   PASS port_skew_fast_clk: 11.1 ps from the mean 214.7 ps at u_ingest_b.rec_q[533]$_DFF_P_/CLK (203.6 ps); 0 of 3314 port registers over 35.7 ps
+   PASS port_skew_fast_hclk: 1.0 ps from the mean 44.1 ps at u_ahb.ahb_hrdata[24]$_DFFE_PP_/CLK (43.1 ps); 0 of 64 port registers over 100.0 ps
+   PASS insertion_delay_slow: 351.1 ps (limit 380)    PASS skew_slow: 50.1 ps (limit 60)
+   PASS insertion_delay_fast: 232.2 ps (limit 380)    PASS skew_fast: 33.2 ps (limit 60)
+
+The own check finds the same 3,378 pins on port paths as the command's early
+audit lists (port_register rows of run15_early_final's func audit).

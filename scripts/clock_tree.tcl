@@ -1,15 +1,23 @@
-# Clock tree insertion delay and skew
+# Clock tree insertion delay and skew; clock-pin slew and the arrival at registers on port paths
 
 set insertion_limit 380.0
 set skew_limit 60.0
+# Clock-pin slew at the typical corner, and how far a register on a port path may be clocked from its clock's
+# mean arrival, the port budgets' reference: 5% of the period or 30 ps, whichever is more (the sign-off
+# command's bars for ASAP7, "signoff help timing", clocks). These two stand in for the sign-off clocks check,
+# whose port audit does not end within a session on the final layout.
+set clock_slew_limit 60.0
+set port_share 0.05
+set port_least 30.0
 
 proc run_check {} {
-    global insertion_limit skew_limit
+    global insertion_limit skew_limit clock_slew_limit port_share port_least
     set corner $::env(CLOCK_TREE_CORNER)
     set input $::env(CLOCK_TREE_INPUT)
     set platform_dir $::env(FLOW_HOME)/platforms/asap7
     set lib_dir $platform_dir/lib/NLDM
-    set corner_code [dict get {slow SS fast FF} $corner]
+    if {![dict exists {slow SS fast FF typical TT} $corner]} { error "CLOCK_TREE_CORNER is '$corner', not slow, fast or typical" }
+    set corner_code [dict get {slow SS fast FF typical TT} $corner]
     if {![file readable $input]} { error "cannot read $input" }
 
     # Libraries of the corner
@@ -113,6 +121,12 @@ proc run_check {} {
     puts "clock_tree: arrivals at every sink written to $report_path"
     if {[llength $unclocked]} { error "[llength $unclocked] sinks have no clock arrival, such as [lrange $unclocked 0 2]" }
 
+    set clocked [every_register_clocked]
+    set passed [expr {[port_skew $corner] && $clocked}]
+    if {$corner eq "typical"} {
+        return [expr {[clock_slew] && $passed}]
+    }
+
     # Judge insertion delay and skew
     set skew [expr {$latest_max - $earliest_min}]
     puts [format "clock_tree: latest %.1f ps at %s" $latest_max $latest_pin]
@@ -124,7 +138,119 @@ proc run_check {} {
         $corner $latest_max $insertion_limit]
     puts [format "%s skew_%s: %.1f ps, latest less earliest (limit %.0f)" [expr {$skew_ok ? "PASS" : "FAIL"}] \
         $corner $skew $skew_limit]
-    return [expr {$insertion_ok && $skew_ok}]
+    return [expr {$insertion_ok && $skew_ok && $passed}]
+}
+
+proc is_macro_pin {pin} { string match fake* [get_property [get_cells -of_objects $pin] ref_name] }
+
+# Latency of a register clock pin: the rising edge's arrival midway between earliest and latest
+proc latency {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set late [sta::vertex_worst_arrival_path_rf $vertex rise max]
+    set early [sta::vertex_worst_arrival_path_rf $vertex rise min]
+    if {$late eq "NULL" || $early eq "NULL"} { return "" }
+    expr {([sta::time_sta_ui [$late arrival]] + [sta::time_sta_ui [$early arrival]]) / 2}
+}
+
+# Registers on port paths: those that capture a clocked path from an input (set_max_delay paths aside), and
+# those that start a path to an output with an output delay. Each clock's mean is over its registers, macros
+# left out.
+proc port_skew {corner} {
+    global port_share port_least
+    set inputs {}
+    foreach port [all_inputs] {
+        set pin [sta::get_port_pin $port]
+        if {![sta::is_clock_src $pin]} { lappend inputs $pin }
+    }
+    set at_ports {}
+    foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 10000000] {
+        if {![$end is_path_delay] && ([$end is_check] || [$end is_latch_check])} {
+            dict set at_ports [get_full_name [[$end target_clk_path] pin]] 1
+        }
+    }
+    set outputs {}
+    foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 10000000] {
+        if {[$end is_output_delay] && ![sta::is_clock [$end pin]]} { lappend outputs [$end pin] }
+    }
+    if {[llength $outputs]} {
+        foreach pin [get_fanin -to $outputs -flat -startpoints_only] { dict set at_ports [get_full_name $pin] 1 }
+    }
+    puts "clock_tree: [dict size $at_ports] pins on port paths at the $corner corner"
+    if {![dict size $at_ports]} { error "no register found on a port path" }
+    set passed 1
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set bar [expr {max($port_share * [get_property $clock period], $port_least)}]
+        set times {}
+        foreach pin [all_registers -clock $name -clock_pins] {
+            if {[is_macro_pin $pin]} continue
+            set time [latency $pin]
+            if {$time eq ""} { error "register clock pin [get_full_name $pin] of $name has no arrival" }
+            dict set times [get_full_name $pin] $time
+        }
+        if {[dict size $times] < 2} { error "$name reaches [dict size $times] registers" }
+        set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
+        set worst -1
+        set over 0
+        set counted 0
+        dict for {pin time} $times {
+            if {![dict exists $at_ports $pin]} continue
+            incr counted
+            set off [expr {abs($time - $mean)}]
+            if {$off > $bar} { incr over }
+            if {$off > $worst} {
+                set worst $off
+                set worst_pin $pin
+                set worst_time $time
+            }
+        }
+        if {!$counted} {
+            puts [format "clock_tree: %s, mean %.1f ps over %d registers, none on a port path" $name $mean [dict size $times]]
+            continue
+        }
+        set ok [expr {$worst <= $bar}]
+        if {!$ok} { set passed 0 }
+        puts [format "%s port_skew_%s_%s: %.1f ps from the mean %.1f ps at %s (%.1f ps); %d of %d port registers over %.1f ps" \
+            [expr {$ok ? "PASS" : "FAIL"}] $corner $name $worst $mean $worst_pin $worst_time $over $counted $bar]
+    }
+    return $passed
+}
+
+# Every register and macro clock pin is reached by a clock (a pin that no clock reaches has no arrival to judge)
+proc every_register_clocked {} {
+    set unclocked {}
+    set count 0
+    foreach pin [all_registers -clock_pins] {
+        incr count
+        if {![llength [get_property $pin clocks]]} { lappend unclocked [get_full_name $pin] }
+    }
+    set ok [expr {$count > 0 && ![llength $unclocked]}]
+    puts [format "%s clocked: %d of %d register clock pins reached by no clock%s" [expr {$ok ? "PASS" : "FAIL"}] \
+        [llength $unclocked] $count [expr {[llength $unclocked] ? ", such as [lrange $unclocked 0 2]" : ""}]]
+    return $ok
+}
+
+# Clock-pin slew of every register, macros left out, at the typical corner
+proc clock_slew {} {
+    global clock_slew_limit
+    set worst -1
+    set over 0
+    set count 0
+    foreach pin [all_registers -clock_pins] {
+        if {[is_macro_pin $pin] || ![llength [get_property $pin clocks]]} continue
+        incr count
+        set slew [get_property $pin slew_max]
+        if {$slew > $clock_slew_limit} { incr over }
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin [get_full_name $pin]
+        }
+    }
+    if {!$count} { error "no clocked register found for the slew" }
+    set ok [expr {$worst <= $clock_slew_limit}]
+    puts [format "%s clock_slew_typical: %.1f ps at %s; %d of %d clock pins over %.0f ps" \
+        [expr {$ok ? "PASS" : "FAIL"}] $worst $worst_pin $over $count $clock_slew_limit]
+    return $ok
 }
 
 if {[catch run_check passed]} {

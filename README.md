@@ -28,8 +28,9 @@ utilization); one change followed for a reason from the crossings check
 routes it to a GDS with no router violation; setup and hold pass in all three
 modes at SS, TT and FF in the sign-off command's timing, and DRC, LVS and
 crossings pass. Open items are listed in `signoff/pending` and below. At this
-size a whole run of the sign-off command has not fitted the 48 GB build
-machine (run 07), so its checks run group by group on the same layout.
+size a whole run of the sign-off command does not end within a working
+session on the 47 GB build machine (its timing audit alone needs some 8 h,
+see below), so its checks run group by group on the same layout.
 
 ## Targets and measured results
 
@@ -43,8 +44,9 @@ the project (scripts/README.rst).
 |---|---|---|---|
 | clk 714 ps, setup at SS, all modes | worst +3.2 ps (func and mbist), shift +4.87 ns | sign-off slack, run 15 | met |
 | hold at FF, all modes | worst +6.7 ps | sign-off slack, run 15 | met |
-| setup uncertainty 25 ps, hold 8 ps, 5% OCV | 25 ps and 8 ps on clk and hclk, derates 0.95 and 1.05, in func, mbist and shift as the sign-off timing of run 15 read them (timing/MODE/SS/sta.tsv); sdc 30 of 30 on the placed design | sign-off timing, run 15; sign-off `--early` on the placed design of CI's build of commit cc61abb (on run 15's final layout the sdc check had not finished, see below) | met |
-| port budgets (285, 355, 390 ps, AHB 1.0 ns), constraints and exceptions | constrained 26 of 26, exceptions 3 of 3 on the placed design | sign-off `--early`, CI's build of commit cc61abb; on run 15's final layout not finished (see below) | met on the placed design |
+| setup uncertainty 25 ps, hold 8 ps, 5% OCV | 25 ps and 8 ps on clk and hclk, derates 0.95 and 1.05, in func, mbist and shift as the sign-off timing of run 15 read them (timing/MODE/SS/sta.tsv); sdc 30 of 30 on run 15's final DEF with ideal clocks | sign-off timing, run 15; sign-off `--early` on build/run15/flow/6_final.def (run15_early_final, commit 0276c45); the whole run's sdc check does not end in a session (see below) | met (early run; pending row `tool:`) |
+| port budgets (285, 355, 390 ps, AHB 1.0 ns), constraints and exceptions | constrained 26 of 26, exceptions 3 of 3 on run 15's final DEF with ideal clocks | sign-off `--early`, run15_early_final; the whole run's checks do not end in a session (see below) | met (early run; pending rows `tool:`) |
+| clocks: every register clocked, registers on port paths near the mean arrival, clock-pin slew | no register unclocked; port registers at most 14.5 ps (SS), 12.0 ps (TT), 11.1 ps (FF) from the mean on clk (bar 35.7 ps), 1.0 ps on hclk (bar 100 ps); clock-pin slew 33.1 ps at TT (bar 60 ps) | own `make clock-tree` on run 15 with the sign-off SPEF, standing in for the sign-off clocks check (pending row `tool:`) | met (own check) |
 | insertion delay at most 380 ps | 351.1 ps SS, 232.2 ps FF | own, on the sign-off parasitics of run 15 | met |
 | skew at most 60 ps | 50.1 ps SS, 33.2 ps FF | own, on the sign-off parasitics of run 15 | met |
 | slew, capacitance, port buffers | no violation, every port buffered | sign-off electrical, run 15 (19 of 19) | met |
@@ -79,14 +81,22 @@ the project (scripts/README.rst).
 - The sign-off rtl check passes, but 8 of its 137,042 compare points (bit 3
   of the checkpoint queues' shared free counts, `shared_free_q`) rest on
   20,000 random cycles, not on a proof.
-- The timing group's sdc, constrained, exceptions and clocks checks did not
-  finish on run 15's final layout: their port-by-port audit runs on one
-  thread a mode and corner, and after about two hours it had passed the
-  first of its two sweeps over the 3,373 ports (build/signoff/run15_timing).
-  The early run on the placed design passes sdc, constrained and exceptions;
-  the clocks check has no result on this layout.
-- No whole run of the sign-off command in one call: at this size its groups
-  run one by one in folders of their own (run 07).
+- The sign-off command's sdc, constrained, exceptions and clocks checks do
+  not end within a session on the final layout (pending rows starting with
+  `tool:`). They read one port audit a mode, which traces each of the 3,373
+  ports alone, before and after the exceptions, in one thread: 1,300 to 2,000
+  ports an hour in run15_audit (commit 0276c45, `--only
+  clocks,sdc,constrained,exceptions`, patience 6). The command's memory plan
+  reserves 60 times the 379 MB database for itself and 22 times for each
+  timing session, so on the 47 GB machine two sessions run at once: after
+  1.2 h of timed sessions, func and shift audit together for about 3.5 h and
+  mbist after them, past the eight hours that a session gives. Standing in:
+  the command's early run on run 15's final DEF (ideal clocks, buses traced
+  together) passes sdc 30 of 30, constrained 26 of 26 and exceptions 3 of 3,
+  and the own clock-tree check judges what the clocks check would (every
+  register clocked, port registers near the mean arrival, clock-pin slew).
+- No whole run of the sign-off command in one call, for the same reason:
+  its groups run one by one in folders of their own.
 - Mutants 4, 20, 96 and 97 survive; tb/README.rst gives the reason for each.
 - The DRC deck judges a sample of 146 of the die's 726 windows a run; three
   draws of run 15 (the default, `--seed 2` and `--seed 3`) found no judged
