@@ -158,7 +158,7 @@ Timing audit on the final layout
 
 Run: ``signoff run signoff/vidalia_rcu.toml -D flow=build/run15/flow -j 6
 --record --only clocks,sdc,constrained,exceptions --out
-build/signoff/run15_audit``, commit 0276c45 (patience 6), started at 00:22.
+build/signoff/run15_audit``, commit 0276c45 (patience 6), started on 2026-12-22 at 00:22.
 The nine timed sessions (three modes at SS, TT and FF) took until 01:39, two
 at a time. The audits of func and shift then started together, and mbist
 waits for one of them. Each traces the 3,373 ports one at a time, before and
@@ -176,7 +176,7 @@ Standing in for them on the same layout:
    build/signoff/run15_early_final (signoff run --early on 6_final.def, see above)
    PASS  exceptions 3 of 3, constrained 26 of 26, sdc 30 of 30
 
-   make clock-tree on build/run15/flow/6_final.def with run15_timing's SPEF (commit of this record)
+   make clock-tree on build/run15/flow/6_final.def with run15_timing's SPEF (commit 4834f2a)
    PASS clocked: 0 of 43489 register clock pins reached by no clock           (each corner)
    PASS port_skew_slow_clk: 14.5 ps from the mean 323.3 ps at u_ingest_b.rec_q[99]$_DFF_P_/CLK (308.8 ps); 0 of 3314 port registers over 35.7 ps
    PASS port_skew_slow_hclk: 0.7 ps from the mean 68.1 ps at u_ahb.ahb_hrdata[27]$_DFFE_PP_/CLK (68.8 ps); 0 of 64 port registers over 100.0 ps
