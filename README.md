@@ -89,12 +89,14 @@ the project (scripts/README.rst).
   clocks,sdc,constrained,exceptions`, patience 6). The command's memory plan
   reserves 60 times the 379 MB database for itself and 22 times for each
   timing session, so on the 47 GB machine two sessions run at once: after
-  1.2 h of timed sessions, func and shift audit together for about 3.5 h and
+  1.3 h of timed sessions, func and shift audit together for about 3.5 h and
   mbist after them, past the eight hours that a session gives. Standing in:
   the command's early run on run 15's final DEF (ideal clocks, buses traced
   together) passes sdc 30 of 30, constrained 26 of 26 and exceptions 3 of 3,
-  and the own clock-tree check judges what the clocks check would (every
-  register clocked, port registers near the mean arrival, clock-pin slew).
+  and the own clock-tree check judges three of the clocks check's bars
+  (every register clocked, port registers near the mean arrival, clock-pin
+  slew at TT); the clocks check's other items (a tree between clock ports and
+  registers, arrivals as the SDC annotates them) have no stand-in.
 - No whole run of the sign-off command in one call, for the same reason:
   its groups run one by one in folders of their own.
 - Mutants 4, 20, 96 and 97 survive; tb/README.rst gives the reason for each.
