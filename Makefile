@@ -76,15 +76,19 @@ pins:
 # Continuous integration: the README's test command
 CI_STAGE ?= route
 
-.PHONY: ci ci-function ci-flow ci-equiv
+.PHONY: ci ci-function ci-flow ci-scan-shift ci-equiv
 
-ci: ci-function ci-flow early check-floorplan ci-equiv
+ci: ci-function ci-flow early check-floorplan ci-scan-shift ci-equiv
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_function
 
 ci-flow:
 	$(MAKE) $(CI_STAGE)
+
+# Scan shift through every chain of the routed netlist, the last that CI builds
+ci-scan-shift:
+	$(MAKE) scan-shift CHECK_STAGE=6_route
 
 # The routed netlist against the RTL: the last stage that CI builds
 ci-equiv:

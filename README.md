@@ -114,7 +114,8 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the sign-off command's lock, design, bench, mutant and coverage
 checks, the flow at full size through detailed routing (`CI_STAGE`, default
 `route`), the early constraint check on the placed design, the floorplan and
-scan check and the equivalence proof of the routed netlist against the RTL.
+scan check, the scan shift simulation through all 24 chains of the routed
+netlist and the equivalence proof of the routed netlist against the RTL.
 
 | target | what it does |
 |---|---|
