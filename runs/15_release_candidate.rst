@@ -66,6 +66,12 @@ check. Their figures are in runs/signoff.csv.
    build/signoff/run15_drc_seed3 (--seed 3)
    PASS  drc          3 of 3 items passed, 2022 s
 
+   build/signoff/run15_drc_seed4 and run15_drc_seed5 (--seed 4 and --seed 5, -j 4 each,
+   side by side, 2026-12-22, commit 36b246b)
+   PASS  drc          3 of 3 items passed, 3130 s    (seed 4)
+   PASS  drc          3 of 3 items passed, 3155 s    (seed 5)
+     note: the deck ran on 146 of the die's 726 windows; --seed draws others
+
    build/signoff/run15_crossings
    FAIL  crossings    10 of 11 items passed, 771 s
      fail pending/*: nothing fails under the pending row vidalia_rcu:crossings: remove the row

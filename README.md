@@ -55,7 +55,7 @@ the project (scripts/README.rst).
 | signals to M7, pins M4 to M7, power M8 and M9 | as specified | own floorplan and pin checks, run 15 | met |
 | static IR drop at most 3% per rail, with 2.0 mW per two-port macro and 3.5 mW per 256x128 | 5.22% VDD, 4.62% VSS at the slack macros, with each macro at its Liberty power plus the specified figure (418 mW of macros); on run 12's grid, 1.32% and 1.27% with the macros at the specified figures alone (94 mW), by the flow's own analysis with the sign-off cell power | sign-off ir, run 15; run record "Static drop over the macros" | **open** (see below) |
 | routing, no DRC | 0 detailed-router violations; at global route 1,741 gcell edges over the adjusted capacity, all with free tracks; sign-off routing 6 of 6 (rules, opens, shorts) | flow and sign-off routing, run 15 | met |
-| DRC and LVS | DRC: no judged marker in 146 of 726 windows, and none in two more draws of 146 (`--seed 2`, `--seed 3`); LVS 7 of 7 (metal traced to the cells' pins, SRAMs as black boxes) | sign-off decks, run 15 | met |
+| DRC and LVS | DRC: no judged marker in 146 of 726 windows, and none in four more draws of 146 (`--seed 2` to `--seed 5`); LVS 7 of 7 (metal traced to the cells' pins, SRAMs as black boxes) | sign-off decks, run 15 | met |
 | collars: one gate on inputs, none on read data | 1 gate on all 44 macros | own, run 15 | met |
 | 24 scan chains within 5% | 1,810 to 1,811 flops; shift simulation passes on the final netlist | own, run 15 | met |
 | no control output unknown after reset | 27 of 27 outputs known | own four-state simulation, RTL fd7833a | met |
@@ -100,9 +100,11 @@ the project (scripts/README.rst).
 - No whole run of the sign-off command in one call, for the same reason:
   its groups run one by one in folders of their own.
 - Mutants 4, 20, 96 and 97 survive; tb/README.rst gives the reason for each.
-- The DRC deck judges a sample of 146 of the die's 726 windows a run; three
-  draws of run 15 (the default, `--seed 2` and `--seed 3`) found no judged
-  marker, and the windows that none drew were not run.
+- The DRC deck judges a sample of 146 of the die's 726 windows a run; five
+  draws of run 15 (the default and `--seed 2` to `--seed 5`) found no judged
+  marker. The draw favours windows with more wires, so draws overlap; how
+  many distinct windows the five covered was not counted, and the windows
+  that none drew were not run.
 
 
 ## Building
