@@ -170,7 +170,9 @@ at a time. The audits of func and shift then started together, and mbist
 waits for one of them. Each traces the 3,373 ports one at a time, before and
 after the exceptions: func had traced 507 ports by 02:16 and 1,792 by 02:55
 (about 2,000 an hour once past the first ports), so each audit takes about
-3.5 h and the mbist audit cannot end before the session does. The command
+3.5 h and the mbist audit cannot end before the session does. At 05:03 func
+had traced all 3,373 ports before the exceptions and 1,799 after them, shift
+3,373 and 1,895, and mbist had not started; the run was then stopped. The command
 reserves 60 times the database (379 MB) for itself and 22 times for each
 session, which on this machine lets two sessions run at once. The four checks
 stay open in ``signoff/pending`` with rows starting with ``tool:``.
