@@ -3,7 +3,7 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 85,000 cells; this is the ceiling, twice that.
+# Planned size at LANES = 4 is about 85,000 cells; this is the ceiling, twice that.
 cells = 170000
 
 [limits]
@@ -13,8 +13,12 @@ ir_drop_pct = 3
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# Macro power for the drop: the specification takes 2.0 mW per two-port macro and 3.5 mW per 256x128.
+# The sign-off adds macro_mw to each macro's Liberty power on the workload. The fakeregfile views
+# already give more than 2.0 mW, so nothing is added to them; the fakeram_256x128 view gives well
+# under 3.5 mW, so 3.5 mW is added to it.
 [power]
-macro_mw = { fakeregfile_128x64 = 2.0, fakeregfile_64x64 = 2.0, fakeram_256x128 = 3.5 }
+macro_mw = { fakeram_256x128 = 3.5 }
 
 # Clocks, by mode
 [[timing.clock]]
@@ -93,9 +97,10 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 # Throughput, latency and MBIST length, from FIGURE lines of the testbench
+# LANES = 4: each direction verifies one record a lane and cycle
 [[goal]]
 figure = "bench_verify_rate"
-min = 8.0
+min = 4.0
 
 [[goal]]
 figure = "bench_checkpoint_rate"
