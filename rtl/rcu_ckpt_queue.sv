@@ -3,7 +3,7 @@
 module rcu_ckpt_queue
   import rcu_pkg::*;
 #(
-  parameter int LANES = 8
+  parameter int LANES = 4
 ) (
   input  logic                        clk,
   input  logic                        rst_n,

@@ -3,7 +3,7 @@
 module rcu_ingest
   import rcu_pkg::*;
 #(
-  parameter int LANES = 8,
+  parameter int LANES = 4,
   parameter bit CORE = 1'b0
 ) (
   input  logic                        clk,

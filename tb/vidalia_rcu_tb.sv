@@ -3,7 +3,7 @@
 `timescale 1ns / 1ps
 
 `ifndef RCU_LANES
-`define RCU_LANES 8
+`define RCU_LANES 4
 `endif
 
 module vidalia_rcu_tb;
