@@ -95,18 +95,18 @@ ci-equiv:
 	$(MAKE) equiv EQUIV_STAGE=6_route
 
 # Rebuild to GDS, then the sign-off command and the own checks
-# A whole run of the command does not fit 48 GB at this size, so its groups run one after another,
-# each in a folder of its own; SIGNOFF_GROUPS= (empty) runs it whole.
-SIGNOFF_GROUPS ?= function logic timing layout decks project
+# SIGNOFF_GROUPS runs the command group by group instead, each in a folder of its own.
+SIGNOFF_GROUPS ?=
+SIGNOFF_JOBS   ?= 8
 
 signoff:
 	$(MAKE) gds ir final-timing final-picture views
 	@set -e; if [ -z "$(SIGNOFF_GROUPS)" ]; then \
-		signoff run $(SIGNOFF_CONFIG) -D flow=$(FLOW_DIR) --out $(SIGNOFF_OUT)/whole; \
+		signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D flow=$(FLOW_DIR) --out $(SIGNOFF_OUT)/whole; \
 	else \
 		status=0; \
 		for group in $(SIGNOFF_GROUPS); do \
-			signoff run $(SIGNOFF_CONFIG) -j 2 -D flow=$(FLOW_DIR) --only $$group --out $(SIGNOFF_OUT)/$$group || status=1; \
+			signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D flow=$(FLOW_DIR) --only $$group --out $(SIGNOFF_OUT)/$$group || status=1; \
 		done; \
 		exit $$status; \
 	fi

@@ -78,9 +78,14 @@ proc find_macros {pattern} {
 set slack_macros [find_macros {^u_slack_(ab|ba)[./]g_lane\[(\d+)\][./]u_sram_(?:lo|hi)[./]u_macro$}]
 set checkpoint_macros [find_macros {^u_checkpoint[./]g_bank\[(\d+)\]()[./]u_sram[./]u_macro$}]
 set log_macros [find_macros {^u_undo_log_(ab|ba)[./]g_macro\[(\d+)\][./]u_sram[./]u_macro$}]
-if {[llength $slack_macros] != 32 || [llength $checkpoint_macros] != 8 || [llength $log_macros] != 4} {
-    error "floorplan: found [llength $slack_macros] slack, [llength $checkpoint_macros] checkpoint and [llength $log_macros] log macros, expected 32, 8 and 4"
+
+# Count the lanes from the netlist
+# Each lane of a direction has a low and a high macro (record bits 63:0 and 127:64).
+set lanes [expr {[llength $slack_macros] / 4}]
+if {$lanes < 1 || [llength $slack_macros] != 4 * $lanes || [llength $checkpoint_macros] != 8 || [llength $log_macros] != 4} {
+    error "floorplan: found [llength $slack_macros] slack, [llength $checkpoint_macros] checkpoint and [llength $log_macros] log macros"
 }
+puts "floorplan: $lanes lanes, [llength $slack_macros] slack, [llength $checkpoint_macros] checkpoint and [llength $log_macros] log macros"
 
 proc place_sram {inst x y orient} {
     $inst setOrient $orient
@@ -89,36 +94,35 @@ proc place_sram {inst x y orient} {
 }
 
 # Regions of the data flow, west to east
-# Each slack column is a macro and a 9 um pin channel. The edge strips and the centre share the rest 3:2:3.
+# Each direction has two slack columns, low halves on the edge side and high halves on the centre side, each
+# column with a 9 um pin channel on its east (AB) or west (BA) side. The edge strips and the centre share the
+# rest 3:2:3.
 set core_x $margin_x
 set core_y $margin_y
 set slack_width 8.36
 set slack_height 33.6
 set channel 9.0
 set column_pitch [snap [expr {$slack_width + $channel}] 0.054]
-set spare [expr {$core_width - 6 * $column_pitch}]
+set spare [expr {$core_width - 4 * $column_pitch}]
 set edge_strip [snap_down [expr {0.375 * $spare}] 0.432]
 set centre [expr {$spare - 2 * $edge_strip}]
 
-# Slack columns
-# Macro i of a direction (lane i/2, low half first) goes to row i/3 from the north and column i%3 from the
-# edge, so the columns hold 6, 5 and 5 and lane 0 sits at the north, level with its retire pins.
-# The south band takes what the columns leave, and must hold a checkpoint bank with room for logic.
+# Slack columns in the north of each half
+# Lane l takes row l from the north, level with the retire pins of its slots. A 3.12 um gap between the
+# macros of a column lets M2 and M4 cross it.
 set row_pitch [expr {ceil(($slack_height + 2.0) / 2.16) * 2.16}]
 set column_top [snap_down [expr {$core_y + $core_height - 1.08 - $slack_height}] 2.16]
-set south_band [expr {$column_top - 5 * $row_pitch - 2.16 - $core_y}]
-puts [format "floorplan: edge strips %.2f um, slack %.2f um per direction, centre %.2f um, south band %.2f um" \
-    $edge_strip [expr {3 * $column_pitch}] $centre $south_band]
+set column_bottom [expr {$column_top - ($lanes - 1) * $row_pitch}]
+set south_band [expr {$column_bottom - 2.16 - $core_y}]
+puts [format "floorplan: edge strips %.2f um, slack %.2f um per direction, centre %.2f um, columns %.2f um tall, south band %.2f um" \
+    $edge_strip [expr {2 * $column_pitch}] $centre [expr {$core_y + $core_height - $column_bottom}] $south_band]
 if {$south_band < 28.0 + 12.96} {
     error "floorplan: the slack columns leave a south band of $south_band um, too little for the checkpoint banks"
 }
 foreach entry $slack_macros {
     lassign $entry direction lane inst
-    set half [string match *u_sram_hi* [$inst getName]]
-    set index [expr {2 * $lane + $half}]
-    set row [expr {$index / 3}]
-    set column [expr {$index % 3}]
-    set y [expr {$column_top - $row * $row_pitch}]
+    set column [string match *u_sram_hi* [$inst getName]]
+    set y [expr {$column_top - $lane * $row_pitch}]
     if {$direction eq "ab"} {
         place_sram $inst [expr {$core_x + $edge_strip + $column * $column_pitch}] $y MY
     } else {
@@ -126,28 +130,34 @@ foreach entry $slack_macros {
     }
 }
 
-# Undo log macros in the south of each edge strip, pins facing the edge
+# Undo log macros stacked in the south of each edge strip
+# Their pins face the edge, with a 10.8 um channel for the log write registers, collars and port buffers.
 set log_width 16.72
 set log_height 84.0
+set log_channel 10.8
 set log_pitch [expr {ceil(($log_height + 2.0) / 2.16) * 2.16}]
 foreach entry $log_macros {
     lassign $entry direction index inst
     set y [snap [expr {$core_y + 4.32 + $index * $log_pitch}] 2.16]
     if {$direction eq "ab"} {
-        place_sram $inst [snap_down [expr {$core_x + $edge_strip - 1.08 - $log_width}] 0.054] $y R0
+        place_sram $inst [snap [expr {$core_x + $log_channel}] 0.054] $y R0
     } else {
-        place_sram $inst [snap [expr {$core_x + $core_width - $edge_strip + 1.08}] 0.054] $y MY
+        place_sram $inst [snap_down [expr {$core_x + $core_width - $log_channel - $log_width}] 0.054] $y MY
     }
 }
 
 # Checkpoint banks in the south band, in pairs that face a shared pin channel
-# Banks 0 to 3 (direction AB) lie west of the centre line and 4 to 7 east of it.
+# Banks 0 to 3 (direction AB) lie west of the centre line and 4 to 7 east of it. The outer banks turn their
+# blank sides to the log macros, so a few rows between them are enough.
 set bank_width 8.36
 set pair_width [expr {2 * $bank_width + $channel}]
 set pair_gap 1.08
 set row_width [expr {4 * $pair_width + 3 * $pair_gap}]
 set row_x [snap [expr {$core_x + ($core_width - $row_width) / 2}] 0.054]
 set bank_y [snap_down [expr {$core_y + min(12.96, $south_band - 28.0 - 4.32)}] 2.16]
+if {$row_x < $core_x + $log_channel + $log_width + 4.32} {
+    error "floorplan: the checkpoint row at x $row_x um runs into the log macros"
+}
 foreach entry $checkpoint_macros {
     lassign $entry bank unused inst
     set pair [expr {$bank / 2}]

@@ -15,13 +15,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M8 runs along the rows, so a strap over a rail would cut the via stacks of the other net's rails below it,
 # and pdngen stops on the rows that it leaves unjoined. Each strap is therefore drawn here, 0.136 um wide in
 # the middle of a gap between two rails, where it clears the stacks of both. The gaps take VDD and VSS in
-# turn. Each crossing of a macro's M5 strap with an M8 strap takes a via stack that M6 signals must pass
-# around, so over a macro only some straps of a net join its M5 straps: every eighth over the slack macros,
-# which the retire buses cross on M6, and every fourth over the checkpoint and log macros. The other straps
-# are cut over the macro here and drawn across it after pdngen, without vias, so that M8 still carries
-# current across the macro columns.
+# turn. Every strap over a slack macro joins the macro's M5 straps by a via stack, because the regfiles draw
+# about 7.7 mW each on the workload. Over the checkpoint and log macros only every fourth strap does, and the
+# others are cut over the macro here and drawn across it after pdngen, without vias, so that M8 still carries
+# current across them.
 set strap_width 0.136
-set macro_strap_steps {fakeregfile_128x64 8 fakeregfile_64x64 4 fakeram_256x128 4}
+set macro_strap_steps {fakeregfile_128x64 1 fakeregfile_64x64 4 fakeram_256x128 4}
 set core [$block getCoreArea]
 set halo [expr {round(0.5 * $dbu)}]
 set macro_boxes {}

@@ -14,6 +14,14 @@ proc box_um {box} {
 
 proc plain_name {object} { string map {\\ ""} [$object getName] }
 
+# Read the lane count that the RTL sets
+# Each lane has two slack macros a direction, and the checkpoint and log add 12 at any lane count.
+set rtl_file [open rtl/vidalia_rcu.sv]
+set found [regexp {parameter\s+int\s+LANES\s*=\s*(\d+)} [read $rtl_file] -> lanes]
+close $rtl_file
+if {!$found} { error "no LANES parameter in rtl/vidalia_rcu.sv" }
+set expected_macros [expr {4 * $lanes + 12}]
+
 # Source of a net through buffers and inverters: {port NAME}, {inst INSTANCE} or nothing
 proc net_source {net} {
     for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
@@ -125,7 +133,7 @@ proc run_checks {} {
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} { lappend macros $inst }
     }
-    report_item macro_count [expr {[llength $macros] == 44}] "[llength $macros] macros (44 expected)"
+    report_item macro_count [expr {[llength $macros] == $::expected_macros}] "[llength $macros] macros ($::expected_macros expected at $::lanes lanes)"
     set centre_x [expr {($core_x0 + $core_x1) / 2}]
     set slack_bottom $core_y1
     foreach inst $macros {
@@ -244,10 +252,10 @@ proc run_checks {} {
         puts [format "check: channel %s, %.2f um wide: %.1f of %.1f um2, %.3f" $label [um $width] $used $row_area $density]
         if {$density > 0.65} { lappend dense [format "%s at %.3f" $label $density] }
     }
-    if {[llength $densities] != 6} {
-        report_item channel_density 0 "[llength $densities] slack channels found (6 expected)"
+    if {[llength $densities] != 4} {
+        report_item channel_density 0 "[llength $densities] slack channels found (4 expected)"
     } else {
-        report_item channel_density [expr {![llength $dense]}] [expr {[llength $dense] ? "[llength $dense] channels over 0.65, such as [lrange $dense 0 1]" : [format "6 slack pin channels at %.3f to %.3f (at most 0.65)" [tcl::mathfunc::min {*}$densities] [tcl::mathfunc::max {*}$densities]]}]
+        report_item channel_density [expr {![llength $dense]}] [expr {[llength $dense] ? "[llength $dense] channels over 0.65, such as [lrange $dense 0 1]" : [format "4 slack pin channels at %.3f to %.3f (at most 0.65)" [tcl::mathfunc::min {*}$densities] [tcl::mathfunc::max {*}$densities]]}]
     }
 
     set unplaced 0

@@ -219,7 +219,14 @@ proc run_check {} {
         if {[[$inst getMaster] isBlock]} { lappend macros $inst }
     }
     puts "collar: [llength $macros] macros"
-    if {[llength $macros] != 44} { error "[llength $macros] macros, not 44" }
+
+    # Expect two slack macros a lane and direction, eight checkpoint banks and four log macros
+    set rtl_file [open rtl/vidalia_rcu.sv]
+    set found [regexp {parameter\s+int\s+LANES\s*=\s*(\d+)} [read $rtl_file] -> lanes]
+    close $rtl_file
+    if {!$found} { error "no LANES parameter in rtl/vidalia_rcu.sv" }
+    set expected [expr {4 * $lanes + 12}]
+    if {[llength $macros] != $expected} { error "[llength $macros] macros, not $expected at $lanes lanes" }
 
     set failures 0
     set worst_input {-1 {} {}}
