@@ -205,8 +205,7 @@ module rcu_ingest
     end
   end
 
-  // Track the check lane apart from the sequence only when the lanes do not
-  // divide the link
+  // Count the check lane apart from the sequence below eight lanes
   if (LANES == LINK_LANES) begin : g_lane_from_seq
     assign lane_now = seq_now[2:0];
   end

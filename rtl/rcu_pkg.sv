@@ -24,10 +24,10 @@ package rcu_pkg;
   localparam int CKPT_BANKS = 4;
 
   // Checkpoint write queue, entries per lane
-  // The common part covers the 44 reservations of the credit loop (5.5 a
-  // lane), the waits of a lane head behind other banks and the entry that
-  // the sharing rule keeps back for a pair ahead, so it is 9 and not 6.
-  // Each pair keeps one guaranteed entry on top.
+  // Nine common entries were sized at eight lanes, where the credit loop
+  // holds 5.5 reservations a lane. At four lanes it holds 10, which the
+  // common entries and a pair's own entry just cover, with no room left for
+  // the waits behind a busy bank. Each pair keeps one guaranteed entry on top.
   localparam int QUEUE_DEPTH = 13;
   localparam int QUEUE_SHARED = QUEUE_DEPTH - PAIRS;
   localparam int SHARED_BITS = $clog2(QUEUE_SHARED + 1);
