@@ -93,10 +93,12 @@ repair_design
 set_case_analysis 0 $test_controls
 
 # Setup, MBIST mode first
+# Paths within 10 ps of the period are repaired too, so that the block leaves some slack to the sign-off's
+# extraction, which differed from this one by a few picoseconds either way.
 set_case_analysis 1 [get_ports tst_mbist_en]
-repair_timing -setup
+repair_timing -setup -setup_margin 10
 set_case_analysis 0 [get_ports tst_mbist_en]
-repair_timing -setup
+repair_timing -setup -setup_margin 10
 
 # Hold with the test controls free, at the fast corner
 unset_case_analysis $test_controls

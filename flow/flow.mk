@@ -162,6 +162,7 @@ VIEW_MODES := func shift mbist
 views: $(VIEW_DIR)/vidalia_rcu.gds $(VIEW_DIR)/vidalia_rcu.lef $(VIEW_DIR)/vidalia_rcu.v \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/vidalia_rcu_$(corner).lib $(VIEW_DIR)/vidalia_rcu_$(corner).spef) \
 	$(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/vidalia_rcu_$(mode).sdc) $(VIEW_DIR)/vidalia_rcu.scan_chains \
+	$(VIEW_DIR)/vidalia_rcu.collars \
 	$(addprefix $(VIEW_DIR)/pins/,$(notdir $(wildcard flow/pins/*.txt)))
 	@ls -l $(VIEW_DIR) $(VIEW_DIR)/pins
 
@@ -191,6 +192,11 @@ $(VIEW_DIR)/vidalia_rcu_%.sdc: $(FLOW_DIR)/6_final.odb flow/view_sdc.tcl $(FLOW_
 $(VIEW_DIR)/vidalia_rcu.scan_chains: $(FLOW_DIR)/4_place.odb
 	@mkdir -p $(@D)
 	cp $(FLOW_DIR)/scan_chains.txt $@
+
+# Collar gate of every macro input, with the macro's MBIST number
+$(VIEW_DIR)/vidalia_rcu.collars: $(FLOW_DIR)/6_final.odb flow/view_collars.tcl
+	@mkdir -p $(@D)
+	$(call run_stage,view_collars,VIEW_DIR=$(VIEW_DIR) $(PNR_RUN) flow/view_collars.tcl)
 
 $(VIEW_DIR)/pins/%.txt: flow/pins/%.txt
 	@mkdir -p $(@D)

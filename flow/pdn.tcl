@@ -15,12 +15,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M8 runs along the rows, so a strap over a rail would cut the via stacks of the other net's rails below it,
 # and pdngen stops on the rows that it leaves unjoined. Each strap is therefore drawn here, 0.136 um wide in
 # the middle of a gap between two rails, where it clears the stacks of both. The gaps take VDD and VSS in
-# turn. Every strap over a slack macro joins the macro's M5 straps by a via stack, because the regfiles draw
-# about 7.7 mW each on the workload. Over the checkpoint and log macros only every fourth strap does, and the
-# others are cut over the macro here and drawn across it after pdngen, without vias, so that M8 still carries
-# current across them.
+# turn. The regfiles draw about 7.7 mW each on the workload, so their M5 straps join M8 densely: every strap
+# over a checkpoint bank and every second one over a slack macro. With a stack on every strap the slack
+# columns, which the retire buses cross on M6, were left with 62 M6 shorts. Over the log macros every fourth
+# strap joins. The straps left out are cut over the macro here and drawn across it after pdngen, without
+# vias, so that M8 still carries current across the macros.
 set strap_width 0.136
-set macro_strap_steps {fakeregfile_128x64 1 fakeregfile_64x64 4 fakeram_256x128 4}
+set macro_strap_steps {fakeregfile_128x64 2 fakeregfile_64x64 1 fakeram_256x128 4}
 set core [$block getCoreArea]
 set halo [expr {round(0.5 * $dbu)}]
 set macro_boxes {}

@@ -79,8 +79,16 @@ proc run_check {} {
         }
     }
     puts "clock_tree: [llength $sinks] register clock pins and [llength $macro_pins] macro clock pins on clk"
-    if {[llength $macro_pins] != 88 && [llength $macro_pins] != 84} {
-        error "found [llength $macro_pins] macro clock pins, not the 84 of 40 two-port and 4 single-port macros"
+    # Expect two clock pins on each two-port macro (two slack macros a lane and direction, eight banks) and
+    # one on each of the four log macros
+    set rtl_file [open rtl/vidalia_rcu.sv]
+    set found [regexp {parameter\s+int\s+LANES\s*=\s*(\d+)} [read $rtl_file] -> lanes]
+    close $rtl_file
+    if {!$found} { error "no LANES parameter in rtl/vidalia_rcu.sv" }
+    set two_port [expr {4 * $lanes + 8}]
+    set expected [expr {2 * $two_port + 4}]
+    if {[llength $macro_pins] != $expected} {
+        error "found [llength $macro_pins] macro clock pins, not the $expected of $two_port two-port and 4 single-port macros"
     }
     if {[llength $sinks] < 1000} { error "only [llength $sinks] register clock pins on clk" }
 
