@@ -67,8 +67,11 @@ Pair p is thread p of core A together with thread p of core B. Bit
 Any mix of pairs can lead on either core. Every structure that the document
 calls per direction exists once for AB and once for BA.
 
-The unit has ``LANES`` check lanes per direction, a parameter from 4 to 8. The
-link keeps eight lanes at every ``LANES``.
+The unit has ``LANES`` check lanes per direction. The parameter accepts 4 to
+8, and this design sets it to 4. Each direction therefore verifies up to four
+records a cycle and holds 512 leading records in its slack, 128 rows of four
+entries. The retire link keeps its eight record slots at every ``LANES``, so
+the core ports are the same as at eight lanes.
 
 Ports
 -----
@@ -91,7 +94,7 @@ restore beats.
    * - X_ret_valid
      - 8
      - in
-     - link lane valid, bit i for lane i
+     - link slot valid, bit i for slot i
    * - X_ret_tid
      - 2
      - in
@@ -99,7 +102,7 @@ restore beats.
    * - X_ret_rec
      - 1024
      - in
-     - eight records, lane i at [128i+127 : 128i]
+     - eight record slots, slot i at [128i+127 : 128i]
    * - X_ret_par
      - 32
      - in
@@ -345,7 +348,7 @@ record with its leading twin.
      - sequence of the record in its thread
 
 A core never sends kind 3. Bit 4i+j of ``X_ret_par`` is the even parity of
-record i's bits [32j+31 : 32j], so the 32 data bits and the parity bit together
+slot i's bits [32j+31 : 32j], so the 32 data bits and the parity bit together
 hold an even number of ones.
 
 Retire link
@@ -356,17 +359,21 @@ Groups
 
 In one cycle core X sends at most one group. A group holds records of the one
 thread ``X_ret_tid``, in program order, with consecutive sequences, and a
-record with sequence s travels on link lane s mod 8. The unit keeps its own
+record with sequence s travels on link slot s mod 8. The unit keeps its own
 next expected sequence e for each thread. The valid bits of a group must be a
-run of at most ``LANES`` lanes that starts at lane e mod 8 and continues
-upwards, wrapping from lane 7 to lane 0. A group with any other valid pattern
-is a protocol error: it is reported as class 3, its records count as faulty,
-and its pair goes into recovery.
+run of at most ``LANES`` slots, four in this design, that starts at slot e mod
+8 and continues upwards, wrapping from slot 7 to slot 0. A group with any
+other valid pattern, a longer one included, is a protocol error. It is
+reported as class 3, its records count as faulty, and its pair goes into
+recovery. In the start phase the pair stops instead (class 5).
 
 The unit places records by its own count, never by the sequence field, which
 it only compares. Record s of pair p uses check lane s mod ``LANES`` and slack
 row base_p + ((s / ``LANES``) mod size_p) of its direction, where base_p and
-size_p come from the REGION register of the pair.
+size_p come from the REGION register of the pair. Any four consecutive
+records therefore fall on four different check lanes. For example, records 6
+to 9 of a thread arrive on link slots 6, 7, 0 and 1 and use check lanes 2, 3,
+0 and 1.
 
 Credits
 ~~~~~~~
@@ -374,7 +381,11 @@ Credits
 Every record a core sends uses a credit of its thread, and no stage between the
 input pins and the verdict ever stalls. A core counts credits per thread and
 sends a record only against one. ``X_ret_crd`` returns 0 to 8 credits per
-thread in every cycle.
+thread in every cycle. A trailing thread gets at most ``LANES`` a cycle, but a
+leading thread can get 8, for example while its region comes back after a
+clear. Note that a thread can therefore hold more credits than a group may
+carry, and the group limit is a rule for the cores (rule 2 under `Rules for
+the cores`_), not a result of the credits.
 
 .. list-table::
    :header-rows: 1
@@ -384,7 +395,8 @@ thread in every cycle.
      - one credit stands for
      - returned
    * - leading
-     - one free slack entry of the pair (size_p x ``LANES`` entries)
+     - one free slack entry of the pair (size_p x ``LANES`` entries, 64 to
+       512)
      - when the entry's trailing twin has been read for comparison, and for
        the whole region after the clear falls
    * - trailing
@@ -398,6 +410,14 @@ When no queue entry can be reserved for a register write, the trailing
 credits of that pair stop at that record, and later records of the pair wait
 behind it even if they need no entry. The unit never gives a trailing thread
 more credits than leading records of the pair that it has written.
+
+Each check lane's checkpoint write queue holds 13 entries per direction: one
+kept for each of the four pairs and nine common. A pair therefore holds at
+most 10 entries of a lane, and a direction at most 13. A trailing thread that
+stalls keeps the entries that its credits reserved, and no more. While no other
+pair of its direction holds entries, its trailing credits stop only at a
+register write of a lane in which the pair already holds 10 entries, or at the
+last leading record written.
 
 A core may send a record in the cycle after the credit for it is on the pins,
 and no earlier. With both cores answering a credit in the next cycle, a slack
@@ -583,12 +603,16 @@ The unit is correct only if both cores keep these rules:
 
 1. A core sends a record only against a credit of its thread, and never while
    the thread's ``X_ret_clear`` is asserted.
-2. The stores of a thread drain, and their log writes arrive, in program
+2. A group holds at most ``LANES`` records, four in this design, whatever
+   number of credits the thread holds. Two records of a longer group would
+   share a check lane, whose macros take one write a cycle, so the unit
+   treats the group as a protocol error.
+3. The stores of a thread drain, and their log writes arrive, in program
    order.
-3. A leading thread stops retiring before it is 2,048 records past its oldest
+4. A leading thread stops retiring before it is 2,048 records past its oldest
    undrained store. No kept log entry is then far enough from its pair's
    verified sequence for a 12-bit compare to wrap.
-4. The L2 holds other threads' accesses to a word until the store that drained
+5. The L2 holds other threads' accesses to a word until the store that drained
    there is verified, which the core learns from the verdicts. A rollback of
    one pair then never overwrites another pair's verified store. The hold of
    a store that a recovery abandons ends with that pair's replay, at its first
@@ -596,11 +620,11 @@ The unit is correct only if both cores keep these rules:
    if one pair's trailing thread stops for good while it holds the word, the
    other pair waits for ever, so the cores need a watchdog on a trailing
    thread that stops.
-5. On a mismatch verdict both cores stop the pair's threads, and they resume
+6. On a mismatch verdict both cores stop the pair's threads, and they resume
    it at r only after the clears have been released.
-6. A core answers ``X_log_flush`` as described in step 2 of a recovery, and it
+7. A core answers ``X_log_flush`` as described in step 2 of a recovery, and it
    holds ``X_log_drained`` until flush falls.
-7. A pair starts with its 64 register-write records.
+8. A pair starts with its 64 register-write records.
 
 Registers
 ---------
@@ -670,12 +694,12 @@ slave. Fields not listed read as zero and ignore writes.
      - MBIST_FAIL0
      - RO
      - 0x0000_0000
-     - fail bit of macros 0 to 31
+     - fail bit of macros 0 to 31, bit i for macro i
    * - 0x48
      - MBIST_FAIL1
      - RO
      - 0x0000_0000
-     - [11:0] fail bit of macros 32 to 43
+     - [11:0] fail bit of macros 32 to 43, bit i for macro 32+i
 
 The REGION reset values give every pair 32 slack rows and 128 log entries:
 
@@ -716,6 +740,16 @@ records of it in the pipeline are dropped without a verdict, and a recovery of
 it is abandoned. A write that leaves an enable bit as it was has no effect on
 that pair.
 
+The cycles around a disable of a running pair are fixed as follows. Let c be
+the first cycle in which the pair's retire clears are high on both cores after
+the write. Groups on the retire pins in cycle c-2 or later arrive for a
+disabled pair and are dropped with no verdict, credit or event. Groups on the
+pins up to cycle c-3 are in the pipeline: each verdict due before cycle c is
+given, each verdict due in cycle c or later is dropped, and a parity, sequence
+or protocol error of their leading records is reported on ``ras_`` and in
+ERR_INFO and ERR_COUNT. A core can therefore take the verdicts it sees before
+the clears as final, and needs no verdict after them.
+
 A write to CTRL changes ``lead_b[p]`` only if pair p's enable bit is 0 both
 before and after the write. To move a pair to the other core, you write CTRL
 with the pair's enable bit 0 and the new ``lead_b[p]``, then write it again
@@ -732,9 +766,12 @@ Errors
 
 ERR_INFO holds the first event reported on ``ras_`` since it was last cleared
 or since reset, and ignores later ones until it is cleared. Its seq field is r
-for classes 1, 4 and 5, the sequence that the unit expected for the faulty
-record for classes 2 and 3 on the retire link, the log write's seq for class 3
-on a log port, and 0 for class 6. An event in the same cycle as a write to
+for classes 1, 4 and 5, the sequence that the unit expected for the first
+record of the group that held the faulty record for classes 2 and 3 on the
+retire link, the log write's seq for class 3 on a log port, and 0 for class 6.
+A group is checked and reported as a whole, whichever of its records is
+faulty, and the pair restarts at r in every case, so the seq field names the
+group and not the record within it. An event in the same cycle as a write to
 ERR_CLEAR is captured after the clear. ERR_COUNT counts every event, in the
 half given by its class, and stops at 0xFFFF.
 
@@ -819,7 +856,7 @@ gate and connects each reset synchronizer's output straight to its reset pin.
 ``tst_so[k]``. The RTL ties ``tst_so`` low, and the chains exist only in the
 scan-inserted netlist.
 
-MBIST tests all 44 macros with March C- on a solid and a checkerboard
+MBIST tests all 28 macros with March C- on a solid and a checkerboard
 background. You run it as follows:
 
 1. Raise ``tst_mbist_en`` and keep it high. Every pair is then in effect
@@ -839,23 +876,42 @@ background. You run it as follows:
 The outcome of a second rising edge of ``tst_mbist_start`` while MBIST runs,
 and of lowering ``tst_mbist_en`` before done, is free.
 
+The macro numbers are those of the eight-lane layout, so a number does not
+move with ``LANES``. At four lanes the numbers of slack lanes 4 to 7 have no
+macro. Their bits in MBIST_FAIL0 (8 to 15 and 24 to 31) always read as zero
+and never raise ``tst_mbist_fail``.
+
 .. list-table::
    :header-rows: 1
+   :widths: 16 44 40
 
    * - macros
      - content
-   * - 0 to 15
+     - instance
+   * - 0 to 7
      - slack AB, lane l bits 63:0 in macro 2l, bits 127:64 in macro 2l+1
-   * - 16 to 31
+     - ``u_slack_ab.g_lane[l].u_sram_lo``, ``u_sram_hi``
+   * - 8 to 15
+     - none at ``LANES`` = 4, read as zero
+     -
+   * - 16 to 23
      - slack BA, in the same order
+     - ``u_slack_ba.g_lane[l].u_sram_lo``, ``u_sram_hi``
+   * - 24 to 31
+     - none at ``LANES`` = 4, read as zero
+     -
    * - 32 to 35
      - checkpoint AB, banks 0 to 3
+     - ``u_checkpoint.g_bank[k].u_sram``, k = 0 to 3
    * - 36 to 39
      - checkpoint BA, banks 0 to 3
+     - ``u_checkpoint.g_bank[k].u_sram``, k = 4 to 7
    * - 40, 41
-     - undo log AB
+     - undo log AB, even and odd entries
+     - ``u_undo_log_ab.g_macro[m].u_sram``, m = 0, 1
    * - 42, 43
-     - undo log BA
+     - undo log BA, even and odd entries
+     - ``u_undo_log_ba.g_macro[m].u_sram``, m = 0, 1
 
 Resets
 ------
@@ -919,6 +975,9 @@ Where requests meet
        credit follows the read
    * - two groups for one verdict slot
      - never meet, one trailing group per cycle reaches a direction
+   * - two records of one group on one check lane
+     - never meet in a group of at most ``LANES`` records; a longer group
+       is a protocol error
    * - verified register writes of one pair to one register
      - applied in sequence order, so the newest verified value stays
    * - restore of pair p and queued checkpoint writes
@@ -977,7 +1036,7 @@ credit in the next cycle.
      - records verified per cycle, the smaller of the two directions, each
        over 2,000 cycles while both cores saturate it and at most half the
        records write registers
-     - at least 8.0 (``LANES`` = 8)
+     - at least 4.0, one record a check lane and cycle
    * - checkpoint_rate
      - checkpoint writes per cycle per direction over 2,000 cycles in which
        every record writes a register, destinations stepping through 0 to 63

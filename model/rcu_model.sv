@@ -142,10 +142,12 @@ package rcu_model_pkg;
     bit [39:0] shared_addr = 40'hF0_0000_0040;
     int shared_per16 = 0;
 
-    // destinations forced into some banks, register writes only in some lanes
+    // destinations forced into some banks, register writes only in some check lanes
+    // (bit l of reg_lanes for check lane l, that is sequence mod LANES)
     int dest_and = 63;
     int dest_or = 0;
     bit [7:0] reg_lanes = 8'h00;
+    int lanes = 8;
 
     // records of chosen numbers, by kind, destination or word
     int forced_kind[longint];
@@ -319,7 +321,7 @@ package rcu_model_pkg;
         else
           kind = KIND_NONE;
         if (profile.reg_lanes != 0)
-          kind = profile.reg_lanes[count % 8] ? KIND_REG : KIND_NONE;
+          kind = profile.reg_lanes[count % profile.lanes] ? KIND_REG : KIND_NONE;
         if (profile.forced_kind.exists(count))
           kind = profile.forced_kind[count];
         if (kind == KIND_REG) begin
@@ -404,8 +406,10 @@ package rcu_model_pkg;
     function new(bit [63:0] s, int lane_count);
       seed = s;
       lanes = lane_count;
-      for (int p = 0; p < PAIRS; p++)
+      for (int p = 0; p < PAIRS; p++) begin
         pairs[p] = new(p, s);
+        pairs[p].profile.lanes = lane_count;
+      end
       for (int c = 0; c < 2; c++)
         arch_mem[c] = new;
       reset();
@@ -575,7 +579,8 @@ package rcu_model_pkg;
       return 12'(pairs[p].verified);
     endfunction
 
-    // Error log and counters
+    // Error log and counters; for classes 2 and 3 on the retire link, seq is the sequence
+    // expected for the first record of the group ("Vidalia-RCU interface", section Errors)
     function void log_error(int cls, int p, bit [11:0] seq);
       if (!err_valid) begin
         err_valid = 1;
