@@ -74,9 +74,9 @@
       "+test=mbist",
       "+test=recovery",
       "+test=protocol",
-      "+test=mbist_fault +sram_stuck=u_slack_ba.g_lane[5].u_sram_hi",
+      "+test=mbist_fault +sram_stuck=u_slack_ba.g_lane[3].u_sram_hi",
       "+test=mbist_fault +sram_stuck=u_checkpoint.g_bank[6].u_sram",
-      "+test=mbist_fault +sram_stuck=u_undo_log_ab.g_macro[0].u_sram +sram_stuck_value=0 +sram_stuck_row=0"
+      "+test=mbist_fault +sram_stuck=u_sram +sram_stuck_value=0 +sram_stuck_row=0"
     ],
     "timescale": "1ns/1ps"
   },

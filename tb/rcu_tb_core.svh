@@ -14,11 +14,14 @@ class rcu_tb_core;
   longint next_count[PAIRS];
   int ret_credits[PAIRS];
   bit halted[PAIRS];
+  bit clear_seen[PAIRS];
   longint resume[PAIRS];
   longint sent_records[PAIRS];
   int rr;
   int sent_now;
   longint group_sizes[9];
+  longint full_groups[2][8];
+  int forced_size;
   longint send_cycles[PAIRS][$];
 
   // L2 and undo-log side, per thread
@@ -113,6 +116,7 @@ class rcu_tb_core;
           sync_arch(t);
       end
       crd = in.ret_crd;
+      clear_seen[t] = in.ret_clear[t] === 1'b1;
       if (in.ret_clear[t] === 1'b1)
         ret_credits[t] = 0;
       else
@@ -227,6 +231,8 @@ class rcu_tb_core;
       return 0;
     if (halted[t] || life[t] != pm.life)
       return 0;
+    if (env.live_disable[t] && clear_seen[t])
+      return 0;
     if (env.rate_dir_only && pm.dir() != env.rate_dir)
       return 0;
     if (lead ? !env.run_lead[t] : !env.run_trail[t])
@@ -256,9 +262,12 @@ class rcu_tb_core;
     lead_pending = 0;
     trail_pending = 0;
     sent_now = 0;
+    forced_size = 0;
     if (!env.clk_reset && env.script[core].size() > 0) begin
       t = env.script[core].pop_front();
-      if (t >= 0 && can_send(t))
+      if (env.script_size[core].size() > 0)
+        forced_size = env.script_size[core].pop_front();
+      if (t >= 0 && can_send(t) && (forced_size == 0 || ret_credits[t] >= forced_size))
         send_group(t);
       else if (t >= 0)
         env.error($sformatf("core %s: scripted group of thread %0d cannot be sent", name, t));
@@ -300,8 +309,10 @@ class rcu_tb_core;
     n = ret_credits[t];
     if (n > env.group_max[core])
       n = env.group_max[core];
-    if (n > env.lanes && (lead || !env.oversize[core]))
+    if (n > env.lanes && (lead || env.oversize[core] == 0 || (env.oversize_pair[core] >= 0 && env.oversize_pair[core] != t)))
       n = env.lanes;
+    if (forced_size > 0)
+      n = forced_size;
     limit = env.stop_count[t] - first;
     if (!lead && env.trail_stop[t] - first < limit)
       limit = env.trail_stop[t] - first;
@@ -332,6 +343,13 @@ class rcu_tb_core;
       fault = env.take_fault(t, !lead, c);
       if (fault >= 0)
         apply_fault(t, lead, c, fault_e'(fault), r, par, poison, gap);
+      else if (lead && i == 0 && first >= env.poison_from[t]) begin
+        // parity error in the first record of every leading group, reported
+        // or not by where the group stands against a disable
+        r[37] = !r[37];
+        poison = RAS_PARITY;
+        env.sb.expect_ras(RAS_PARITY, t, 12'(c), 1, env.cycle + 1 + 400, env.cycle + 1);
+      end
       lane = int'(c % 8);
       nxt.ret_valid[lane] = 1;
       nxt.ret_rec[128*lane +: 128] = r;
@@ -342,7 +360,11 @@ class rcu_tb_core;
         push_store(t, c, r);
     end
     n = pend_recs.size();
+    if (n == env.lanes && !gap)
+      full_groups[lead ? 0 : 1][first % 8]++;
     if (n > env.lanes) begin
+      if (env.oversize[core] > 0)
+        env.oversize[core]--;
       pend_protocol = 1;
       env.sb.expect_ras(RAS_PROTOCOL, t, 12'(first), 0, env.cycle + 1 + 64);
       env.info($sformatf("core %s: group of %0d records for pair %0d", name, n, t));

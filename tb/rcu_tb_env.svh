@@ -39,10 +39,21 @@ class rcu_tb_env;
   int drained_delay[2];
   int log_pm[2];
   bit hold[PAIRS];
-  bit oversize[2];
+
+  // disables of running pairs, resolved when the clears rise
+  bit live_disable[PAIRS];
+  bit disable_watch[PAIRS];
+  longint disable_clear_at[PAIRS];
+  longint poison_from[PAIRS];
+  int disable_verdicts_dropped[PAIRS];
+  int disable_events_kept[PAIRS];
+  int disable_events_dropped[PAIRS];
+  int oversize[2];
+  int oversize_pair[2];
   longint trail_stop[PAIRS];
   bit drain_hold[PAIRS];
   int script[2][$];
+  int script_size[2][$];
 
   // clear windows of mismatches, flush answers, reservations
   longint clear_from[PAIRS];
@@ -96,6 +107,8 @@ class rcu_tb_env;
       clear_from[p] = -1;
       clear_to[p] = -1;
       drained_at[p] = -1;
+      disable_clear_at[p] = -1;
+      poison_from[p] = 64'h7FFF_FFFF_FFFF;
     end
     for (int c = 0; c < 2; c++) begin
       group_max[c] = lane_count;
@@ -103,6 +116,7 @@ class rcu_tb_env;
       rpl_ready_pm[c] = 1000;
       drained_delay[c] = 1;
       log_pm[c] = 1000;
+      oversize_pair[c] = -1;
     end
   endfunction
 

@@ -73,6 +73,9 @@ class rcu_tb_monitor;
         crd = x[c].ret_crd[4*t +: 4];
         if (crd > 8)
           env.error($sformatf("core %s: %0d retire credits for thread %0d in one cycle", core_name(c), crd, t));
+        if (crd > env.lanes && env.model.pairs[t].lead_core() != c)
+          env.error($sformatf("core %s: %0d retire credits in one cycle for trailing thread %0d, more than LANES",
+                              core_name(c), crd, t));
         if (x[c].ret_clear[t] === 1'b1 && crd != 0)
           env.error($sformatf("core %s: retire credit for thread %0d while its clear is asserted", core_name(c), t));
         if (x[c].log_clear[t] === 1'b1 && x[c].log_crd[t] === 1'b1)
@@ -82,6 +85,14 @@ class rcu_tb_monitor;
       end
     end
 
+    for (int p = 0; p < PAIRS; p++)
+      if (env.disable_watch[p] && x[0].ret_clear[p] === 1'b1 && x[1].ret_clear[p] === 1'b1) begin
+        env.disable_watch[p] = 0;
+        env.disable_clear_at[p] = env.cycle;
+        env.sb.resolve_disable(p, env.cycle);
+      end
+      else if (env.disable_watch[p] && (x[0].ret_clear[p] === 1'b1 || x[1].ret_clear[p] === 1'b1))
+        env.error($sformatf("retire clear of pair %0d rose on one core only at its disable", p));
     check_clear_windows(x);
     if (env.clk_reset) begin
       forget_transfers();

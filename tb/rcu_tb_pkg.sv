@@ -89,6 +89,7 @@ package rcu_tb_pkg;
     bit [11:0] seq;
     bit optional;
     longint deadline;
+    longint sent;
   } ras_exp_t;
 
   // Store waiting in a leading core's store buffer

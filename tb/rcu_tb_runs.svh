@@ -30,8 +30,8 @@ task automatic run_workload();
   measure(0, 0, ab);
   measure(1, 0, ba);
   env.figure("verify_rate", $sformatf("%0.3f", ab < ba ? ab : ba));
-  if ((ab < ba ? ab : ba) < 8.0 && LANES == 8)
-    env.info("verify rate below 8.0 records per cycle");
+  if ((ab < ba ? ab : ba) < real'(LANES))
+    env.info($sformatf("verify rate below %0d records per cycle, one a check lane", LANES));
   quiesce(4'hF);
   for (int p = 0; p < PAIRS; p++)
     reg_check(8'(REG_VERIFIED + 4 * p));
@@ -63,14 +63,16 @@ task automatic run_checkpoint();
   recover(0, 1, FAULT_DATA);
   recover(1, 0, FAULT_DATA);
 
-  // leave one lane idle behind writes of bank 3, then wrap bank 3's tickets from lanes 3 and 7
-  // Pair 0 leaves lane 2 idle and pair 1 lane 4. The records before the
-  // change may already be generated, so the forced writes start beyond the
-  // leading thread's region.
+  // leave one lane idle behind writes of bank 3, then wrap bank 3's tickets from lanes 3 and LANES - 1
+  // Register writes come from check lane 3 and the last lane (3 and 7 at
+  // eight lanes, 3 alone at four). Pair 0 leaves lane 2 idle and pair 1 lane
+  // 4 mod LANES (4 at eight lanes, 0 at four), each with one bank 3 write
+  // every 8 records. The records before the change may already be
+  // generated, so the forced writes start beyond the leading thread's region.
   for (int p = 0; p < 2; p++) begin
     prof = env.model.pairs[p].profile;
     prof.dest_random = 0;
-    prof.reg_lanes = 8'h88;
+    prof.reg_lanes = 8'h08 | 8'(1 << (LANES - 1));
     prof.dest_and = 60;
     prof.dest_or = 3;
     first[p] = lead_of(p).next_count[p] + 320;
@@ -90,6 +92,23 @@ task automatic run_checkpoint();
     prof.dest_or = 0;
   end
   quiesce(4'b0011);
+endtask
+
+// ERR_INFO after a retire-link event of a record inside a group: the seq
+// field is the sequence that the unit expected for the first record of the
+// group ("Vidalia-RCU interface", section Errors)
+task automatic check_err_seq(longint faulty, longint group_first);
+  bit [31:0] value;
+  bit [31:0] expected;
+  expected = env.model.read_reg(REG_ERR_INFO, expected_states(), expected_start_phase(), 0);
+  reg_get(REG_ERR_INFO, value);
+  env.info($sformatf("ERR_INFO %h: class %0d, pair %0d, seq %0d; faulty record %0d, group from %0d", value,
+                     value[3:1], value[5:4], value[17:6], faulty, group_first));
+  if (value[5:0] !== expected[5:0] || value[31:18] !== 14'h0)
+    env.error($sformatf("ERR_INFO %h, expected %h", value, expected));
+  else if (value[17:6] !== 12'(group_first))
+    env.error($sformatf("ERR_INFO %h: seq %0d for a class %0d event of record %0d in the group from %0d", value,
+                        value[17:6], value[3:1], faulty, group_first));
 endtask
 
 // Data, sequence, parity and protocol faults on both cores, and recovery
@@ -212,6 +231,32 @@ task automatic run_mismatch();
   cycles(100);
   wait_recoveries();
   reg_check(REG_ERR_COUNT, 32'hFFFF_0000);
+
+  // a parity error in the third record of a full group from link slot 1,
+  // leading and then trailing: ERR_INFO holds the sequence that the unit
+  // expected for the faulty record
+  for (int trailing = 0; trailing < 2; trailing++) begin
+    rcu_tb_core c;
+    longint s;
+    c = trailing ? trail_of(0) : lead_of(0);
+    s = ((c.next_count[0] + 40) / 8) * 8 + 1;
+    if (trailing)
+      env.trail_stop[0] = s;
+    else
+      env.stop_count[0] = s;
+    mark_cycle = env.cycle;
+    while ((c.next_count[0] != s || c.ret_credits[0] < LANES || env.obs_verified[0] < s - 1) &&
+           !env.finished)
+      tick(mark_cycle, 3000, $sformatf("pair 0's %s thread at record %0d", trailing ? "trailing" : "leading", s));
+    clear_errors();
+    env.add_fault(0, trailing, s + 2, FAULT_PARITY);
+    env.trail_stop[0] = 64'h7FFF_FFFF_FFFF;
+    env.stop_count[0] = 64'h7FFF_FFFF_FFFF;
+    env.script[c.core] = '{0};
+    env.script_size[c.core] = '{LANES};
+    recover_wait(env.recoveries_done);
+    check_err_seq(s + 2, s);
+  end
   quiesce(4'hF);
 endtask
 
@@ -234,12 +279,42 @@ task automatic fill_region(int p);
   wait_verified(p, lead.next_count[p] + 100);
 endtask
 
+// One trailing group of pair p (which trails on core A) longer than LANES,
+// then its recovery or its stop
+task automatic oversized_group(int p);
+  longint mark;
+  longint verdicts;
+  env.run_trail[p] = 0;
+  mark_cycle = env.cycle;
+  while (core_a.ret_credits[p] <= LANES && !env.finished)
+    tick(mark_cycle, 3000, $sformatf("pair %0d's trailing thread holding more than %0d credits", p, LANES));
+  mark = env.recoveries_done;
+  verdicts = env.mismatches;
+  env.group_max[0] = 8;
+  env.oversize[0] = 1;
+  env.oversize_pair[0] = p;
+  env.run_trail[p] = 1;
+  mark_cycle = env.cycle;
+  while (env.mismatches == verdicts && !env.finished)
+    tick(mark_cycle, 2000, "mismatch verdict of the long group");
+  env.group_max[0] = LANES;
+  env.oversize[0] = 0;
+  env.oversize_pair[0] = -1;
+  wait_recoveries();
+endtask
+
 // Full regions, exhausted credits, sequence wrap, full log ring and long drains
 task automatic run_limits();
   longint mark;
   longint count;
   rcu_tb_core lead;
   rcu_tb_core trail;
+
+  // pair 1 gets the smallest slack region (16 rows) and pair 3 the smallest
+  // log ring (64 entries), so that its leading thread fills the ring before
+  // the slack region at any LANES
+  write_region(1, env.model.region_word(7'd32, 2'd0, 9'd128, 2'd1));
+  write_region(3, env.model.region_word(7'd96, 2'd1, 9'd384, 2'd0));
   start_all(4'b1010, 5, 2);
 
   // full slack region: the leading thread gets exactly the region
@@ -314,15 +389,21 @@ task automatic run_limits();
     env.run_trail[p] = 1;
   end
 
-  // groups longer than LANES are protocol errors
+  // a group longer than LANES is a protocol error: class 3, then a recovery,
+  // and in the start phase class 3 and class 5 with the pair stopped
   if (LANES < 8) begin
-    mark = env.recoveries_done;
-    env.oversize[0] = 1;
-    mark_cycle = env.cycle;
-    while (env.recoveries_done == mark && !env.finished)
-      tick(mark_cycle, 20000, "scenario");
-    env.oversize[0] = 0;
-    wait_recoveries();
+    oversized_group(1);
+    write_ctrl(4'b1101, 4'b1010);
+    env.run_trail[1] = 0;
+    write_ctrl(4'b1111, 4'b1010);
+    oversized_group(1);
+    if (env.model.pairs[1].state != STATE_STOPPED)
+      env.error("pair 1 not stopped by a group longer than LANES in its start phase");
+    cycles(100);
+    reg_check(REG_STATUS);
+    write_ctrl(4'b1101, 4'b1010);
+    write_ctrl(4'b1111, 4'b1010);
+    wait_verified(1, 200);
   end
 
   // restart pair 3 with its log ring left partly used in the upper half of the sequence space
@@ -622,12 +703,16 @@ task automatic run_ahb();
   quiesce(4'hF);
 endtask
 
-// MBIST of all 44 macros, then every pair started again
+// MBIST of all the macros present at LANES (28 at four lanes), then every pair started again
 task automatic run_mbist();
   longint length;
+  string paths[$];
+  int numbers[$];
+  present_macros(paths, numbers);
+  env.info($sformatf("%0d macros at %0d lanes", paths.size(), LANES));
   start_all(4'b0101, 5, 2);
   cycles(300);
-  mbist(0, -1, length);
+  mbist('0, length);
   env.figure("mbist_cycles", $sformatf("%0d", length));
   reg_check(REG_ERR_COUNT);
   mbist_exit();
@@ -646,22 +731,32 @@ task automatic run_mbist();
   quiesce(4'hF);
 endtask
 
-// MBIST with a stuck bit planted in one macro model
+// MBIST with a stuck bit planted in the macro models that +sram_stuck names
+// A fragment that names several macros (u_sram names all of them) fails
+// each of them, and the fail bits of the numbers without a macro stay zero.
 task automatic run_mbist_fault();
   string path;
+  bit [43:0] map;
   int macro;
+  int failing;
   longint length;
   if (!$value$plusargs("sram_stuck=%s", path)) begin
     env.error("mbist_fault needs +sram_stuck=<instance path>");
     return;
   end
-  macro = macro_of(path);
-  if (macro < 0) begin
-    env.error($sformatf("no macro number for %s", path));
+  map = macros_of(path);
+  failing = $countones(map);
+  if (failing == 0) begin
+    env.error($sformatf("no macro at %0d lanes matches %s", LANES, path));
     return;
   end
-  env.info($sformatf("stuck bit planted in %s, macro %0d", path, macro));
-  mbist(1, macro, length);
+  macro = -1;
+  for (int i = 0; i < 44; i++)
+    if (map[i] && macro < 0)
+      macro = i;
+  env.info($sformatf("stuck bit planted in %s: %0d macros, first %0d, MBIST_FAIL1 %h MBIST_FAIL0 %h", path,
+                     failing, macro, map[43:32], map[31:0]));
+  mbist(map, length);
   env.figure("mbist_cycles", $sformatf("%0d", length));
   if (ras_fatal !== 1'b1)
     env.error("ras_fatal low after an MBIST failure");
@@ -671,7 +766,7 @@ task automatic run_mbist_fault();
   cycles(50);
 
   // a stuck checkpoint bit breaks parity in a restore: class 4, pair stopped
-  if (macro >= 32 && macro < 40) begin
+  if (failing == 1 && macro >= 32 && macro < 40) begin
     longint done;
     bit [3:0] lead_b;
     env.ckpt_stuck = 1;
@@ -855,39 +950,269 @@ task automatic case_straggler(int p);
 endtask
 
 // Groups of one pair in consecutive cycles, with and without a mismatch
+// Full groups of LANES records; the first group starts at link slot 0 in
+// the first round and at slot LANES - 1 in the second, so that the groups
+// of the second round wrap from slot 7 to slot 0.
 task automatic case_bypass();
   env.info("case consecutive_groups_bypass");
+  // pair 1 writes no registers after its start, so that its parked trailing
+  // thread holds no checkpoint entries that pair 0's credits would need
   set_profile(0, 5, 0);
-  set_profile(1, 5, 0);
+  set_profile(1, 0, 0);
   start_pairs(4'b0011, 4'b0000);
   for (int round = 0; round < 2; round++) begin
     longint t0;
     longint t1;
     longint n;
-    t0 = ((core_b.next_count[0] + 64) / 8) * 8;
+    t0 = ((core_b.next_count[0] + 64) / 8) * 8 + (round == 0 ? 0 : LANES - 1);
     t1 = ((core_b.next_count[1] + 16) / 8) * 8;
     env.trail_stop[0] = t0;
     env.trail_stop[1] = t1;
     mark_cycle = env.cycle;
-    while ((core_b.next_count[0] != t0 || core_b.next_count[1] != t1 || core_b.ret_credits[0] < 32 ||
-            core_b.ret_credits[1] < 8) && !env.finished)
-      tick(mark_cycle, 3000, "trailing threads aligned");
+    while ((core_b.next_count[0] != t0 || core_b.next_count[1] != t1 || core_b.ret_credits[0] < 3 * LANES ||
+            core_b.ret_credits[1] < LANES) && !env.finished)
+      tick(mark_cycle, 3000, $sformatf("trailing threads aligned (pair 0 at %0d of %0d with %0d credits, pair 1 at %0d of %0d with %0d credits)",
+                                       core_b.next_count[0], t0, core_b.ret_credits[0], core_b.next_count[1], t1,
+                                       core_b.ret_credits[1]));
     if (round == 1)
       env.add_fault(0, 1, t0 + 3, FAULT_DATA);
     env.trail_stop[0] = 64'h7FFF_FFFF_FFFF;
     env.trail_stop[1] = 64'h7FFF_FFFF_FFFF;
     env.script[1] = '{0, 0, 1, 0};
+    env.script_size[1] = '{LANES, LANES, LANES, LANES};
     n = env.cycle + 1;
     cycles(12);
-    if (round == 0 && env.obs_verified[0] < t0 + 23)
-      env.error($sformatf("pair 0 verified to %0d after its groups to %0d", env.obs_verified[0], t0 + 23));
-    if (env.obs_verified[1] < t1 + 7)
-      env.error($sformatf("pair 1 verified to %0d after its group to %0d", env.obs_verified[1], t1 + 7));
+    if (round == 0 && env.obs_verified[0] < t0 + 3 * LANES - 1)
+      env.error($sformatf("pair 0 verified to %0d after its groups to %0d", env.obs_verified[0], t0 + 3 * LANES - 1));
+    if (env.obs_verified[1] < t1 + LANES - 1)
+      env.error($sformatf("pair 1 verified to %0d after its group to %0d", env.obs_verified[1], t1 + LANES - 1));
     env.info($sformatf("groups of pairs 0, 0, 1, 0 from cycle %0d, pair 0 from record %0d", n, t0));
     if (round == 1)
       wait_recoveries();
   end
   end_scenario(4'b0011, 4'b0000);
+endtask
+
+// Group sizes that put a full group of LANES records at every link slot,
+// starting from a thread at link slot 0: shorter groups move the start on
+function automatic void offset_sizes(output int sizes[$], output longint records);
+  int slot;
+  sizes.delete();
+  records = 0;
+  slot = 0;
+  for (int o = 0; o < 8; o++) begin
+    int d;
+    d = (o - slot + 8) % 8;
+    while (d > 0) begin
+      int k;
+      k = d < LANES ? d : LANES;
+      sizes.push_back(k);
+      slot = (slot + k) % 8;
+      records += k;
+      d -= k;
+    end
+    sizes.push_back(LANES);
+    slot = (slot + LANES) % 8;
+    records += LANES;
+  end
+endfunction
+
+// Full groups at every link slot, leading and trailing, in both directions
+// Pair 0 leads on core A and pair 1 on core B. Each thread is held at a
+// record on link slot 0 until it holds the credits for the whole series,
+// then sends it in consecutive cycles. A mismatch then falls in the last
+// record of a full trailing group at each slot in turn.
+task automatic case_lane_offsets();
+  int sizes[$];
+  longint records;
+  longint t[2];
+  longint full_before[2][2][8];
+  env.info("case group_lane_offsets");
+  offset_sizes(sizes, records);
+  set_profile(0, 5, 3);
+  set_profile(1, 5, 3);
+  start_pairs(4'b0011, 4'b0010);
+  for (int c = 0; c < 2; c++)
+    for (int r = 0; r < 2; r++)
+      for (int o = 0; o < 8; o++)
+        full_before[c][r][o] = env.cores[c].full_groups[r][o];
+
+  // trailing threads: pair 0 on core B, pair 1 on core A
+  for (int p = 0; p < 2; p++) begin
+    t[p] = ((trail_of(p).next_count[p] + 40) / 8) * 8;
+    env.trail_stop[p] = t[p];
+  end
+  mark_cycle = env.cycle;
+  while ((trail_of(0).next_count[0] != t[0] || trail_of(1).next_count[1] != t[1] ||
+          trail_of(0).ret_credits[0] < records || trail_of(1).ret_credits[1] < records) && !env.finished)
+    tick(mark_cycle, 3000, $sformatf("trailing threads at slot 0 with %0d credits (pair 0 at %0d with %0d, pair 1 at %0d with %0d)",
+                                     records, trail_of(0).next_count[0], trail_of(0).ret_credits[0],
+                                     trail_of(1).next_count[1], trail_of(1).ret_credits[1]));
+  for (int p = 0; p < 2; p++)
+    env.trail_stop[p] = 64'h7FFF_FFFF_FFFF;
+  env.script[1] = '{};
+  env.script[0] = '{};
+  foreach (sizes[i]) begin
+    env.script[1].push_back(0);
+    env.script[0].push_back(1);
+  end
+  env.script_size[1] = sizes;
+  env.script_size[0] = sizes;
+  cycles(sizes.size() + 10);
+  for (int p = 0; p < 2; p++)
+    if (env.obs_verified[p] < t[p] + records - 1)
+      env.error($sformatf("pair %0d verified to %0d after its series of groups to %0d", p, env.obs_verified[p],
+                          t[p] + records - 1));
+
+  // leading threads: pair 0 on core A, pair 1 on core B, with their whole region back
+  for (int p = 0; p < 2; p++) begin
+    t[p] = ((lead_of(p).next_count[p] + 40) / 8) * 8;
+    env.stop_count[p] = t[p];
+  end
+  mark_cycle = env.cycle;
+  while ((env.obs_verified[0] != t[0] - 1 || env.obs_verified[1] != t[1] - 1 ||
+          lead_of(0).ret_credits[0] < records || lead_of(1).ret_credits[1] < records) && !env.finished)
+    tick(mark_cycle, 3000, "leading threads at slot 0 and verified");
+  for (int p = 0; p < 2; p++)
+    env.stop_count[p] = 64'h7FFF_FFFF_FFFF;
+  env.script[0] = '{};
+  env.script[1] = '{};
+  foreach (sizes[i]) begin
+    env.script[0].push_back(0);
+    env.script[1].push_back(1);
+  end
+  env.script_size[0] = sizes;
+  env.script_size[1] = sizes;
+  cycles(sizes.size() + 40);
+  for (int p = 0; p < 2; p++)
+    wait_verified(p, t[p] + records - 1, 2000);
+  for (int c = 0; c < 2; c++)
+    for (int r = 0; r < 2; r++)
+      for (int o = 0; o < 8; o++)
+        if (env.cores[c].full_groups[r][o] == full_before[c][r][o])
+          env.error($sformatf("core %s sent no full %s group at link slot %0d", c == 0 ? "A" : "B",
+                              r == 0 ? "leading" : "trailing", o));
+
+  // a mismatch in the last record of a full trailing group at each slot
+  for (int o = 0; o < 8; o++) begin
+    int p;
+    longint done;
+    p = o % 2;
+    t[p] = ((trail_of(p).next_count[p] + 24) / 8) * 8 + o;
+    env.trail_stop[p] = t[p];
+    mark_cycle = env.cycle;
+    while ((trail_of(p).next_count[p] != t[p] || trail_of(p).ret_credits[p] < LANES) && !env.finished)
+      tick(mark_cycle, 3000, $sformatf("trailing thread of pair %0d at slot %0d", p, o));
+    env.add_fault(p, 1, t[p] + LANES - 1, FAULT_DATA);
+    env.trail_stop[p] = 64'h7FFF_FFFF_FFFF;
+    env.script[1 - p] = '{p};
+    env.script_size[1 - p] = '{LANES};
+    done = env.recoveries_done;
+    recover_wait(done);
+    if (trail_of(p).resume[p] != t[p])
+      env.error($sformatf("pair %0d: restart at %0d after a mismatch in the group from %0d", p,
+                          trail_of(p).resume[p], t[p]));
+  end
+  end_scenario(4'b0011, 4'b0010);
+endtask
+
+// Disables of running pairs lined up with their groups, each pair on the
+// core where the other ingest takes its leading records
+// Let c be the first cycle in which the pair's retire clears are high. Both
+// threads run into the disable first: verdicts due before c must come and
+// none after. Then the trailing thread is held and every leading group
+// carries a parity error in its first record: groups on the pins up to
+// cycle c-3 must be reported (class 2), those from c-2 on must not.
+task automatic case_disable_lined_up();
+  for (int p = 0; p < PAIRS; p++) begin
+    bit [3:0] mask;
+    bit [3:0] lead_b;
+    longint x;
+    longint c;
+    int dropped;
+    int kept;
+    rcu_tb_core lead;
+    env.info($sformatf("case disable_lined_up, pair %0d", p));
+    mask = 4'b0001 << p;
+    lead_b = p % 2 == 0 ? mask : 4'b0000;
+    write_ctrl(4'h0, lead_b);
+    write_region(p, env.model.region_word(7'd0, 2'd3, 9'd0, 2'd3));
+    set_profile(p, 5, 0);
+    start_pairs(mask, lead_b);
+    lead = lead_of(p);
+    wait_verified(p, 200);
+
+    // both threads run into the disable
+    env.live_disable[p] = 1;
+    dropped = env.disable_verdicts_dropped[p];
+    write_ctrl(4'h0, lead_b);
+    c = env.disable_clear_at[p];
+    env.info($sformatf("pair %0d: clears from cycle %0d, %0d verdicts in flight dropped", p, c,
+                       env.disable_verdicts_dropped[p] - dropped));
+    if (env.disable_verdicts_dropped[p] == dropped || !trail_of(p).sent_in(p, c - 1))
+      env.error($sformatf("scenario: pair %0d had no trailing group in flight at its disable", p));
+
+    // leading groups with parity errors into the disable, trailing thread held
+    start_pairs(mask, lead_b);
+    x = lead.next_count[p] + 8;
+    env.trail_stop[p] = x;
+    env.poison_from[p] = x;
+    mark_cycle = env.cycle;
+    while (lead.next_count[p] < x + 4 * LANES && !env.finished)
+      tick(mark_cycle, 2000, "poisoned leading groups");
+    kept = env.disable_events_kept[p];
+    dropped = env.disable_events_dropped[p];
+    write_ctrl(4'h0, lead_b);
+    c = env.disable_clear_at[p];
+    env.info($sformatf("pair %0d: clears from cycle %0d, %0d parity events due, %0d groups dropped without one", p, c,
+                       env.disable_events_kept[p] - kept, env.disable_events_dropped[p] - dropped));
+    for (longint k = c - 3; k <= c - 2; k++)
+      if (!lead.sent_in(p, k))
+        env.error($sformatf("scenario: pair %0d sent no leading group in cycle %0d, clears from %0d", p, k, c));
+    cycles(100);
+    env.live_disable[p] = 0;
+    env.poison_from[p] = 64'h7FFF_FFFF_FFFF;
+    env.trail_stop[p] = 64'h7FFF_FFFF_FFFF;
+    write_region(p, env.model.region_word(7'(32 * p), 2'd1, 9'(128 * p), 2'd1));
+    set_profile(p, 5, 2);
+  end
+endtask
+
+// Trailing credits of a stalled pair p once the other pairs of its direction are at rest
+// Alone in its direction the pair may reserve in a lane while it holds no
+// entry there or the lane's common part is not full, so it holds at most its
+// own entry and the common ones, 10 of a lane. Its credits must run on in
+// sequence order up to the first register write of a lane where it holds 10,
+// or up to the leading thread's last record.
+task automatic check_stalled_credits(int p, bit [3:0] others);
+  rcu_tb_core lead;
+  rcu_tb_core trail;
+  rcu_pair_model pm;
+  longint next;
+  int mine[8];
+  rec_t r;
+  quiesce(others, 0);
+  cycles(60);
+  lead = lead_of(p);
+  trail = trail_of(p);
+  pm = env.model.pairs[p];
+  for (int l = 0; l < 8; l++)
+    mine[l] = 0;
+  next = trail.next_count[p] + trail.ret_credits[p];
+  for (longint c = env.obs_verified[p] + 1; c < next; c++) begin
+    r = pm.lead_rec.exists(c) ? pm.lead_rec[c] : pm.record(c);
+    if (rec_kind(r) == KIND_REG)
+      mine[c % LANES]++;
+  end
+  if (next < lead.next_count[p]) begin
+    r = pm.lead_rec.exists(next) ? pm.lead_rec[next] : pm.record(next);
+    if (rec_kind(r) != KIND_REG || mine[next % LANES] != RESERVE_PAIR_MAX)
+      env.error($sformatf("pair %0d stalled alone in its direction: trailing credits stop before record %0d (kind %0d, lane %0d with %0d register writes held), leading thread at %0d",
+                          p, next, rec_kind(r), next % LANES, mine[next % LANES], lead.next_count[p]));
+  end
+  env.info($sformatf("pair %0d stalled alone in its direction: %0d trailing credits, next record %0d, leading thread at %0d",
+                     p, trail.ret_credits[p], next, lead.next_count[p]));
+  resume_pairs(others);
 endtask
 
 // A stalled trailing thread keeps its reservations, the other pair goes on
@@ -909,6 +1234,7 @@ task automatic case_stalled_reservations();
   end
   env.info($sformatf("pair 0 stalled: trailing thread holds %0d credits, at most %0d register writes of a lane",
                      core_b.ret_credits[0], env.most_reserved));
+  check_stalled_credits(0, 4'b0010);
 
   // disable the stalled pair, then start it again
   write_ctrl(4'b0010, 4'b0000);
@@ -923,9 +1249,10 @@ task automatic case_stalled_reservations();
 endtask
 
 // Stalled trailing threads in direction BA, register writes bunched in some lanes
-// The second pair writes registers from lanes 0 to 5 only, so its credits
-// stop at a lane before 6 while the entries of lanes 6 and 7 behind it could
-// go. The first pair mixes register writes into every lane.
+// The second pair writes registers from check lanes 0 to LANES - 3 only, so
+// its credits stop at one of those lanes while the entries of the last two
+// lanes behind it could go. The first pair mixes register writes into every
+// lane.
 task automatic case_stalled_lanes(int first);
   longint last;
   bit [3:0] pairs;
@@ -933,7 +1260,7 @@ task automatic case_stalled_lanes(int first);
   env.info($sformatf("case stalled_trailing_thread_reservations, direction BA, pairs %0d and %0d", first, first + 1));
   set_profile(first, 12, 0, 1);
   set_profile(first + 1, 16, 0);
-  env.model.pairs[first + 1].profile.reg_lanes = 8'h3F;
+  env.model.pairs[first + 1].profile.reg_lanes = 8'((1 << (LANES - 2)) - 1);
   start_pairs(pairs, pairs);
   env.track_reservations = 1;
   cycles(200);
@@ -949,6 +1276,7 @@ task automatic case_stalled_lanes(int first);
       env.error($sformatf("pair %0d made no progress with pair %0d's trailing thread stalled", other, p));
     env.info($sformatf("pair %0d stalled: trailing thread holds %0d credits, at most %0d register writes of a lane",
                        p, core_a.ret_credits[p], env.most_reserved));
+    check_stalled_credits(p, 4'b0001 << other);
     env.run_trail[p] = 1;
     wait_verified(p, lead_of(p).next_count[p] + 200, 4000);
   end
@@ -1001,7 +1329,7 @@ task automatic case_bank_order();
   env.info("case checkpoint_bank_order");
   for (int p = 1; p < PAIRS; p++) begin
     set_profile(p, 16, 0);
-    env.model.pairs[p].profile.reg_lanes = 8'hF0;
+    env.model.pairs[p].profile.reg_lanes = 8'(((1 << LANES) - 1) & ~((1 << (LANES / 2)) - 1));
     env.model.pairs[p].profile.dest_and = 60;
     env.model.pairs[p].profile.dest_or = 1;
   end
@@ -1137,11 +1465,11 @@ task automatic run_protocol();
   case_bypass();
   case_late_verified_store();
   case_common_word();
-  if (LANES == 8) begin
-    case_stalled_reservations();
-    case_stalled_lanes(0);
-    case_stalled_lanes(2);
-    case_reservation_race();
-    case_bank_order();
-  end
+  case_lane_offsets();
+  case_disable_lined_up();
+  case_stalled_reservations();
+  case_stalled_lanes(0);
+  case_stalled_lanes(2);
+  case_reservation_race();
+  case_bank_order();
 endtask

@@ -42,6 +42,15 @@ class rcu_tb_scoreboard;
     end
   endfunction
 
+  // A mismatch verdict of p still to come
+  function bit mismatch_pending(int p);
+    for (int d = 0; d < 2; d++)
+      foreach (pending[d][i])
+        if (pending[d][i].v.pair == p && pending[d][i].v.mismatch)
+          return 1;
+    return 0;
+  endfunction
+
   // Verdicts in flight for p may be dropped (disable, MBIST, reset)
   function void loosen(int p);
     for (int d = 0; d < 2; d++)
@@ -334,14 +343,44 @@ class rcu_tb_scoreboard;
 
   // RAS events
 
-  function void expect_ras(int cls, int p, bit [11:0] seq, bit optional, longint deadline);
+  function void expect_ras(int cls, int p, bit [11:0] seq, bit optional, longint deadline, longint sent = -1);
     ras_exp_t e;
     e.cls = cls;
     e.pair = p;
     e.seq = seq;
     e.optional = optional;
     e.deadline = deadline;
+    e.sent = sent;
     ras.push_back(e);
+  endfunction
+
+  // A disable of running pair p whose retire clears are first high in cycle c
+  // Records on the pins from cycle c-2 on are sampled at or after the edge at
+  // which the disable takes effect (c-1): they arrive for a disabled pair and
+  // get no verdict, credit or event. Earlier groups are in the pipeline: a
+  // verdict due in cycle c or later is dropped, one due before c is given, and
+  // an error of their leading records is reported.
+  function void resolve_disable(int p, longint c);
+    for (int d = 0; d < 2; d++)
+      for (int i = pending[d].size() - 1; i >= 0; i--)
+        if (pending[d][i].v.pair == p && pending[d][i].due >= c) begin
+          pending[d].delete(i);
+          env.disable_verdicts_dropped[p]++;
+        end
+    for (int i = ras.size() - 1; i >= 0; i--)
+      if (ras[i].sent >= 0 && ras[i].pair == p) begin
+        if (ras[i].sent <= c - 3) begin
+          ras[i].optional = 0;
+          if (ras[i].deadline < c + 64)
+            ras[i].deadline = c + 64;
+          env.disable_events_kept[p]++;
+        end
+        else begin
+          ras.delete(i);
+          env.disable_events_dropped[p]++;
+        end
+      end
+    env.model.pairs[p].verified = env.obs_verified[p];
   endfunction
 
   function void loosen_ras();

@@ -300,8 +300,15 @@ module vidalia_rcu_tb;
     value = {24'h0, lead_b, enable};
     for (int p = 0; p < PAIRS; p++) begin
       if (env.model.cfg_enable[p] && !enable[p]) begin
-        env.hold[p] = 1;
-        sb.loosen(p);
+        // a running pair with its clears low: verdicts and events by the
+        // cycle in which the clears rise; otherwise any in flight may drop
+        if (env.model.pairs[p].state == STATE_RUNNING && env.model.pairs[p].halted_at < 0 &&
+            !env.model.mbist_mode && a_ret_clear[p] === 1'b0 && b_ret_clear[p] === 1'b0 && !sb.mismatch_pending(p))
+          env.disable_watch[p] = 1;
+        else
+          sb.loosen(p);
+        if (!env.disable_watch[p] || !env.live_disable[p])
+          env.hold[p] = 1;
         if (sb.active_pair == p)
           sb.active_pair = -1;
       end
@@ -310,6 +317,12 @@ module vidalia_rcu_tb;
     for (int p = 0; p < PAIRS; p++)
       lives[p] = env.model.pairs[p].life;
     reg_write(REG_CTRL, value);
+    for (int p = 0; p < PAIRS; p++)
+      if (env.disable_watch[p]) begin
+        env.error($sformatf("retire clears of pair %0d not raised by its disable", p));
+        env.disable_watch[p] = 0;
+        sb.loosen(p);
+      end
     env.model.write_ctrl(value);
     for (int p = 0; p < PAIRS; p++) begin
       if (env.model.pairs[p].life != lives[p])
@@ -543,9 +556,11 @@ module vidalia_rcu_tb;
   endtask
 
   // MBIST sequence; returns the cycles from start to done
-  task automatic mbist(bit expect_fail, int macro, output longint length);
+  task automatic mbist(bit [43:0] fail_map, output longint length);
+    bit expect_fail;
     longint start;
     bit [31:0] status;
+    expect_fail = fail_map != 0;
     tst_mbist_en = 1;
     env.model.set_mbist_mode(1);
     sb.loosen(-1);
@@ -583,8 +598,7 @@ module vidalia_rcu_tb;
     env.info($sformatf("MBIST done after %0d cycles, fail %b", length, tst_mbist_fail));
     env.model.mbist_done = 1;
     env.model.mbist_fail = expect_fail;
-    if (expect_fail)
-      env.model.mbist_fail_map[macro] = 1;
+    env.model.mbist_fail_map = fail_map;
     cycles(2);
     monitor.mbist_free = 0;
     tst_mbist_start = 0;
@@ -604,7 +618,9 @@ module vidalia_rcu_tb;
     env.unsettle_all(24);
   endtask
 
-  // Macro number of an instance path, as MBIST_FAIL numbers them
+  // Macros present at LANES, with the numbers of MBIST_FAIL0 and MBIST_FAIL1
+  // The numbers are those of the eight-lane table, so slack lanes from LANES
+  // on have numbers and no macro.
   function automatic int find(string s, string part);
     for (int i = 0; i + part.len() <= s.len(); i++)
       if (s.substr(i, i + part.len() - 1) == part)
@@ -612,47 +628,39 @@ module vidalia_rcu_tb;
     return -1;
   endfunction
 
-  function automatic int index_after(string s, string part);
-    int i;
-    int v;
-    i = find(s, part);
-    if (i < 0)
-      return -1;
-    i += part.len();
-    v = 0;
-    while (i < s.len() && s[i] >= "0" && s[i] <= "9") begin
-      v = v * 10 + (s[i] - "0");
-      i++;
+  function automatic void present_macros(output string paths[$], output int numbers[$]);
+    paths.delete();
+    numbers.delete();
+    for (int d = 0; d < 2; d++)
+      for (int l = 0; l < LANES; l++) begin
+        paths.push_back($sformatf("u_slack_%s.g_lane[%0d].u_sram_lo", d == 0 ? "ab" : "ba", l));
+        numbers.push_back(16 * d + 2 * l);
+        paths.push_back($sformatf("u_slack_%s.g_lane[%0d].u_sram_hi", d == 0 ? "ab" : "ba", l));
+        numbers.push_back(16 * d + 2 * l + 1);
+      end
+    for (int k = 0; k < 8; k++) begin
+      paths.push_back($sformatf("u_checkpoint.g_bank[%0d].u_sram", k));
+      numbers.push_back(32 + k);
     end
-    return v;
+    for (int d = 0; d < 2; d++)
+      for (int m = 0; m < 2; m++) begin
+        paths.push_back($sformatf("u_undo_log_%s.g_macro[%0d].u_sram", d == 0 ? "ab" : "ba", m));
+        numbers.push_back(40 + 2 * d + m);
+      end
   endfunction
 
-  function automatic int macro_of(string path);
-    int lane;
-    int bank;
-    int m;
-    int base;
-    if (find(path, "u_slack_ab") >= 0 || find(path, "u_slack_ba") >= 0) begin
-      base = find(path, "u_slack_ba") >= 0 ? 16 : 0;
-      lane = index_after(path, "g_lane[");
-      if (lane < 0 || lane > 7)
-        return -1;
-      if (find(path, "u_sram_hi") >= 0)
-        return base + 2 * lane + 1;
-      if (find(path, "u_sram_lo") >= 0)
-        return base + 2 * lane;
-      return -1;
-    end
-    if (find(path, "u_checkpoint") >= 0) begin
-      bank = index_after(path, "g_bank[");
-      return bank >= 0 && bank < 8 ? 32 + bank : -1;
-    end
-    if (find(path, "u_undo_log_ab") >= 0 || find(path, "u_undo_log_ba") >= 0) begin
-      m = index_after(path, "g_macro[");
-      base = find(path, "u_undo_log_ba") >= 0 ? 42 : 40;
-      return m >= 0 && m < 2 ? base + m : -1;
-    end
-    return -1;
+  // Macros whose model takes +sram_stuck=fragment: the fragment is matched
+  // against the instance's full name, as the macro models match it
+  function automatic bit [43:0] macros_of(string fragment);
+    string paths[$];
+    int numbers[$];
+    bit [43:0] map;
+    map = '0;
+    present_macros(paths, numbers);
+    foreach (paths[i])
+      if (find({"vidalia_rcu_tb.dut.", paths[i], ".u_macro"}, fragment) >= 0)
+        map[numbers[i]] = 1;
+    return map;
   endfunction
 
   `include "rcu_tb_runs.svh"
