@@ -5,10 +5,12 @@ The plan ("Vidalia-RCU plan") was reviewed against the requirements before
 any design work, by working concrete cases through it and recomputing its
 budgets. Each finding below has the case that fails, the fix now in the plan
 and in "Vidalia-RCU interface", and the testbench run or flow run that covers
-it. A second review of the revised plan found cases 1 to 5.
+it. A second review of the revised plan found cases 1 to 5, and a review of
+the change from eight to four check lanes found F1 to F4.
 
-The testbench has eight runs: workload, checkpoint, mismatch, limits, resets,
-ahb, mbist and mbist_fault. The findings need no further run.
+The testbench has ten runs: workload, checkpoint, mismatch, limits, resets,
+ahb, mbist, mbist_fault, recovery and protocol. The findings need no further
+run, but F4 moves the fault that mbist_fault plants.
 
 First review
 ------------
@@ -29,9 +31,11 @@ First review
      - high
      - Reserve entries only for records whose leading twin writes a
        register, state the one-cycle core turnaround, and size the queue
-       from the loop (now 104 per direction, see case 5).
-     - checkpoint run (checkpoint_rate 4.0) and workload run (verify_rate
-       8.0), with cores that answer credits in the next cycle
+       from the loop (now 13 per lane, 52 per direction at ``LANES`` = 4,
+       see case 5).
+     - checkpoint run (checkpoint_rate 4.0) and workload run (verify_rate,
+       4.0 at ``LANES`` = 4), with cores that answer credits in the next
+       cycle
    * - R2
      - Pair 0 is verified through 999 when its leading record 1,300 has a
        parity error. Recovery from 1,300 left store 1,100 in memory while the
@@ -98,7 +102,8 @@ First review
        lane's single write port in one cycle, and a record was lost.
      - medium
      - A group holds at most ``LANES`` records, the check lane is s mod
-       ``LANES`` and the row follows s / ``LANES``.
+       ``LANES`` and the row follows s / ``LANES``. F2 makes the group limit
+       a numbered rule for the cores.
      - limits run at the chosen ``LANES``, which below 8 sends one
        oversized group and expects a protocol error
    * - R9
@@ -124,8 +129,9 @@ First review
 R9 and R10 on run 15
 ~~~~~~~~~~~~~~~~~~~~
 
-Both findings were judged on the release candidate, run 15 (run record
-"Release candidate, run 15").
+Both findings were judged on the release candidate at eight lanes, run 15
+(run record "Release candidate, run 15"). The same checks judge them again on
+the first four-lane layout, which has not been judged yet.
 
 - R9: on the placed design the floorplan check reads a placed utilization of
   0.6450 and slack pin channels at 0.551 to 0.594 of their row area, where
@@ -196,13 +202,89 @@ Second review
        same direction then get no trailing credit for a register write and
        stop too.
      - high
-     - Each pair has one queue entry per lane (8 per direction) that other
-       pairs cannot reserve, the queue grows from 48 to 104 entries per
-       direction (13 per lane, of which 9 are common), and a pair's unused
-       reservations are released when its clear is asserted.
+     - Each pair has one queue entry per lane (``LANES`` per direction)
+       that other pairs cannot reserve, the queue grows to 13 entries per
+       lane, of which 9 are common (104 per direction at eight lanes, 52 at
+       four), and a pair's unused reservations are released when its clear
+       is asserted.
      - limits run: one pair's trailing thread stalled with credits held
        while the others retire register writes, then the stalled pair
        disabled and enabled
+
+Four-lane review
+----------------
+
+The change of ``LANES`` from 8 to 4 was reviewed against the requirements and
+the specification, with the figures of run 01 and run 12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - At ``LANES`` = 4 a direction has four compare registers and takes one
+       trailing group a cycle, so the workload run reads verify_rate 4.000
+       at most, and a goal of at least 8.0 fails on every run.
+     - high
+     - The goal is at least 4.0, one record a check lane and cycle, because
+       the specification ties the rate to the lane count and accepts four
+       lanes. The interface gives ``LANES`` records a cycle per direction.
+     - workload run's verify_rate against the goal, 4.000 in the sign-off
+       bench group at ``LANES`` = 4
+   * - F2
+     - After a clear the unit returns eight leading credits in one cycle,
+       and the core sends records 0 to 7 as one group. Records 0 and 4 both
+       fall on check lane 0, whose macros take one write a cycle, so the
+       group is a protocol error, and in the start phase the pair stops.
+       Credits cannot prevent it, because a thread that keeps four records a
+       cycle going must hold more than four credits, and a core that skipped
+       a cycle holds eight at once.
+     - medium
+     - A group holds at most ``LANES`` (4) records. This is rule 2 of the
+       interface's rules for the cores, repeated in the integration notes
+       and agreed with both core teams together with the pin orders.
+     - limits run at ``LANES`` = 4, which sends one group of more than four
+       records and expects the protocol error. In the sign-off bench group
+       at ``LANES`` = 4 the limits run stopped before that step (cycle
+       4,485, pair 3's full log ring), so the next limits run will judge it.
+   * - F3
+     - Run 12's grid read 5.41% on VDD with each regfile at 9.7 mW and 1.32%
+       at 2.0 mW. Drop scales with current, so at the regfiles' Liberty power
+       of about 7.7 mW it reads about 4.0% to 4.35%, and at four lanes the
+       macros cover the same share of a slack half as at eight.
+     - medium
+     - The specification's limits add 3.5 mW to each fakeram_256x128, whose
+       view gives about 0.4 mW, and nothing to the fakeregfiles, whose views
+       already give about 7.7 mW, more than 2.0 mW. The four-lane grid puts
+       a via stack on every M8 strap over the slack macros (about 2.7% and
+       2.5% by the same scaling), which the retire buses allow at 45% of the
+       M6 tracks. The flow's own analysis at exactly the specified powers is
+       recorded beside the sign-off figure.
+     - sign-off ir check and the flow's own analysis at the specified
+       powers, both on the first routed four-lane layout, which will judge
+       it
+   * - F4
+     - The mbist_fault run plants a stuck bit in
+       ``u_slack_ba.g_lane[5].u_sram_hi``, which does not exist at four
+       lanes, so no bit is stuck and the run fails its own check. The
+       interface left macro numbers 8 to 15 and 24 to 31 empty without
+       saying so.
+     - low
+     - Fault runs plant faults in lanes 0 to 3. The interface gives the
+       macro numbering at four lanes, with bits 8 to 15 and 24 to 31 of
+       MBIST_FAIL0 always zero, and the memory, budget and verification
+       tables of the plan are brought to four lanes.
+     - mbist and mbist_fault at four lanes on the RTL and both netlists. In
+       the sign-off bench group at ``LANES`` = 4, mbist passed in 5,133
+       cycles and mbist_fault passed on a checkpoint bank and a log macro
+       and failed on the lane 5 macro, as the finding says. An mbist_fault
+       run with its fault in lanes 0 to 3 and the netlist runs will judge
+       the fix.
 
 Protocol models
 ---------------

@@ -6,23 +6,26 @@ of a fault-tolerant server processor. The processor runs each program twice,
 leading on one core and trailing on the other, in the chip-level redundant
 threading of "Detailed Design and Evaluation of Redundant Multithreading
 Alternatives", sections 2 and 5, and has one unit per core pair. The unit is
-one flat ASAP7 block, ``vidalia_rcu``, at 1.4 GHz (``clk``, 714 ps), with 44
-SRAM macros and 136,838 cells after synthesis, of which 43,443 are registers
-(run 08 of the run records), against a first estimate of 85,000. What it does at its ports is
-specified in "Vidalia-RCU interface". This document gives the design behind
-it, its budgets, and its floorplan and clocking.
+one flat ASAP7 block, ``vidalia_rcu``, at 1.4 GHz (``clk``, 714 ps). It has
+``LANES`` = 4 check lanes per direction and 28 SRAM macros, and the first
+synthesis at four lanes gave 89,987 cells with every register kept, of which
+26,675 are registers, against a first estimate of 85,000. What it does at its
+ports is specified in "Vidalia-RCU interface". This document gives the design
+behind it, its budgets, and its floorplan and clocking.
 
 Data flow
 ---------
 
 Each core's retire link enters at its own edge, core A on the west and core B
-on the east, and ends in that core's ingest. The ingest checks parity, looks up
-the pair and role of the thread, and computes the check lane and slack row of
-each record. A leading record is written into the slack of its direction. A
-trailing record reads its twin's slack entry and meets it in a compare
-register beside the macro. Each core's 1,024-bit retire bus therefore goes to
-the write ports of its own leading direction and to the compare lanes of the
-other direction, and both buses cross the whole die.
+on the east, and ends in that core's ingest. The link has eight record slots
+(1,024 bits), and the ingest moves the record in slot s mod 8 to check lane
+s mod 4. It also checks parity, looks up the pair and role of the thread, and
+computes the slack row of each record. A leading record is written into the
+slack of its direction. A trailing record reads its twin's slack entry and
+meets it in a compare register beside the macro. Each core's internal retire
+bus of four records (512 bits) therefore goes to the write ports of its own
+leading direction and to the compare lanes of the other direction, and both
+buses cross the whole die.
 
 The lane results of a direction merge, per pair and in order, in the verdict
 unit at the centre of the die, whose output registers drive the verdict to
@@ -48,12 +51,12 @@ Units
    * - rcu_ingest
      - u_ingest_a, u_ingest_b
      - port registers, parity check, thread to pair and role, expected
-       sequence per thread, group check, lane and row
+       sequence per thread, group check, link slot to check lane, row
    * - rcu_slack
      - u_slack_ab, u_slack_ba
-     - ``LANES`` lanes of two fakeregfile_128x64 (u_sram_lo for bits 63:0,
-       u_sram_hi for 127:64), 128 rows, pair regions, one register-write bit
-       per entry in flops, write and read addresses
+     - ``LANES`` (4) lanes of two fakeregfile_128x64 (u_sram_lo for bits
+       63:0, u_sram_hi for 127:64), 128 rows, pair regions, one
+       register-write bit per entry in flops, write and read addresses
    * - rcu_compare
      - u_compare_ab, u_compare_ba
      - per lane the compare register, a 128-bit equality and the lane result
@@ -134,13 +137,13 @@ n+3.
    * - n+6
      - verdict output registers
      - centre
-     - merge of eight lanes per pair, up to 110 um of wire and about ten RVT
-       levels
+     - merge of four lanes per pair, up to 110 um of wire and at most about
+       ten RVT levels
    * - pins
      - 
      - both edges
-     - output delay 285 ps, leaving 404 ps to carry the verdict about 92 um
-       to each edge
+     - output delay 285 ps, leaving 404 ps to carry the verdict half the
+       core's width to each edge
 
 The slack read is the tightest stage because the macro's own clock-to-output
 comes first. The gate and setup figures are read from the slow RVT library at
@@ -175,6 +178,45 @@ merge, not at the edges.
 
 Sizes and margins
 -----------------
+
+Lane count
+~~~~~~~~~~
+
+The number of check lanes per direction, ``LANES``, sets the size of the
+unit. The specification plans 8 and accepts 4 to 8 after trial synthesis, and
+the sign-off command fits the build machine up to about 110,000 synthesized
+cells in one level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - run
+     - ``LANES``
+     - cells
+   * - first synthesis (run 01)
+     - 8
+     - 113,296 with registers free to merge, 128,646 with every register
+       kept
+   * - release candidate (run 15)
+     - 8
+     - 136,446
+   * - first synthesis at four lanes
+     - 4
+     - 89,987 with every register kept (26,675 registers)
+
+At eight lanes a whole sign-off run needs about 12 hours on the build machine
+(run 07 and the timing audit of run 15), which is longer than a working
+session. ``LANES`` is therefore 4. The first synthesis at four lanes gives
+26,028.5 um2 of standard cells and macros, and its timing estimate misses the
+714 ps period by 12 ps.
+
+At four lanes each direction has 8 slack macros instead of 16, holds 512
+leading records, and verifies up to four records a cycle. Credits throttle
+retirement to that rate. The checkpoint with its four writes a cycle per
+direction, the undo log, the recovery sequencer, the AHB slave, RAS, the pin
+names and the port widths are those of the eight-lane design. The checkpoint
+write queues and the ingest port registers do not shrink with the lanes.
 
 Credit loop
 ~~~~~~~~~~~
@@ -211,31 +253,31 @@ which the credit register loads:
      - leading credit loaded again
      - trailing credit loaded again
 
-Both loops are 9 cycles. At eight records a cycle a pair needs 72 slack
+Both loops are 9 cycles. At four records a cycle a pair needs 36 slack
 entries in flight, and at four checkpoint writes a cycle a direction needs 36
 queue reservations.
 
 Slack regions and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each direction has 128 rows of ``LANES`` entries, 1,024 records at
-``LANES`` = 8. A pair owns 16, 32, 64 or 128 rows, 32 by default. The
-smallest region, 128 entries, already covers the 72 of the loop, and the
-default of 256 lets the trailing thread fall 184 records behind before the
+Each direction has 128 rows of ``LANES`` entries, 512 records at
+``LANES`` = 4. A pair owns 16, 32, 64 or 128 rows, 32 by default. The
+smallest region, 64 entries, already covers the 36 of the loop, and the
+default of 128 lets the trailing thread fall 92 records behind before the
 leading thread waits. Four pairs at the default fill one direction exactly, so
-the defaults are valid whichever way the pairs lead. At ``LANES`` = 4 the loop
-needs 36 entries and the smallest region holds 64.
+the defaults are valid whichever way the pairs lead.
 
-One register-write bit per slack entry, 2,048 flops in all, tells the trailing
+One register-write bit per slack entry, 1,024 flops in all, tells the trailing
 credit logic which records need a checkpoint reservation.
 
 Checkpoint write queue
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Each direction has one FIFO per check lane, 13 entries of {pair, destination,
-data, ticket} each, 104 per direction. A lane takes at most one record a cycle,
-so a per-lane FIFO needs one write port. Nine entries of each lane are common
-to all pairs and four are guaranteed, one for each pair.
+data, ticket} each (``QUEUE_DEPTH`` in the RTL package), so 52 per direction
+at ``LANES`` = 4. A lane takes at most one record a cycle, so a per-lane FIFO
+needs one write port. Nine entries of each lane are common to all pairs and
+four are guaranteed, one for each pair.
 
 Each bank hands out tickets in sequence order as verified writes enter the
 queue, and writes the lane head that holds its next ticket. Writes of one pair
@@ -245,12 +287,24 @@ other. A reservation is freed at the edge at which its entry is written into a
 bank.
 
 The common part is sized from the loop. Four writes a cycle for nine cycles
-hold 36 reservations, and one more group of eight covers a cycle in which a
-bank conflict delays a write, 44 in all, or 5.5 per lane. On top of that come
-waits behind a busy bank and the entry that the sharing rule keeps back for a
-pair ahead in the cycle's priority. That margin was measured with the
-testbench's workload (3 of 8 records writing registers): 10 entries per lane
-gave 7.947 records verified a cycle, 12 gave 7.997 and 13 gave 8.000.
+hold 36 reservations, and one more group covers a cycle in which a bank
+conflict delays a write. At eight lanes that is 44 reservations, or 5.5 per
+lane. On top of that come waits behind a busy bank and the entry that the
+sharing rule keeps back for a pair ahead in the cycle's priority. That margin
+was measured at eight lanes with the testbench's workload (3 of 8 records
+writing registers): 10 entries per lane gave 7.947 records verified a cycle,
+12 gave 7.997 and 13 gave 8.000.
+
+At four lanes the derivation holds only without its margin. The same four
+writes a cycle now spread over four lanes, so each lane carries twice the
+reservations. The loop and one group of four need 40 a direction, or 10 per
+lane. A single pair can hold the nine common entries of a lane and its own
+guaranteed one, which is exactly 10, so 13 entries per lane still cover the
+loop but leave nothing for the waits behind a busy bank. The depth was not
+swept again at four lanes. The measured rates still meet their goals there
+(see `Throughput at four lanes`_), with checkpoint_rate at 4.000 for
+destinations in order and verify_rate at 4.000 with 6 of 16 records writing
+registers.
 
 The guaranteed part exists because a reservation is held from the trailing
 credit until the bank write. A pair whose trailing thread stops while holding
@@ -258,8 +312,13 @@ credits keeps its reservations, and with a common queue alone it would take
 every entry and stop all pairs of its direction (case 5 of "Vidalia-RCU
 design review"). A pair may reserve in a lane if it holds no entry there or
 the lane's common part is not full, so every other pair keeps at least one
-entry per lane and goes on, at eight register writes per loop at worst. A
+entry per lane and goes on, at four register writes per loop at worst. A
 pair's unused reservations are released when its clear is asserted.
+
+The testbench's directed scenarios of the sharing rule and the bank order
+(stalled_trailing_thread_reservations, reservation_same_cycle and
+checkpoint_bank_order in the protocol run) run only at eight lanes, so they
+have not been run at four.
 
 Checkpoint
 ~~~~~~~~~~
@@ -269,9 +328,10 @@ at row {pair, destination bits 5:2}. Four banks of 64 rows hold 4 pairs x 64
 registers, and every pair has rows in both directions because it can lead on
 either core. With destinations in order the four banks each write once a
 cycle, which gives the required 4.0 writes a cycle. Random destinations leave a
-bank idle now and then, and that rate is measured and recorded only. A restore
-beat i reads row {pair, i} of all four banks, so a restore takes 16 reads. The
-512 parity flops hold one bit per word of both directions.
+bank idle now and then, and that rate is measured and recorded only. The
+banks and their rate do not depend on ``LANES``. A restore beat i reads row
+{pair, i} of all four banks, so a restore takes 16 reads. The 512 parity
+flops hold one bit per word of both directions.
 
 Undo-log rings
 ~~~~~~~~~~~~~~
@@ -288,8 +348,8 @@ the pair cannot deadlock.
 The sequence compares are 12 bits wide and exact while two sequences lie
 fewer than 2,048 apart. A kept entry has seq s after the verified sequence V
 and at or before the leading thread's position L. L - V is at most the pair's
-region (1,024 at most) plus the records between the slack read and the
-verdict (six groups, 48), so s - V stays below 1,100. A log write that arrives
+region (512 at most) plus the records between the slack read and the verdict
+(six groups of four, 24), so s - V stays below 540. A log write that arrives
 late is covered by the core rule that a leading thread stops retiring before
 it is 2,048 records past its oldest undrained store. Then L - s is below 2,048,
 and since V is at most L, V - s is too, so a late store that is already
@@ -299,11 +359,43 @@ MBIST
 ~~~~~
 
 March C- makes ten operations on each address in six elements (w0; r0,w1;
-r1,w0; r0,w1; r1,w0; r0) and runs once per background, 20 operations per row. The four controllers run
-in parallel, so the 256-row log macros set the time: 5,120 cycles plus about
-80 for the start synchronizer, the read pipeline and the result, about 5,200
-in all. The slack controllers need 2,560 and the checkpoint one 1,280. The
-specification's limit of 50,000 cycles leaves a factor of nine.
+r1,w0; r0,w1; r1,w0; r0) and runs once per background, 20 operations per row.
+The two-port macros get a seventh element after the checkerboard pass, a
+masked write of the inverse and a read of the background, which tests their
+write-mask pins, so they take 22 operations per row. The four controllers run
+in parallel and take one operation a cycle, so the 256-row log macros set the
+time: 5,120 cycles and 13 for the start synchronizer and the wait before the
+result is taken, 5,133 in all. The slack controllers need 2,816 cycles and the
+checkpoint one 1,408. The lane count changes how many wrappers a slack
+controller drives, not its time. The specification's limit of 50,000 cycles
+leaves a factor of nine.
+
+Throughput at four lanes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench figures below come from the sign-off bench group at
+``LANES`` = 4, on the RTL as first set to four lanes. Their goals are in
+"Vidalia-RCU interface", section "Throughput and figures".
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - at ``LANES`` = 4
+   * - verify_rate
+     - 4.000
+   * - checkpoint_rate
+     - 4.000
+   * - checkpoint_random_rate
+     - 2.407
+   * - verdict_latency
+     - 6
+   * - mbist_cycles
+     - 5,133
+
+In the same group the limits run, the protocol run and the mbist_fault run
+with its stuck bit in ``u_slack_ba.g_lane[5].u_sram_hi``, a macro that does
+not exist at four lanes, failed, so the group as a whole did not pass.
 
 Clocking and resets
 -------------------
@@ -368,9 +460,10 @@ Test
 
 Scan uses SDFHx1, whose only output is QN, swapped in after the floorplan and
 stitched by location after a first global placement into 24 chains, one per
-``tst_si[k]`` and ``tst_so[k]``. With 43,443 registers a chain holds 1,810 or
-1,811 flops (run 08), and the chains stay within 5% of each other in
-length. A chain that holds hclk registers has a lockup latch where the clock
+``tst_si[k]`` and ``tst_so[k]``. The chains stay within 5% of each other in
+length. The 26,675 registers of the first synthesis at four lanes give about
+1,112 flops a chain, an estimate until the chains of the four-lane layout are
+read. A chain that holds hclk registers has a lockup latch where the clock
 changes, and no chain ends on the first stage of a synchronizer. In scan mode
 ``tst_mode`` enables every clock gate and bypasses the reset synchronizers.
 
@@ -387,10 +480,10 @@ broadcast registered controls to their wrappers:
      - macros
      - rows
    * - slack AB
-     - 16 fakeregfile_128x64
+     - 8 fakeregfile_128x64
      - 128
    * - slack BA
-     - 16 fakeregfile_128x64
+     - 8 fakeregfile_128x64
      - 128
    * - checkpoint
      - 8 fakeregfile_64x64
@@ -399,8 +492,8 @@ broadcast registered controls to their wrappers:
      - 4 fakeram_256x128
      - 256
 
-The integrator receives the scan-inserted netlist with the chain and collar
-definitions.
+The scan-inserted netlist and the chain definitions are among the views that
+the integrator receives ("Vidalia-RCU integration notes").
 
 Floorplan
 ---------
@@ -410,18 +503,22 @@ Outline
 
 The die stands between the two cores and is 1.5 times as tall as wide, sized
 for 62% starting utilization, taken as the standard-cell area of the
-scan-inserted netlist plus the macro area, over the core area. The netlist of
-run 08 holds 25,230 um2 of standard cells with every flop counted as SDFHx1,
-and the macros 16,479 um2, so the core is 211.680 x 317.520 um (starting
-utilization 0.6206) inside a die of 216.000 x 324.000 um. The floorplan check in CI holds
-the placed design to the ratio and the utilization.
+scan-inserted netlist plus the macro area, over the core area. At four lanes
+the netlist holds 16,230 um2 of standard cells with every flop counted as
+SDFHx1, and the 28 macros 11,985 um2, so the core is 174.096 x 261.360 um
+(starting utilization 0.6201) inside a die of 178.416 x 267.840 um. The core
+width snaps to 0.432 um (sites and M5 tracks) and the height to 2.16 um (rows
+and M4 tracks). The floorplan check in CI holds the placed design to the ratio
+and the utilization.
 
 Regions
 ~~~~~~~
 
-The regions follow the data flow from west to east. Coordinates are in um
-from the core's south-west corner, as the floorplan script cuts them for
-run 08.
+The regions follow the data flow from west to east. The floorplan script
+counts the lanes from the netlist's slack macros and cuts the regions from
+the core width: each direction takes two slack columns of a macro and a 9 um
+pin channel, and the edge strips and the centre share the rest 3:2:3.
+Coordinates are in um from the core's south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -429,21 +526,21 @@ run 08.
 
    * - region
      - content
-   * - x 0 to 40.2
+   * - x 0 to 38.9
      - core A's ingest and port registers, restore output registers, and A's
        two log macros in the south part
-   * - x 40.2 to 92.2
-     - slack AB, 16 macros in three columns of 6, 5 and 5, with a 9 um pin
-       channel east of each column for its collars, write, read-address and
-       compare registers, compare lanes and hold buffers
-   * - x 92.2 to 119.5
+   * - x 38.9 to 73.6
+     - slack AB, 8 macros in two columns of four in the north, with a 9 um
+       pin channel east of each column for its collars, write, read-address
+       and compare registers, compare lanes and hold buffers
+   * - x 73.6 to 100.6
      - verdict logic and verdict output registers of both directions,
        recovery sequencer
-   * - x 119.5 to 171.5
+   * - x 100.6 to 135.2
      - slack BA, the mirror image of slack AB
-   * - x 171.5 to 211.7
+   * - x 135.2 to 174.1
      - core B's mirror image of the west region
-   * - y 0 to 96.1
+   * - y 0 to 113.4
      - checkpoint banks in a row below the verdict logic, AHB slave, MBIST
        controllers, RAS, test logic
 
@@ -452,7 +549,8 @@ Macros
 
 Every macro has its pins on its west side on M4 and blocks M1 to M4, so
 routing crosses it on M5 to M7 only. Each macro is oriented with its pins
-towards the logic that it serves.
+towards the logic that it serves, and sits on the site grid in x and on a
+2.16 um grid in y.
 
 .. list-table::
    :header-rows: 1
@@ -463,25 +561,32 @@ towards the logic that it serves.
      - size (um)
      - placement
    * - fakeregfile_128x64
-     - 32
+     - 16
      - 8.36 x 33.60
-     - slack AB flipped (MY) so that the pins face east, slack BA unflipped
-       (R0) with the pins facing west, both towards the centre; a 2 to 3 um
-       gap between macros of a column lets M2 and M4 cross
+     - lane l in row l from the north (y 225.7, 189.0, 152.3, 115.6), low
+       half on the edge side and high half on the centre side; slack AB
+       flipped (MY) so that the pins face east, slack BA unflipped (R0) with
+       the pins facing west; a 3.1 um gap between macros of a column lets M2
+       and M4 cross
    * - fakeregfile_64x64
      - 8
      - 8.36 x 28.00
-     - one row in the south band, AB banks MY and BA banks R0, pins towards
-       the middle of the row
+     - one row at y 11.9 from x 34.0 to 140.1, in pairs that face a shared
+       9 um pin channel, AB banks west of the centre line and BA banks east
    * - fakeram_256x128
      - 4
      - 16.72 x 84.00
-     - A's log macros R0 at the west edge, B's MY at the east edge, pins
-       facing the edge and its log and replay ports
+     - stacked at y 5.4 and 91.8, 10.8 um from the core edge; A's R0 at the
+       west edge, B's MY at the east edge, pins facing the edge and its log
+       and replay ports
 
 A slack pin channel holds about 175 um2 of cells per macro, which fills a
 9 um channel beside a 33.6 um macro and its gap to about 55%. The review found
-6 um channels too narrow at 81% (R9).
+6 um channels too narrow at 81% (R9). The log macros' channel is narrower,
+because its cells are the log write registers, collars and port buffers of
+one core's log port, and the row of checkpoint banks must clear the log
+macros: their outer banks turn their blank sides to the log macros, 6.4 um
+away.
 
 Pins
 ~~~~
@@ -497,8 +602,8 @@ Pins
    * - west (core A)
      - M4, M6
      - 1,623
-     - retire lanes 0 to 7 from north to south, each at the height of its
-       slack rows; verdict, restore, log and replay in the south part
+     - retire slots 0 to 7 from north to south; verdict, restore, log and
+       replay in the south part
    * - east (core B)
      - M4, M6
      - 1,623
@@ -508,33 +613,38 @@ Pins
      - 147
      - clocks, resets, AHB-Lite, RAS, test and scan
 
-At 317.5 um, the west edge offers about 3,300 M4 and 2,480 M6 slots at one pin
-every second track, so the core edges are about 28% full. The pin orders
-of both core edges are committed as files that the integrator receives.
+At 261.4 um, the west edge offers about 2,720 M4 and 2,040 M6 slots at one pin
+every second track, so the core edges are about 34% full. The pin orders of
+both core edges are committed as files that the integrator receives, and are
+unchanged from eight lanes. Slot s feeds check lane s mod 4, so slots s and
+s + 4 meet in the ingest's lane select.
 
 Routing and power
 ~~~~~~~~~~~~~~~~~
 
-Signals route up to M7. The retire buses cross the slack columns on M6, where
-a column of six macros, about 217 um tall, offers about 3,390 M6 tracks for
-2,048 bits, or 60%. The columns are kept as tall as the die allows for that reason.
+Signals route up to M7. The retire buses cross the slack columns on M6. A
+column of four macros is 145.8 um tall and offers about 2,280 M6 tracks for
+the two 512-bit internal buses, or 45%.
 
 Power straps are on M8 and M9 over the standard-cell rails, with a macro grid
-that joins each macro's M4 supply pins. Static IR drop stays within 3% per
-rail, taking 2.0 mW for each two-port macro and 3.5 mW for each 256x128, 94 mW
-of macros in all. Because drops of the levels add, the 3% is this block's
+of M5 straps that joins each macro's M4 supply pins. Static IR drop stays
+within 3% per rail. Because drops of the levels add, the 3% is this block's
 share, and the core-pair level keeps its own. The chip feeds each rail from
-bumps 50 um apart, the two rails offset by 25 um.
+bumps 50 um apart, the two rails offset by 25 um, with the bump array centred
+on the die.
 
-A via stack from a macro's M5 strap to M8 takes M6 tracks, so over a slack
-macro only every eighth M8 strap of a net has stacks, and every fourth over
-the checkpoint and log macros. The other M8 straps cross the macros without
-vias and still carry current across the columns. With the specification's
-macro power and the workload's cell power, the drop is about 1.3% on each
-rail. The sign-off drop analysis adds the macro power to the Liberty
-estimate of the macros (about 7.7 mW for each fakeregfile on the workload),
-which gives 418 mW of macros and a drop over 3% (run record "Static drop over
-the macros").
+A via stack from a macro's M5 strap to M8 takes M6 tracks. The regfiles draw
+about 7.7 mW each on the workload by their Liberty views, well above the
+specification's 2.0 mW, and the sign-off drop analysis takes that figure.
+With the flow's own analysis at 7.7 mW, a stack on every fourth M8 strap of a
+net over the checkpoint banks gave the worst drop of the die (4.28% on VSS at
+bank 5), so every strap over a bank now has a stack. Over the slack macros a
+stack on every strap left 62 M6 shorts after detailed routing, where the
+retire buses cross the columns, and a stack on every second strap routes
+clean. Over the log macros every fourth strap has a stack. The other M8
+straps cross the macros without vias and still carry current across them.
+The drop of the final layout is in the README's table and the run record
+"Four lanes".
 
 Clock tree
 ~~~~~~~~~~
@@ -560,18 +670,18 @@ Area
    :header-rows: 1
    :widths: 50 20 30
 
-   * - item (run 08)
+   * - item (first synthesis at four lanes)
      - count
      - area (um2)
    * - registers, as SDFHx1 at 0.3645 um2
-     - 43,443
-     - 15,835
+     - 26,675
+     - 9,723
    * - other cells after synthesis
-     - 93,395
-     - 9,395
+     - 63,312
+     - 6,507
    * - fakeregfile_128x64
-     - 32
-     - 8,990
+     - 16
+     - 4,494
    * - fakeregfile_64x64
      - 8
      - 1,873
@@ -580,34 +690,31 @@ Area
      - 5,618
    * - total
      - 
-     - 41,709
+     - 28,215
    * - core at 62%
      - 
-     - 67,212
+     - 45,502
 
-The registers are 1.7 times the first estimate of 26,000. Most of the
-difference is the checkpoint write queues (104 entries of about 90 bits a
-direction, where the first cut had 48 of 72) and the three copies of each
-trailing record that the compare lanes hold at n+2, n+3 and n+4. The final
-layout holds 181,856 cells (45,998 um2, 68% of the core) with the clock tree,
-hold and repair buffers and tie cells. SLVT cells stay at most 28% of the
-cells.
+Synthesis with registers free to merge gives 86,399 cells (25,215
+registers), and with every register kept, as the flow builds it so that the
+RTL check pairs them by name, 89,987. The planned size of about 85,000 cells
+holds at four lanes. The registers still exceed the first estimate of
+26,000 at eight lanes, because the checkpoint write queues and the ingest
+port registers do not shrink with the lanes. The final layout of run 16
+holds 118,252 cells with the clock tree, hold and repair buffers and tie
+cells, 7.94% of them SLVT, against at most 28%.
 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit b8f7ee6. The outline that it gives at 62%
-starting utilization and 1.5 times as tall as wide is a die of 216.000 x
-324.000 um (69,984 um2) around a core of 211.680 x 317.520 um (67,212 um2).
-Later RTL changes need a reason from a report, a review or a failing test.
-One has followed: commit fd7833a makes the reset synchronizer's scan bypass
-one instantiated AO22, because synthesis had merged the bypass into the reset
-logic of 1,479 registers and the crossings check of run 12 found the raw
-``rst_n`` reaching them (run record "Reset bypass, grid vias and a faster
-tree").
+``LANES`` is 4 (section "Lane count"), and the RTL is frozen again at
+commit 12c65af, which differs from the four-lane change (commit 825902c) in
+comments only. The outline that it gives at 62% starting utilization and 1.5
+times as tall as wide is a die of 178.416 x 267.840 um (47,787 um2) around a
+core of 174.096 x 261.360 um (45,502 um2). Later RTL changes need a reason
+from a report, a review or a failing test.
 
-``LANES`` is 8. Below 8 a direction cannot verify 8 records a cycle, which the
-specification requires, so the planned size is corrected instead of the lane
-count (run 01). At this size a whole sign-off run does not fit the 48 GB build
-machine in one working session (run 07; on run 15 the timing audit alone needs
-about eight hours), so its checks run by group.
+The eight-lane design was frozen at commit b8f7ee6 on a die of 216.000 x
+324.000 um, with one change after that freeze (commit fd7833a, the reset
+synchronizer's scan bypass as one instantiated AO22), which the four-lane RTL
+keeps.
