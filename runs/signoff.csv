@@ -1,12 +1,19 @@
 name,figure,value
-vidalia_rcu,bench_checkpoint_random_rate,2.939
+vidalia_rcu,bench_checkpoint_random_rate,2.407
 vidalia_rcu,bench_checkpoint_rate,4
 vidalia_rcu,bench_mbist_cycles,5133
 vidalia_rcu,bench_verdict_latency,6
-vidalia_rcu,bench_verify_rate,8
-vidalia_rcu,cell_area_um2,28956.3
-vidalia_rcu,core_area_um2,67212.6
-vidalia_rcu,die_area_um2,69984
-vidalia_rcu,power_mw,509.074
-vidalia_rcu,synth_cells,136446
-vidalia_rcu,wire_length_um,1.74833e+06
+vidalia_rcu,bench_verify_rate,4
+vidalia_rcu,cell_area_um2,18556.7
+vidalia_rcu,core_area_um2,45501.7
+vidalia_rcu,die_area_um2,47786.9
+vidalia_rcu,excepted_endpoints,5218
+vidalia_rcu,exceptions,17
+vidalia_rcu,hold_slack_ns,0.007066
+vidalia_rcu,max_delays_ns,12.714
+vidalia_rcu,period_ns,0.714
+vidalia_rcu,power_mw,283.26
+vidalia_rcu,setup_slack_ns,0.015935
+vidalia_rcu,synth_cells,89959
+vidalia_rcu,timed_endpoints,171648
+vidalia_rcu,wire_length_um,1.2312e+06
