@@ -7,12 +7,12 @@ with its leading twin, sends a verdict to both cores, keeps the last verified
 registers in a checkpoint and the prior word of every drained leading store in
 an undo log, and on a mismatch rolls memory back and restores both cores to the
 last verified point. It is one flat ASAP7 block at 1.4 GHz (`clk`, 714 ps) with
-a 500 MHz AHB-Lite slave (`hclk`), 44 SRAM macros and, at `LANES` = 8, about
-136,000 cells after synthesis.
+a 500 MHz AHB-Lite slave (`hclk`), 28 SRAM macros and, at `LANES` = 4, about
+90,000 cells after synthesis (89,959 in the sign-off size check of run16_whole).
 
 ![Placed and routed layout](doc/layout.png)
 
-The picture is the final layout of run 15, drawn by `flow/picture.tcl` and
+The picture is the final layout of run 16, drawn by `flow/picture.tcl` and
 reduced by `make doc/layout.png`.
 
 The specification is in [doc/plan.rst](doc/plan.rst) (design, budgets,
@@ -21,91 +21,59 @@ protocol). [doc/design_review.rst](doc/design_review.rst) keeps the plan's
 review, and [doc/protocol_models.rst](doc/protocol_models.rst) the protocol
 models.
 
-**Status: not signed off.** The RTL was frozen at commit b8f7ee6 (die
-216.000 x 324.000 um, core 211.680 x 317.520 um at 0.62 starting
-utilization); one change followed for a reason from the crossings check
-(commit fd7833a, the reset synchronizer's bypass kept as one gate). Run 15
-routes it to a GDS with no router violation; setup and hold pass in all three
-modes at SS, TT and FF in the sign-off command's timing, and DRC, LVS and
-crossings pass. Open items are listed in `signoff/pending` and below. At this
-size a whole run of the sign-off command does not end within a working
-session on the 47 GB build machine (its timing audit alone needs some 8 h,
-see below), so its checks run group by group on the same layout.
+**Status: signed off.** One whole run of the sign-off command on run 16's
+final layout ended in SIGNOFF PASS (`signoff run signoff/vidalia_rcu.toml -j 8
+-D flow=build/run16/flow --record --out build/signoff/run16_whole`, 98
+minutes; RTL 12c65af, flow 2bf1109, bench 3b799b5; figures in
+`runs/signoff.csv`; run record "Four lanes and a whole sign-off, run 16").
+`signoff/pending` is empty. The RTL was frozen again at commit 12c65af at
+`LANES` = 4: die 178.416 x 267.840 um (47,787 um2), core 174.096 x 261.360
+um at 0.62 starting utilization.
 
 ## Targets and measured results
 
-Runs are in [runs/](runs/README.rst). Run 15 is the release candidate: RTL
-fd7833a, flow 119c4dc, sign-off groups in `build/signoff/run15_*` (timing,
-layout, decks, crossings, gatesim, logic, function, rtl), all run with
-`--record`, whose figures are in `runs/signoff.csv`. "Own" marks a script of
-the project (scripts/README.rst).
+Runs are in [runs/](runs/README.rst). "Own" marks a script of the project
+(scripts/README.rst); own checks ran on build/run16/flow at commit c53372c's
+tree. Sign-off figures are from run16_whole.
 
 | target (specification) | measured | source | state |
 |---|---|---|---|
-| clk 714 ps, setup at SS, all modes | worst +3.2 ps (func and mbist), shift +4.87 ns | sign-off slack, run 15 | met |
-| hold at FF, all modes | worst +6.7 ps | sign-off slack, run 15 | met |
-| setup uncertainty 25 ps, hold 8 ps, 5% OCV | 25 ps and 8 ps on clk and hclk, derates 0.95 and 1.05, in func, mbist and shift as the sign-off timing of run 15 read them (timing/MODE/SS/sta.tsv); sdc 30 of 30 on run 15's final DEF with ideal clocks | sign-off timing, run 15; sign-off `--early` on build/run15/flow/6_final.def (run15_early_final, commit 0276c45); the whole run's sdc check does not end in a session (see below) | met (early run; pending row `tool:`) |
-| port budgets (285, 355, 390 ps, AHB 1.0 ns), constraints and exceptions | constrained 26 of 26, exceptions 3 of 3 on run 15's final DEF with ideal clocks | sign-off `--early`, run15_early_final; the whole run's checks do not end in a session (see below) | met (early run; pending rows `tool:`) |
-| clocks: every register clocked, registers on port paths near the mean arrival, clock-pin slew | no register unclocked; port registers at most 14.5 ps (SS), 12.0 ps (TT), 11.1 ps (FF) from the mean on clk (bar 35.7 ps), 1.0 ps on hclk (bar 100 ps); clock-pin slew 33.1 ps at TT (bar 60 ps) | own `make clock-tree` on run 15 with the sign-off SPEF, standing in for the sign-off clocks check (pending row `tool:`) | met (own check) |
-| insertion delay at most 380 ps | 351.1 ps SS, 232.2 ps FF | own, on the sign-off parasitics of run 15 | met |
-| skew at most 60 ps | 50.1 ps SS, 33.2 ps FF | own, on the sign-off parasitics of run 15 | met |
-| slew, capacitance, port buffers | no violation, every port buffered | sign-off electrical, run 15 (19 of 19) | met |
-| SLVT at most 28% of cells | 15.89% of 180,862 cells | own, run 15 | met |
-| outline 1.5:1 at 62% | 1.5000, 0.6200 | own floorplan check, run 15 | met |
-| signals to M7, pins M4 to M7, power M8 and M9 | as specified | own floorplan and pin checks, run 15 | met |
-| static IR drop at most 3% per rail, with 2.0 mW per two-port macro and 3.5 mW per 256x128 | 5.22% VDD, 4.62% VSS at the slack macros, with each macro at its Liberty power plus the specified figure (418 mW of macros); on run 12's grid, 1.32% and 1.27% with the macros at the specified figures alone (94 mW), by the flow's own analysis with the sign-off cell power | sign-off ir, run 15; run record "Static drop over the macros" | **open** (see below) |
-| routing, no DRC | 0 detailed-router violations; at global route 1,741 gcell edges over the adjusted capacity, all with free tracks; sign-off routing 6 of 6 (rules, opens, shorts) | flow and sign-off routing, run 15 | met |
-| DRC and LVS | DRC: no judged marker in 146 of 726 windows, and none in four more draws of 146 (`--seed 2` to `--seed 5`); LVS 7 of 7 (metal traced to the cells' pins, SRAMs as black boxes) | sign-off decks, run 15 | met |
-| collars: one gate on inputs, none on read data | 1 gate on all 44 macros | own, run 15 | met |
-| 24 scan chains within 5% | 1,810 to 1,811 flops; shift simulation passes on the final netlist | own, run 15 | met |
-| no control output unknown after reset | 27 of 27 outputs known | own four-state simulation, RTL fd7833a | met |
-| MBIST of 44 macros under 50,000 cycles | 5,133 cycles | testbench on RTL and on both netlists of run 15 (sign-off gatesim, 24 of 24 runs) | met |
-| 8 records verified a cycle | 8.000 | testbench, `bench_verify_rate`, run15_function | met |
-| 4 checkpoint writes a cycle | 4.000 | testbench, `bench_checkpoint_rate`, run15_function | met |
-| verdict within 6 cycles | 6 | testbench, `bench_verdict_latency`, run15_function | met |
-| cells at most 170,000 after synthesis | 136,446 | sign-off size, run 15 | met |
-| equivalence, final netlist to RTL | final to synthesized netlist (sign-off equiv, 6 of 6); final and routed netlists to RTL (`make equiv`, 75 s and 71 s); sign-off rtl 7 of 8 items, the eighth asking for its open row to go (2,955 s, run alone), with 8 of 137,042 compare points resting on 20,000 random cycles instead of a proof | sign-off equiv and rtl, run 15 | met |
-| clock-domain crossings | every crossing listed and passing in func and mbist | sign-off crossings, run 15 | met |
-| coverage 90% of lines and branches | 99.28% and 98.49% | sign-off coverage, run15_function | met |
-| mutants 26 of 30 and 14 of 20 | 28 of 30, 18 of 20 | sign-off mutants, run15_function | met |
-
+| clk 714 ps, setup at SS, all modes | worst +15.9 ps | sign-off slack 54 of 54, run16_whole | met |
+| hold at FF, all modes | worst +7.1 ps | sign-off slack, run16_whole | met |
+| uncertainties, 5% OCV, port budgets, constraints, exceptions | sdc 30 of 30, constrained 26 of 26, exceptions 3 of 3, clocks 24 of 24 | sign-off, run16_whole | met |
+| insertion delay at most 380 ps, skew at most 60 ps | sign-off clocks 24 of 24; own clock-tree check on the flow SPEF at SS (earlier build of the same commits): 295.4 ps, 47.3 ps | own check not run at FF on this layout | met at SS; FF own check not run |
+| slew, capacitance, port buffers | 0 pins over | sign-off electrical 19 of 19, run16_whole | met |
+| SLVT at most 28% of cells | 7.94% of 118,252 cells | own, run 16 | met |
+| outline 1.5:1 at 62%, pins, layers, channels | 0.6201; pin channels 0.579 to 0.592 | own floorplan and pin checks, run 16 | met |
+| static IR drop at most 3% per rail | 2.35% VDD, 2.37% VSS with every macro at or above its specified power; 1.57% and 2.37% at the specified macro power by the flow's own analysis | sign-off ir, run16_whole; flow ir, run 16 | met |
+| routing, DRC, LVS | router 0 violations; routing 6 of 6, drc 3 of 3, lvs 7 of 7 | sign-off, run16_whole | met |
+| collars: one gate on inputs, none on read data | 28 of 28 macros | own, run 16 | met |
+| 24 scan chains within 5%, shift simulation | 1,111 to 1,112 flops; all 24 chains shift on 6_final.v | own, run 16 | met |
+| no control output unknown after reset | 27 of 27 outputs | own four-state simulation | met |
+| MBIST of 28 macros under 50,000 cycles | 5,133 cycles | bench and gatesim 24 of 24, run16_whole | met |
+| 4 records verified a cycle | 4.000 | `bench_verify_rate`, run16_whole | met |
+| 4 checkpoint writes a cycle | 4.000 | `bench_checkpoint_rate`, run16_whole | met |
+| verdict within 6 cycles | 6 | `bench_verdict_latency`, run16_whole | met |
+| cells after synthesis | 89,959 | sign-off size, run16_whole | met |
+| equivalence, final netlist to RTL | equiv 6 of 6, rtl 7 of 7; own `make equiv` PASS in 20 s | sign-off and own, run16_whole and run 16 | met |
+| clock-domain crossings | 10 of 10 | sign-off crossings, run16_whole | met |
+| coverage 90% of lines and branches | 99.29% and 98.72% | sign-off coverage, run16_whole | met |
+| mutants 26 of 30 and 14 of 20 | 29 of 30, 18 of 20 | sign-off mutants, run16_whole | met |
 
 ### Open items
 
-- Static drop: the sign-off power adds the specified macro power to each
-  macro's Liberty power on the workload, so it takes 418 mW of macros where
-  the specification takes 94 mW. With bumps 50 um apart on each rail, no M8
-  and M9 grid that was tried meets 3% at that power (best 3.20% and 2.91%, with
-  a via stack at every crossing over the macros, which would take the retire
-  buses' M6 tracks). See the run record "Static drop over the macros".
-- The sign-off rtl check passes, but 8 of its 137,042 compare points (bit 3
-  of the checkpoint queues' shared free counts, `shared_free_q`) rest on
-  20,000 random cycles, not on a proof.
-- The sign-off command's sdc, constrained, exceptions and clocks checks do
-  not end within a session on the final layout (pending rows starting with
-  `tool:`). They read one port audit a mode, which traces each of the 3,373
-  ports alone, before and after the exceptions, in one thread: 1,300 to 2,000
-  ports an hour in run15_audit (commit 0276c45, `--only
-  clocks,sdc,constrained,exceptions`, patience 6). The command's memory plan
-  reserves 60 times the 379 MB database for itself and 22 times for each
-  timing session, so on the 47 GB machine two sessions run at once: after
-  1.3 h of timed sessions, func and shift audit together for about 3.5 h and
-  mbist after them, past the eight hours that a session gives. Standing in:
-  the command's early run on run 15's final DEF (ideal clocks, buses traced
-  together) passes sdc 30 of 30, constrained 26 of 26 and exceptions 3 of 3,
-  and the own clock-tree check judges three of the clocks check's bars
-  (every register clocked, port registers near the mean arrival, clock-pin
-  slew at TT); the clocks check's other items (a tree between clock ports and
-  registers, arrivals as the SDC annotates them) have no stand-in.
-- No whole run of the sign-off command in one call, for the same reason:
-  its groups run one by one in folders of their own.
-- Mutants 4, 20, 96 and 97 survive; tb/README.rst gives the reason for each.
-- The DRC deck judges a sample of 146 of the die's 726 windows a run; five
-  draws of run 15 (the default and `--seed 2` to `--seed 5`) found no judged
-  marker. The draw favours windows with more wires, so draws overlap; how
-  many distinct windows the five covered was not counted, and the windows
-  that none drew were not run.
-
+- The own clock-tree check (insertion and skew at SS, TT and FF) was not run
+  on run16_whole's parasitics; its SS figures above come from the flow's
+  SPEF of an earlier build of the same commits.
+- `make views` was not run on run 16's layout; the view rules are in
+  flow/flow.mk.
+- The sign-off size check reads 170,000 planned cells from design.json; the
+  planned size at four lanes in "Vidalia-RCU plan", section Area, is not yet
+  carried into design.json.
+- Mutant survivors 31, 94 and 95 are argued equivalent at the ports in
+  tb/README.rst.
+- scripts/README.rst and the runs table in runs/README.rst still give run 15's
+  figures.
 
 ## Building
 
