@@ -162,3 +162,13 @@ area with the macros (16,479 um2).
      - 0
      - 45,435
      - fd7833a
+   * - 16
+     - four lanes, run 16, whole sign-off run16_whole (SIGNOFF PASS)
+     - GDS, whole sign-off
+     - +9.4 (flow); +15.9 (sign-off)
+     - 0
+     - +7.2 (flow); +7.1 (sign-off)
+     - 0
+     - 0
+     - 18,557 (sign-off cell area)
+     - 12c65af

@@ -72,8 +72,7 @@ tree. Sign-off figures are from run16_whole.
   carried into design.json.
 - Mutant survivors 31, 94 and 95 are argued equivalent at the ports in
   tb/README.rst.
-- scripts/README.rst and the runs table in runs/README.rst still give run 15's
-  figures.
+- scripts/README.rst still gives run 15's figures.
 
 ## Building
 
