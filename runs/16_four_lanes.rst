@@ -150,7 +150,15 @@ Own checks on build/run16/flow (make targets, 4 threads)
    PASS fourstate: 27 outputs known after reset
    PASS pins, routing_layers (make pins, make check-floorplan)
 
-The own clock-tree check (insertion and skew) was not run on this layout's
-sign-off parasitics; the sign-off clocks check passed 24 of 24. In the
-earlier session, on the same layout's flow SPEF at SS, it read insertion
-295.4 ps, skew 47.3 ps, port skew 14.6 ps; FF and TT were not run.
+``make clock-tree`` with build/signoff/run16_whole/parasitics/SS.spef
+(the TT pass was stopped by a 10-minute time-out and not rerun):
+
+.. code-block:: text
+
+   PASS clocked: 0 of 26705 register clock pins reached by no clock
+   PASS port_skew_slow_clk: 13.8 ps from the mean 271.2 ps ...; 0 of 3316 port registers over 35.7 ps
+   PASS insertion_delay_slow: 297.4 ps (limit 380)
+   PASS skew_slow: 47.1 ps, latest less earliest (limit 60)
+   PASS port_skew_fast_clk: 10.7 ps from the mean 178.2 ps ...; 0 of 3316 port registers over 35.7 ps
+   PASS insertion_delay_fast: 195.7 ps (limit 380)
+   PASS skew_fast: 31.9 ps, latest less earliest (limit 60)

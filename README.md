@@ -41,7 +41,7 @@ tree. Sign-off figures are from run16_whole.
 | clk 714 ps, setup at SS, all modes | worst +15.9 ps | sign-off slack 54 of 54, run16_whole | met |
 | hold at FF, all modes | worst +7.1 ps | sign-off slack, run16_whole | met |
 | uncertainties, 5% OCV, port budgets, constraints, exceptions | sdc 30 of 30, constrained 26 of 26, exceptions 3 of 3, clocks 24 of 24 | sign-off, run16_whole | met |
-| insertion delay at most 380 ps, skew at most 60 ps | sign-off clocks 24 of 24; own clock-tree check on the flow SPEF at SS (earlier build of the same commits): 295.4 ps, 47.3 ps | own check not run at FF on this layout | met at SS; FF own check not run |
+| insertion delay at most 380 ps, skew at most 60 ps | 297.4 ps and 47.1 ps at SS, 195.7 ps and 31.9 ps at FF; port registers at most 13.8 ps (SS) and 10.7 ps (FF) from the mean | own `make clock-tree` on run 16 with run16_whole's SPEF (TT cut off by the check's 10-minute time-out in this session) | met |
 | slew, capacitance, port buffers | 0 pins over | sign-off electrical 19 of 19, run16_whole | met |
 | SLVT at most 28% of cells | 7.94% of 118,252 cells | own, run 16 | met |
 | outline 1.5:1 at 62%, pins, layers, channels | 0.6201; pin channels 0.579 to 0.592 | own floorplan and pin checks, run 16 | met |
@@ -62,9 +62,8 @@ tree. Sign-off figures are from run16_whole.
 
 ### Open items
 
-- The own clock-tree check (insertion and skew at SS, TT and FF) was not run
-  on run16_whole's parasitics; its SS figures above come from the flow's
-  SPEF of an earlier build of the same commits.
+- The own clock-tree check ran at SS and FF on run16_whole's parasitics; its TT
+  pass was stopped by a time-out and not rerun.
 - `make views` was not run on run 16's layout; the view rules are in
   flow/flow.mk.
 - The sign-off size check reads 170,000 planned cells from design.json; the
