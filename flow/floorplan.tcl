@@ -43,15 +43,15 @@ foreach inst [$block getInsts] {
 puts [format "floorplan: %.1f um2 of cells (%d flops as SDFHx1), %.1f um2 of macros" $cell_area $flop_count $macro_area]
 
 # Outline
-# The core takes 62% starting utilization at an aspect of 1.5. Its width snaps to 0.432 um (sites and M5
-# tracks) and its height to 2.16 um (rows and M4 tracks).
-set utilization 0.62
-set aspect 1.5
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [snap [expr {sqrt($core_area / $aspect)}] 0.432]
-set core_height [snap [expr {$core_area / $core_width}] 2.16]
+# The die and core are frozen at the RTL freeze of 12c65af: they are the hole that the core pair leaves for
+# the block ("Vidalia-RCU plan", section "RTL freeze"), so they stand here as fixed figures and do not
+# follow the netlist. They came from the scan-inserted netlist at 62% starting utilization and an aspect of
+# 1.5, with the width snapped to 0.432 um (sites and M5 tracks) and the height to 2.16 um (rows and M4
+# tracks). The utilization of this netlist in them is still reported, and the floorplan check holds it.
+set core_width 174.096
+set core_height 261.360
 set margin_x 2.16
-set margin_y [expr {$aspect * $margin_x}]
+set margin_y 3.24
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -site asap7sc7p5t \
@@ -87,6 +87,10 @@ if {$lanes < 1 || [llength $slack_macros] != 4 * $lanes || [llength $checkpoint_
 }
 puts "floorplan: $lanes lanes, [llength $slack_macros] slack, [llength $checkpoint_macros] checkpoint and [llength $log_macros] log macros"
 
+# Macro sizes, read from the masters' LEF
+proc macro_width {inst} { um [[$inst getMaster] getWidth] }
+proc macro_height {inst} { um [[$inst getMaster] getHeight] }
+
 proc place_sram {inst x y orient} {
     $inst setOrient $orient
     $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
@@ -99,8 +103,8 @@ proc place_sram {inst x y orient} {
 # rest 3:2:3.
 set core_x $margin_x
 set core_y $margin_y
-set slack_width 8.36
-set slack_height 33.6
+set slack_width [macro_width [lindex $slack_macros 0 2]]
+set slack_height [macro_height [lindex $slack_macros 0 2]]
 set channel 9.0
 set column_pitch [snap [expr {$slack_width + $channel}] 0.054]
 set spare [expr {$core_width - 4 * $column_pitch}]
@@ -132,8 +136,8 @@ foreach entry $slack_macros {
 
 # Undo log macros stacked in the south of each edge strip
 # Their pins face the edge, with a 10.8 um channel for the log write registers, collars and port buffers.
-set log_width 16.72
-set log_height 84.0
+set log_width [macro_width [lindex $log_macros 0 2]]
+set log_height [macro_height [lindex $log_macros 0 2]]
 set log_channel 10.8
 set log_pitch [expr {ceil(($log_height + 2.0) / 2.16) * 2.16}]
 foreach entry $log_macros {
@@ -149,7 +153,7 @@ foreach entry $log_macros {
 # Checkpoint banks in the south band, in pairs that face a shared pin channel
 # Banks 0 to 3 (direction AB) lie west of the centre line and 4 to 7 east of it. The outer banks turn their
 # blank sides to the log macros, so a few rows between them are enough.
-set bank_width 8.36
+set bank_width [macro_width [lindex $checkpoint_macros 0 2]]
 set pair_width [expr {2 * $bank_width + $channel}]
 set pair_gap 1.08
 set row_width [expr {4 * $pair_width + 3 * $pair_gap}]

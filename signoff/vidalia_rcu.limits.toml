@@ -113,3 +113,9 @@ max = 6
 [[goal]]
 figure = "bench_max_mbist_cycles"
 max = 49999
+
+# Outline at RTL freeze (LANES = 4): 62% starting utilization of the scan-inserted netlist at 1.5:1,
+# die 178.416 x 267.840 um
+[[goal]]
+figure = "die_area_um2"
+max = 47787
