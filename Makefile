@@ -62,13 +62,19 @@ collar-depth:
 slvt-share:
 	SLVT_INPUT=$(CHECK_NETLIST) $(VIEWER_RUN) scripts/slvt_share.tcl
 
-# The sign-off timing run's parasitics; its extraction rules serve both corners.
-CHECK_SPEF ?= $(SIGNOFF_OUT)/timing/parasitics/SS.spef
+# The sign-off run's parasitics; its extraction rules serve both corners.
+CHECK_SPEF ?= $(SIGNOFF_OUT)/whole/parasitics/SS.spef
+
+# Insertion delay and skew at SS and FF. The sign-off clocks check judges clock-pin slew at TT and the port
+# registers at every corner, so no typical pass is run.
+CLOCK_TREE_CORNERS ?= slow fast
 
 clock-tree:
-	CLOCK_TREE_CORNER=slow CLOCK_TREE_INPUT=$(CHECK_DEF) CLOCK_TREE_SPEF=$(CHECK_SPEF) $(VIEWER_RUN) scripts/clock_tree.tcl
-	CLOCK_TREE_CORNER=fast CLOCK_TREE_INPUT=$(CHECK_DEF) CLOCK_TREE_SPEF=$(CHECK_SPEF) $(VIEWER_RUN) scripts/clock_tree.tcl
-	CLOCK_TREE_CORNER=typical CLOCK_TREE_INPUT=$(CHECK_DEF) CLOCK_TREE_SPEF=$(CHECK_SPEF) $(VIEWER_RUN) scripts/clock_tree.tcl
+	@set -e; for corner in $(CLOCK_TREE_CORNERS); do \
+		echo "clock-tree: $$corner corner"; \
+		CLOCK_TREE_CORNER=$$corner CLOCK_TREE_INPUT=$(CHECK_DEF) CLOCK_TREE_SPEF=$(CHECK_SPEF) \
+			$(VIEWER_RUN) scripts/clock_tree.tcl; \
+	done
 
 pins:
 	PINS_DEF=$(CHECK_DEF) $(VIEWER_RUN) scripts/pins.tcl
@@ -94,23 +100,28 @@ ci-scan-shift:
 ci-equiv:
 	$(MAKE) equiv EQUIV_STAGE=6_route
 
-# Rebuild to GDS, then the sign-off command and the own checks
-# SIGNOFF_GROUPS runs the command group by group instead, each in a folder of its own.
+# Rebuild to GDS and the views, then the whole sign-off with the release bars and the own checks
+# The own checks run whatever the sign-off's verdict, so that one run shows every miss. SIGNOFF_GROUPS runs
+# the command group by group instead, each in a folder of its own, with the timing group's parasitics.
 SIGNOFF_GROUPS ?=
 SIGNOFF_JOBS   ?= 8
+SIGNOFF_FLAGS  ?= --release
 
 signoff:
 	$(MAKE) gds ir final-timing final-picture views
-	@set -e; if [ -z "$(SIGNOFF_GROUPS)" ]; then \
-		signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D flow=$(FLOW_DIR) --out $(SIGNOFF_OUT)/whole; \
+	@status=0; \
+	if [ -z "$(SIGNOFF_GROUPS)" ]; then \
+		signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) -D flow=$(FLOW_DIR) --out $(SIGNOFF_OUT)/whole || status=1; \
+		spef=$(SIGNOFF_OUT)/whole/parasitics/SS.spef; \
 	else \
-		status=0; \
 		for group in $(SIGNOFF_GROUPS); do \
 			signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D flow=$(FLOW_DIR) --only $$group --out $(SIGNOFF_OUT)/$$group || status=1; \
 		done; \
-		exit $$status; \
-	fi
-	$(MAKE) checks CHECK_STAGE=6_final
+		spef=$(SIGNOFF_OUT)/timing/parasitics/SS.spef; \
+	fi; \
+	$(MAKE) -k checks CHECK_STAGE=6_final CHECK_SPEF=$$spef || status=1; \
+	echo "signoff: sign-off and own checks $$( [ $$status = 0 ] && echo passed || echo failed )"; \
+	exit $$status
 
 # Layout picture of the README, from the final layout's picture
 doc/layout.png: $(FLOW_DIR)/6_final.png

@@ -1,23 +1,20 @@
-# Clock tree insertion delay and skew; clock-pin slew and the arrival at registers on port paths
+# Clock tree insertion delay and skew
 
 set insertion_limit 380.0
 set skew_limit 60.0
-# Clock-pin slew at the typical corner, and how far a register on a port path may be clocked from its clock's
-# mean arrival, the port budgets' reference: 5% of the period or 30 ps, whichever is more (the sign-off
-# command's bars for ASAP7, "signoff help timing", clocks). These two stand in for the sign-off clocks check,
-# whose port audit does not end within a session on the final layout.
-set clock_slew_limit 60.0
+# How far a register on a port path may be clocked from its clock's mean arrival, the port budgets'
+# reference: 5% of the period or 30 ps, whichever is more, as the sign-off clocks check bars it on ASAP7
 set port_share 0.05
 set port_least 30.0
 
 proc run_check {} {
-    global insertion_limit skew_limit clock_slew_limit port_share port_least
+    global insertion_limit skew_limit port_share port_least
     set corner $::env(CLOCK_TREE_CORNER)
     set input $::env(CLOCK_TREE_INPUT)
     set platform_dir $::env(FLOW_HOME)/platforms/asap7
     set lib_dir $platform_dir/lib/NLDM
-    if {![dict exists {slow SS fast FF typical TT} $corner]} { error "CLOCK_TREE_CORNER is '$corner', not slow, fast or typical" }
-    set corner_code [dict get {slow SS fast FF typical TT} $corner]
+    if {![dict exists {slow SS fast FF} $corner]} { error "CLOCK_TREE_CORNER is '$corner', not slow or fast" }
+    set corner_code [dict get {slow SS fast FF} $corner]
     if {![file readable $input]} { error "cannot read $input" }
 
     # Libraries of the corner
@@ -131,9 +128,6 @@ proc run_check {} {
 
     set clocked [every_register_clocked]
     set passed [expr {[port_skew $corner] && $clocked}]
-    if {$corner eq "typical"} {
-        return [expr {[clock_slew] && $passed}]
-    }
 
     # Judge insertion delay and skew
     set skew [expr {$latest_max - $earliest_min}]
@@ -235,29 +229,6 @@ proc every_register_clocked {} {
     set ok [expr {$count > 0 && ![llength $unclocked]}]
     puts [format "%s clocked: %d of %d register clock pins reached by no clock%s" [expr {$ok ? "PASS" : "FAIL"}] \
         [llength $unclocked] $count [expr {[llength $unclocked] ? ", such as [lrange $unclocked 0 2]" : ""}]]
-    return $ok
-}
-
-# Clock-pin slew of every register, macros left out, at the typical corner
-proc clock_slew {} {
-    global clock_slew_limit
-    set worst -1
-    set over 0
-    set count 0
-    foreach pin [all_registers -clock_pins] {
-        if {[is_macro_pin $pin] || ![llength [get_property $pin clocks]]} continue
-        incr count
-        set slew [get_property $pin slew_max]
-        if {$slew > $clock_slew_limit} { incr over }
-        if {$slew > $worst} {
-            set worst $slew
-            set worst_pin [get_full_name $pin]
-        }
-    }
-    if {!$count} { error "no clocked register found for the slew" }
-    set ok [expr {$worst <= $clock_slew_limit}]
-    puts [format "%s clock_slew_typical: %.1f ps at %s; %d of %d clock pins over %.0f ps" \
-        [expr {$ok ? "PASS" : "FAIL"}] $worst $worst_pin $over $count $clock_slew_limit]
     return $ok
 }
 
