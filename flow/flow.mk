@@ -116,13 +116,15 @@ $(FLOW_DIR)/6_final_small.png: $(FLOW_DIR)/6_final.def flow/picture.tcl
 	@test $$(stat -c %s $@) -le 204800 || (echo "flow: $@ is over 200 kB"; exit 1)
 
 # Floorplan and scan targets on the placed design
-check-floorplan: $(FLOW_DIR)/4_place.odb scripts/check_floorplan.tcl
+# It builds nothing, so that it can judge a damaged copy of a built DEF.
+check-floorplan:
 	CHECK_FLOORPLAN_DEF=$(FLOW_DIR)/2_floorplan.def CHECK_PLACED_DEF=$(FLOW_DIR)/4_place.def \
 		$(VIEWER) -no_splash -exit scripts/check_floorplan.tcl
 
 # DEF views written beside each stage's database
 $(FLOW_DIR)/2_floorplan.def: $(FLOW_DIR)/2_floorplan.odb ;
 $(FLOW_DIR)/4_place.def: $(FLOW_DIR)/4_place.odb ;
+$(FLOW_DIR)/scan_chains.txt: $(FLOW_DIR)/4_place.odb ;
 $(FLOW_DIR)/5_cts.def: $(FLOW_DIR)/5_cts.odb ;
 $(FLOW_DIR)/6_route.def: $(FLOW_DIR)/6_route.odb ;
 
@@ -155,16 +157,29 @@ $(FLOW_DIR)/6_final.def: $(FLOW_DIR)/6_final.odb ;
 # Hand-off views
 # Each corner's timing model is written in a session with only that corner loaded, from a copy of the
 # functional constraints without set_driving_cell, which would add the port driver to every arc.
-VIEW_DIR := build/views
+VIEW_DIR     := build/views
+VIEW_LOGS    := $(VIEW_DIR)/logs
 VIEW_CORNERS := slow fast
-VIEW_MODES := func shift mbist
+VIEW_MODES   := func shift mbist
+
+# Run a view script, keep its log beside the views, and show the end of the log if it fails
+run_view = @mkdir -p $(VIEW_LOGS) && echo "views: $(1)" && \
+	$(2) > $(VIEW_LOGS)/$(1).log 2>&1 || (tail -30 $(VIEW_LOGS)/$(1).log; exit 1)
+
+.PHONY: check-view-sdc check-views
 
 views: $(VIEW_DIR)/vidalia_rcu.gds $(VIEW_DIR)/vidalia_rcu.lef $(VIEW_DIR)/vidalia_rcu.v \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/vidalia_rcu_$(corner).lib $(VIEW_DIR)/vidalia_rcu_$(corner).spef) \
 	$(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/vidalia_rcu_$(mode).sdc) $(VIEW_DIR)/vidalia_rcu.scan_chains \
 	$(VIEW_DIR)/vidalia_rcu.collars \
 	$(addprefix $(VIEW_DIR)/pins/,$(notdir $(wildcard flow/pins/*.txt)))
+	@$(MAKE) --no-print-directory check-views
 	@ls -l $(VIEW_DIR) $(VIEW_DIR)/pins
+
+# Every port in the netlist, both timing models, the abstract, both parasitics and the pin orders
+check-views:
+	$(call run_view,view_check,flow/view_check.py --views $(VIEW_DIR) --flow $(FLOW_DIR) --pins flow/pins)
+	@grep -h "^view_check\|^FAIL\|^PASS" $(VIEW_LOGS)/view_check.log
 
 $(VIEW_DIR)/vidalia_rcu.gds: $(FLOW_DIR)/6_final.gds
 	@mkdir -p $(@D)
@@ -172,7 +187,7 @@ $(VIEW_DIR)/vidalia_rcu.gds: $(FLOW_DIR)/6_final.gds
 
 $(VIEW_DIR)/vidalia_rcu_%.spef: $(FLOW_DIR)/6_final.odb flow/spef.tcl
 	@mkdir -p $(@D)
-	$(call run_stage,view_spef_$*,SPEF_STAGE=6_final SPEF_CORNER=$* SPEF_FILE=$@ $(PNR_RUN) flow/spef.tcl)
+	$(call run_view,view_spef_$*,SPEF_STAGE=6_final SPEF_CORNER=$* SPEF_FILE=$@ $(PNR_RUN) flow/spef.tcl)
 
 $(VIEW_DIR)/model_sdc/vidalia_rcu_func.sdc: $(wildcard constraints/*.sdc)
 	@mkdir -p $(@D)
@@ -181,22 +196,50 @@ $(VIEW_DIR)/model_sdc/vidalia_rcu_func.sdc: $(wildcard constraints/*.sdc)
 	@! grep -l set_driving_cell $(@D)/*.sdc
 
 $(VIEW_DIR)/vidalia_rcu_%.lib: $(VIEW_DIR)/vidalia_rcu_%.spef $(VIEW_DIR)/model_sdc/vidalia_rcu_func.sdc flow/view_model.tcl flow/setup.tcl
-	$(call run_stage,view_model_$*,VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) $(PNR_RUN) flow/view_model.tcl)
+	$(call run_view,view_model_$*,VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) $(PNR_RUN) flow/view_model.tcl)
+	@grep -h "^views:" $(VIEW_LOGS)/view_model_$*.log
 
 $(VIEW_DIR)/vidalia_rcu.lef $(VIEW_DIR)/vidalia_rcu.v: $(VIEW_DIR)/vidalia_rcu_slow.lib ;
 
+# Constraints of each mode, which must stand alone
+# A written file with a source line, a path of an installed tool or of the constraints folder, or without
+# both clocks, is renamed to .rejected, so that the next run writes it again.
+VIEW_SDC_BANNED := ^[[:space:]]*source([[:space:]]|$$)|/opt/|/usr/|\$$::env|FLOW_HOME|constraints/|sdc_dir|info script
+ifneq ($(FLOW_HOME),)
+VIEW_SDC_BANNED := $(VIEW_SDC_BANNED)|$(FLOW_HOME)
+endif
+VIEW_SDC_FILES ?= $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/vidalia_rcu_$(mode).sdc)
+
+check_view_sdc = @(for sdc in $(1); do \
+		test -s $$sdc || { echo "views: FAIL $$sdc is missing or empty"; exit 1; }; \
+		found=$$(grep -n -E '$(VIEW_SDC_BANNED)' $$sdc); status=$$?; \
+		test $$status -le 1 || { echo "views: FAIL cannot search $$sdc"; exit 1; }; \
+		test $$status -eq 1 || { echo "$$found"; echo "views: FAIL $$sdc does not stand alone (lines above)"; exit 1; }; \
+		for clock in clk hclk; do \
+			grep -q -E "^create_clock .*-name $$clock( |$$)" $$sdc || { echo "views: FAIL $$sdc creates no clock $$clock"; exit 1; }; \
+		done; \
+		echo "views: $$sdc stands alone and creates clk and hclk"; \
+	done)
+
 $(VIEW_DIR)/vidalia_rcu_%.sdc: $(FLOW_DIR)/6_final.odb flow/view_sdc.tcl $(FLOW_COMMON)
 	@mkdir -p $(@D)
-	$(call run_stage,view_sdc_$*,VIEW_MODE=$* VIEW_DIR=$(VIEW_DIR) $(PNR_RUN) flow/view_sdc.tcl)
+	$(call run_view,view_sdc_$*,VIEW_MODE=$* VIEW_DIR=$(VIEW_DIR) $(PNR_RUN) flow/view_sdc.tcl)
+	$(call check_view_sdc,$@) || { mv $@ $@.rejected; exit 1; }
 
-$(VIEW_DIR)/vidalia_rcu.scan_chains: $(FLOW_DIR)/4_place.odb
-	@mkdir -p $(@D)
-	cp $(FLOW_DIR)/scan_chains.txt $@
+check-view-sdc:
+	$(call check_view_sdc,$(VIEW_SDC_FILES))
 
-# Collar gate of every macro input, with the macro's MBIST number
-$(VIEW_DIR)/vidalia_rcu.collars: $(FLOW_DIR)/6_final.odb flow/view_collars.tcl
-	@mkdir -p $(@D)
-	$(call run_stage,view_collars,VIEW_DIR=$(VIEW_DIR) $(PNR_RUN) flow/view_collars.tcl)
+# Scan chains, traced through the final netlist
+$(VIEW_DIR)/vidalia_rcu.scan_chains: $(FLOW_DIR)/scan_chains.txt $(FLOW_DIR)/6_final.v constraints/vidalia_rcu_shift.sdc \
+		flow/view_scan_chains.py
+	$(call run_view,view_scan_chains,flow/view_scan_chains.py --chains $< --netlist $(FLOW_DIR)/6_final.v \
+		--shift-sdc constraints/vidalia_rcu_shift.sdc --output $@)
+	@grep -h "FAIL\|PASS" $(VIEW_LOGS)/view_scan_chains.log
+
+# Collar gate of every macro input, the direct read path and the MBIST number of each macro
+$(VIEW_DIR)/vidalia_rcu.collars: $(FLOW_DIR)/6_final.odb flow/view_collars.tcl flow/setup.tcl rtl/rcu_undo_log.sv
+	$(call run_view,view_collars,VIEW_DIR=$(VIEW_DIR) $(PNR_RUN) flow/view_collars.tcl)
+	@grep -h "FAIL\|PASS" $(VIEW_LOGS)/view_collars.log
 
 $(VIEW_DIR)/pins/%.txt: flow/pins/%.txt
 	@mkdir -p $(@D)
