@@ -695,10 +695,13 @@ Area
      - 
      - 45,502
 
+The planned size at four lanes is about 85,000 cells after synthesis.
 Synthesis with registers free to merge gives 86,399 cells (25,215
 registers), and with every register kept, as the flow builds it so that the
-RTL check pairs them by name, 89,987. The planned size of about 85,000 cells
-holds at four lanes. The registers still exceed the first estimate of
+RTL check pairs them by name, 89,987 (run 16). The sign-off size check counts
+89,959 (run16_whole), 6% over the plan. That check compares the synthesized
+count with the specification's ``cells`` setting of 170,000, twice the
+planned size, and allows up to 1.5 times that setting. The registers still exceed the first estimate of
 26,000 at eight lanes, because the checkpoint write queues and the ingest
 port registers do not shrink with the lanes. The final layout of run 16
 holds 118,252 cells with the clock tree, hold and repair buffers and tie
