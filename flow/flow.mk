@@ -15,7 +15,7 @@ FLOW_COMMON  := flow/setup.tcl $(wildcard constraints/*.sdc)
 run_stage = @mkdir -p $(FLOW_LOGS) && echo "flow: $(1)" && \
 	$(2) > $(FLOW_LOGS)/$(1).log 2>&1 || (tail -30 $(FLOW_LOGS)/$(1).log; exit 1)
 
-.PHONY: synth floorplan pdn place place-reports place-picture cts cts-reports route check-floorplan \
+.PHONY: synth floorplan pdn place place-reports place-picture cts cts-reports route check-floorplan congestion-picture \
 	final final-timing gds final-picture ir views
 
 synth: $(FLOW_NETLIST)
@@ -114,6 +114,12 @@ $(FLOW_DIR)/6_final_small.png: $(FLOW_DIR)/6_final.def flow/picture.tcl
 	$(call run_stage,picture_6_final_small,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$@ PICTURE_WIDTH=320 \
 		$(VIEWER) -no_splash -exit flow/picture.tcl)
 	@test $$(stat -c %s $@) -le 204800 || (echo "flow: $@ is over 200 kB"; exit 1)
+
+# Gcells over capacity at the router's global route, over the die and macros
+congestion-picture: $(FLOW_DIR)/6_route_congestion.png
+$(FLOW_DIR)/6_route_congestion.png: $(FLOW_DIR)/6_route.odb $(FLOW_DIR)/2_floorplan.def flow/congestion_picture.py
+	CONGESTION_REPORT=$(FLOW_DIR)/reports/6_route_congestion.rpt CONGESTION_DEF=$(FLOW_DIR)/2_floorplan.def \
+		CONGESTION_PICTURE=$@ flow/congestion_picture.py
 
 # Floorplan and scan targets on the placed design
 # It builds nothing, so that it can judge a damaged copy of a built DEF.
