@@ -3,114 +3,209 @@ Vidalia-RCU integration notes
 
 Vidalia-RCU is placed between the two cores of a pair, with core A to its west
 and core B to its east. It is one flat ASAP7 block, ``vidalia_rcu``, with
-``LANES`` = 4 check lanes per direction and 28 SRAM macros. Its ports and
-protocol are specified in "Vidalia-RCU interface" and its design in
-"Vidalia-RCU plan". The figures of the layout (size, timing, static drop,
-scan chains and MBIST) are in the table of targets and measured results in the
-README.
+``LANES`` = 4 check lanes per direction and 28 SRAM macros. The block runs on
+``clk`` at 714 ps (1.4 GHz), and its AHB-Lite slave runs on ``hclk``. Its
+ports and protocol are specified in "Vidalia-RCU interface" and its design in
+"Vidalia-RCU plan". The measured figures of the layout (size, timing, static
+drop, scan chains and MBIST) are in the README, section "Targets and measured
+results".
 
 Views
 -----
 
-``make views`` builds the hand-off views from the final layout of the flow
-into ``build/views/``:
+``make views`` writes the hand-off views of the final layout into
+``build/views``. Each file is also a make target of its own, for example
+``make build/views/vidalia_rcu_fast.lib``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 34 22 44
 
    * - file
+     - written by
      - content
    * - vidalia_rcu.gds
-     - layout
+     - copy of the ``make gds`` layout
+     - layout with the cell layouts merged in and the SRAM macros as empty
+       cells under their own names
    * - vidalia_rcu.lef
-     - abstract with pins and blockages
+     - flow/view_model.tcl
+     - abstract with signal pins on M4 to M7, supply pins on M9 and
+       obstructions
    * - vidalia_rcu_slow.lib, vidalia_rcu_fast.lib
-     - timing models at the slow (SS) and fast (FF) corner
+     - flow/view_model.tcl
+     - timing models of the slow (SS) and fast (FF) corner
    * - vidalia_rcu.v
+     - flow/view_model.tcl
      - scan-inserted netlist of the final layout
-   * - vidalia_rcu.scan_chains
-     - the 24 chains, each from ``tst_si[k]`` to ``tst_so[k]`` with its
-       flops and lockup latches in shift order
    * - vidalia_rcu_slow.spef, vidalia_rcu_fast.spef
-     - parasitics of the two corners
+     - flow/spef.tcl
+     - parasitics of the final layout at each corner
    * - vidalia_rcu_func.sdc, vidalia_rcu_shift.sdc, vidalia_rcu_mbist.sdc
-     - constraints of each mode
+     - flow/view_sdc.tcl
+     - constraints of each mode, written from the final layout
+   * - vidalia_rcu.scan_chains
+     - flow/view_scan_chains.py
+     - the 24 scan chains in shift order
+   * - vidalia_rcu.collars
+     - flow/view_collars.tcl
+     - collar gates, read paths and MBIST number of every macro
    * - pins/west.txt, pins/east.txt, pins/south.txt
-     - pin order of each edge
+     - copies of flow/pins
+     - agreed pin order of each edge
 
-The kit has no layout for its SRAM macros, so the GDS holds them as empty
-cells under their own names (fakeregfile_128x64, fakeregfile_64x64,
-fakeram_256x128), and you merge the memory layouts in their place. The kit
-also gives the macros one typical timing view, which both timing models use,
-so macro arcs in the slow and fast models are estimates.
+Each timing model is written in a session that loads only its own corner's
+cells, together with the parasitics of that corner. It is timed with the
+functional constraints less ``set_driving_cell``, which would otherwise add
+the port driver to every arc. What the models leave out is given under
+`Port timing`_.
 
-The collars have no file of their own. Every macro input passes exactly one
-collar gate (an AO22 under the wrapper's ``u_collar`` instance), and the
-wrapper instances with their MBIST macro numbers are listed in the interface,
-section "Test ports and MBIST". At four lanes macro numbers 8 to 15 and 24 to
-31 have no macro and read as zero.
+The constraint files stand alone. Each creates both clocks, sources no other
+file and names neither the constraints folder nor a path of an installed
+tool. ``make views`` renames a file that breaks this to ``.rejected``. Each
+file carries the clocks, uncertainties, derates, case analysis, port budgets,
+drivers and loads of its mode. Read the constraints with ``vidalia_rcu.v``,
+because the budgets name register clock pins of that netlist.
 
-Rules for the cores
--------------------
+``make views`` ends with a completeness check (flow/view_check.py, also run
+alone by ``make check-views``). It fails unless every port bit of the netlist
+appears with its direction in both timing models, the abstract, both
+parasitics and exactly one pin order, every output has a clock-to-output arc,
+the fast model is faster than the slow one on every output, and the GDS is the
+final layout with its 28 macros as empty cells. The scan chain and collar
+scripts check their own files as they write them.
 
-Both cores must keep the rules in the interface, section "Rules for the
-cores". Rule 2 came with the change to four lanes and is repeated here,
-because the credits do not enforce it:
-
-   A group holds at most ``LANES`` records, four in this design, whatever
-   number of credits the thread holds.
-
-The unit returns up to eight leading credits in one cycle, for example while
-a region comes back after a clear, so a thread often holds more credits than
-a group may carry. A longer group is a protocol error, on which the pair
-recovers, or stops if it is in its start phase. The rule is agreed with both
-core teams together with the pin orders.
-
-The unit's figures assume that a core sends a record in the cycle after its
-credit at the earliest, and the cores' retire windows assume the verdict on
-the pins 6 cycles after the trailing group.
-
-Clocks and resets
------------------
+The targets below build everything they need from a clean checkout:
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 20 80
 
-   * - port
-     - at the boundary
-   * - clk
-     - cluster clock, 714 ps (1.4 GHz at SS); in shift mode 10 ns. Inside
-       the block its tree has at most 380 ps of insertion delay and 60 ps of
-       skew, to match the cores' port flops.
-   * - hclk
-     - AHB-Lite fabric clock, 2.0 ns, asynchronous to clk; in shift mode
-       10 ns
-   * - rst_n
-     - clk domain reset, active low, asynchronous
-   * - hrst_n
-     - hclk domain reset, active low, asynchronous
-   * - tst_mbist_start
-     - asynchronous, synchronized inside
+   * - target
+     - builds
+   * - ``make final``
+     - every flow stage from synthesis to the final database with its DEF
+       and netlist
+   * - ``make gds``
+     - the same and the GDS of the final layout
+   * - ``make views``
+     - the same, the parasitics of both corners, every view and the
+       completeness check
+   * - ``make signoff``
+     - the same with the static drop, final timing and layout pictures, then
+       the whole sign-off with the release bars and the project's own checks,
+       which run whatever the sign-off's verdict
 
-Each reset passes a two-flop synchronizer on its own clock. Hold it low for at
-least four cycles of that clock with the clock running. Either reset can be
-asserted alone, and the interface, section "Resets", gives what each does.
-The constraints bound each asynchronous input to one period of its clock from
-the pin and check no hold on it.
+Scan chain definitions
+~~~~~~~~~~~~~~~~~~~~~~
+
+``vidalia_rcu.scan_chains`` holds one record a line, with fields separated by
+one space and the first field naming the record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - record
+     - fields
+     - content
+   * - design
+     - TOP
+     - top module, ``vidalia_rcu``
+   * - scan_enable
+     - PORT VALUE
+     - port that selects shift and its value in shift (``tst_scan_en 1``)
+   * - test_mode
+     - PORT VALUE
+     - port held at VALUE for the whole scan test (``tst_mode 1``)
+   * - shift_clock
+     - PERIOD_PS EDGE PORT...
+     - ports pulsed together as one shift clock, with its period and active
+       edge (``10000 rise clk hclk``)
+   * - chains
+     - COUNT
+     - number of chains, 24
+   * - chain
+     - CHAIN SCAN_IN SCAN_OUT LENGTH CELLS POLARITY
+     - one chain, with LENGTH flops, CELLS flops and lockup latches, and its
+       polarity from scan input to scan output (inverting or non-inverting)
+   * - cell
+     - CHAIN POSITION INSTANCE KIND MASTER CLOCK SCAN_PIN OUTPUT_PIN INVERTS
+     - one flop or lockup latch (KIND), POSITION counted from 0 at the scan
+       input, and INVERTS 1 where OUTPUT_PIN gives the complement of SCAN_PIN
+
+The cell records of a chain follow its chain record in shift order. INSTANCE
+is the flat instance name, which the netlist writes as an escaped identifier
+where it holds dots or brackets.
+
+Collar definitions
+~~~~~~~~~~~~~~~~~~
+
+``vidalia_rcu.collars`` uses the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - record
+     - fields
+     - content
+   * - macros
+     - COUNT
+     - number of macros, 28
+   * - macro
+     - NUMBER INSTANCE MASTER CONTROLLER ENGINE FAIL_REGISTER
+     - one macro with its MBIST number (also its bit in the fail map), the
+       controller ``u_mbist``, the March engine that drives its wrapper and
+       the sticky fail flop of its comparator
+   * - input
+     - NUMBER PIN GATE GATE_CELL
+     - one macro input other than the clock and the one collar gate that it
+       passes, found back through buffers and inverters
+   * - read
+     - NUMBER PIN LOADS STEERED TAPS
+     - one read-data pin, the functional inputs that it reaches through
+       buffers and inverters (LOADS), those of them that ``tst_mbist_en`` or
+       an MBIST register also drives (STEERED, always 0), and the comparator
+       gates that it feeds (TAPS, separated by commas)
+
+LOADS is 0 on the undo-log macros' read pins from bit 116 up. These bits lie
+above the log entry, and only the comparator reads them.
 
 Port timing
 -----------
 
-The external delays below are the share of the period used outside the
-block, taken from the mean arrival of the clock at the block's registers.
-They apply in the func and mbist modes. In shift mode every port gets 30% of
-the 10 ns period.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 14 48
+
+   * - clock
+     - func and mbist modes
+     - shift mode
+     - at the boundary
+   * - clk
+     - 714 ps (1.4 GHz at SS)
+     - 10 ns
+     - cluster clock, with at most 380 ps of insertion delay and 60 ps of
+       skew inside the block to match the cores' port flops
+   * - hclk
+     - 2.0 ns
+     - 10 ns
+     - AHB-Lite fabric clock, asynchronous to clk
+
+The external delays below are the share of the period used outside the block.
+They count from the mean arrival of the clock at the block's registers, not
+from the clock pin. The written constraints express this with
+``-reference_pin``. Every input and output delay is taken against the clock
+pin of the register of ``vidalia_rcu.v`` whose arrival lies nearest that mean,
+one register for each clock. Your clock tree must therefore bring the cores'
+port flops to the same arrival, or you take the difference from the budgets.
+In run 16 the mean arrival of clk was 271.2 ps at SS and 178.2 ps at FF, and
+every port register lay within 13.8 ps (SS) and 10.7 ps (FF) of it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 14 36
+   :widths: 48 12 40
 
    * - ports
      - clock
@@ -130,35 +225,233 @@ the 10 ns period.
    * - test controls and scan (``tst_``, except ``tst_mbist_start``)
      - clk
      - half the period, 357 ps
+   * - ``rst_n``, ``tst_mbist_start``
+     - clk
+     - none, bounded to one period from the pin with no hold check
+   * - ``hrst_n``
+     - hclk
+     - none, bounded to one period from the pin with no hold check
 
-The constraints take every input as driven by BUFx2_ASAP7_75t_R, the clock
-inputs by BUFx4_ASAP7_75t_R, and every output as loaded with 4 fF.
+These budgets apply in the func and mbist modes, and the minimum delay is 0
+on every port. In shift mode every port gets 30% of the 10 ns period. Setup
+uncertainty is 25 ps and hold uncertainty 8 ps, and cell and net delays are
+derated by 5%. The constraints take every input as driven by
+BUFx2_ASAP7_75t_R, the clock inputs by BUFx4_ASAP7_75t_R, and every output as
+loaded with 4 fF. Paths between clk and hclk are bounded to one clk period in
+each direction with no hold check.
 
-Pins and power
---------------
+The timing models leave some of this out:
+
+- The model writer drops exceptions given with ``-through`` or ``-to``,
+  among them the bounds of the clk and hclk crossing. The models are
+  pessimistic there.
+- 15 data inputs have no setup arc. ``ahb_htrans[0]`` and 11 bits of
+  ``ahb_hwdata`` (10 to 15, 25 to 27, 30 and 31) are unread, as the sign-off
+  configuration records in its list of unread inputs. ``tst_mode``,
+  ``tst_scan_en`` and ``tst_mbist_en`` are static under case analysis.
+- ``rst_n``, ``hrst_n`` and ``tst_mbist_start`` have a setup arc from their
+  bound but no hold check, because they are asynchronous.
+
+Pin orders
+----------
+
+The pin orders are agreed with both core teams. Each line of a pin-order file
+names one port bit and its layer. A ``span`` line gives the stretch of the
+edge over which the pins after it are spread evenly on their layer's tracks,
+as two fractions of the core's height or width counted from its south-west
+corner. The west and east files list their pins from north to south and the
+south file from west to east. The two layers of an edge alternate, and
+neighbouring pins do not share a track. The files are generated by
+``flow/pins/order.tcl``. A change goes into the generator and must be agreed
+with the core teams again.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 16 66
+   :widths: 14 12 10 64
 
    * - edge
      - layers
      - pins
-   * - west
+     - order
+   * - west (core A)
      - M4, M6
-     - core A
-   * - east
+     - 1,623
+     - The retire link's thread, clear and credit pins, then slots 0 to 7,
+       each with its valid, parity and record bits, fill 0.98 to 0.24 of the
+       height. Verdict, restore, log and replay follow from 0.22 to 0.02.
+   * - east (core B)
      - M4, M6
-     - core B
+     - 1,623
+     - the same order as the west edge
    * - south
      - M5, M7
-     - clocks, resets, AHB-Lite, RAS, test and scan
+     - 147
+     - scan chains 0 to 11 (0.02 to 0.28), AHB-Lite (0.30 to 0.46), clocks,
+       resets and test controls (0.47 to 0.53), RAS (0.54 to 0.60), scan
+       chains 12 to 23 (0.72 to 0.98)
 
-On each core edge the retire link's eight record slots enter in slot order
-from north to south, with the verdict, restore, log and replay pins in the
-south part. The pin-order files list the west and east edges from north to
-south and the south edge from west to east. Signals route up to M7, and the
-power straps are on M8 and M9.
+The orders of both core edges are unchanged from the eight-lane design.
+Signals route up to M7 inside the block.
+
+Outline and power
+-----------------
+
+The outline is the space that the core pair leaves for the block. It was
+frozen at the RTL freeze of commit 12c65af ("Vidalia-RCU plan", section "RTL
+freeze"), and the floorplan keeps it whatever the netlist. The die is
+178.416 x 267.840 um (47,787 um2) and the core 174.096 x 261.360 um
+(45,502 um2), inset 2.16 um from the west and east edges and 3.24 um from the
+south and north edges.
+
+The supply pins, VDD and VSS, are the block's M9 straps. They are 0.8 um wide
+and run north to south across the core, with the two nets alternating and each
+net repeating every 2.7 um. Connect the chip's grid to them. Below M9, straps
+on M8 lie between the standard-cell rails and join M9, and the M1 and M2 rails
+reach M9 through via stacks. A grid of M5 straps joins each macro's M4 supply
+pins and rises to M8 on every strap over a checkpoint bank, every second strap
+over a slack macro and every fourth over a log macro ("Vidalia-RCU plan",
+section "Routing and power").
 
 The static drop limit of 3% per rail is this block's share, and the core-pair
-level keeps its own, because the drops of the levels add.
+level keeps its own, because the drops of the levels add. The grid was
+analysed with bumps on M9, 50 um apart on each rail and 25 um between the
+rails, each feeding the straps under its 16 um pad, with the array centred on
+the die. The sign-off of run16_whole measured 2.35% on VDD and 2.37% on VSS
+with every macro at or above its specified power. The flow's own analysis of
+run 16 gave 1.57% and 2.37% at the specified macro power.
+
+MBIST
+-----
+
+MBIST tests all 28 macros with March C- on a solid and a checkerboard
+background, at speed on clk. You run it from the chip's test port:
+
+1. Raise ``tst_mbist_en`` and hold it high. Every pair is then in effect
+   disabled and every clear is asserted, while the AHB-Lite slave keeps
+   working.
+2. Raise ``tst_mbist_start``. It is asynchronous and passes a synchronizer on
+   clk. Its rising edge starts MBIST and clears done and fail.
+3. Wait for ``tst_mbist_done``. ``tst_mbist_fail`` is then valid, and both
+   hold until the next start. A failure is also reported on ``ras_`` as one
+   class 6 event.
+4. Read the result registers over AHB-Lite to find the failing macros.
+5. Lower ``tst_mbist_en``. Each enabled pair then starts again at sequence
+   0, because MBIST leaves the macros and the checkpoint parity undefined.
+
+Do not raise ``tst_mbist_start`` again or lower ``tst_mbist_en`` before done,
+because the outcome is then undefined.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - offset
+     - register
+     - fields
+   * - 0x40
+     - MBIST_STATUS
+     - [0] done, [1] fail, [2] running
+   * - 0x44
+     - MBIST_FAIL0
+     - bit i is the fail bit of macro i, for macros 0 to 31
+   * - 0x48
+     - MBIST_FAIL1
+     - bit i of [11:0] is the fail bit of macro 32+i
+
+The register map is in "Vidalia-RCU interface", section "Registers". The
+interface's figure mbist_cycles counts the cycles from the start to done and
+must stay under 50,000 ("Vidalia-RCU interface", section "Throughput and
+figures"). The bench and the gate-level simulation of run16_whole measured
+5,133 cycles.
+
+The macro numbers are those of the eight-lane layout. They are listed with
+their instances in "Vidalia-RCU interface", section "Test ports and MBIST",
+and in the macro records of the collar file. At four lanes the numbers 8 to 15
+and 24 to 31 have no macro. Their bits in MBIST_FAIL0 always read as zero and
+never raise ``tst_mbist_fail``.
+
+Every macro input other than the clock passes exactly one collar gate (an AO22
+under the wrapper's ``u_collar`` instance), selected from ``tst_mbist_en``.
+Read data goes to the functional register and to the MBIST comparator with no
+gate between.
+
+Scan
+----
+
+The netlist ``vidalia_rcu.v`` holds 24 scan chains, each from ``tst_si[k]`` to
+``tst_so[k]``, of 1,111 to 1,112 flops in run 16. The RTL ties ``tst_so`` low.
+Simulate scan and generate patterns on the netlist with the chain definition
+file.
+
+Hold ``tst_mode`` high for the whole scan test. It enables every clock gate
+and bypasses the reset synchronizers. Raise ``tst_scan_en`` for shift and keep
+``tst_mbist_en`` low. Shift at 100 MHz (10 ns) with clk and hclk driven
+together from one shift clock, active on the rising edge.
+
+Every scan flop is an SDFH cell, whose only output is QN. Each flop inverts
+the shifted value, and a lockup latch does not. A chain with an even number of
+flops is therefore non-inverting and one with an odd number inverting. The
+chain record gives the polarity of each chain and each cell record its
+inversion.
+
+The hclk flops sit in the middle of one chain between two lockup latches, one
+at each change of clock. Every chain therefore begins and ends on clk flops,
+and every scan output keeps a clk budget. The latches are named
+``scan_lockup_*`` and appear in the chain definition file as lockup cells.
+
+Resets
+------
+
+``rst_n`` resets the clk domain and ``hrst_n`` the hclk domain. Both are
+active low and asynchronous. Because ASAP7 has no scan flop with an
+asynchronous reset, each reset passes a two-flop synchronizer on its own
+clock, and the registers reset synchronously from it. A domain is in reset
+from its synchronizer's output falling until it rises, two clock edges after
+the pin. Hold a reset low for at least four cycles of its clock with the clock
+running. Either reset can be asserted alone, and "Vidalia-RCU interface",
+section "Resets", gives what each does.
+
+The AHB-Lite address-phase register has no reset. The bus must therefore
+hold HREADY high for at least one hclk edge while ``hrst_n`` is low
+("Vidalia-RCU interface", section "AHB-Lite slave").
+
+In a scan test ``tst_mode`` bypasses each synchronizer through one AO22. The
+reset pin then drives its domain's reset directly, and the tester controls
+it. In functional use and in MBIST, ``tst_mode`` is low.
+
+Rules for the cores
+-------------------
+
+Both cores must keep the rules in "Vidalia-RCU interface", section "Rules for
+the cores". Rule 2 came with the change to four lanes and is repeated here,
+because the credits do not enforce it:
+
+   A group holds at most ``LANES`` records, four in this design, whatever
+   number of credits the thread holds.
+
+The unit returns up to eight leading credits in one cycle, for example while
+a region comes back after a clear, so a thread often holds more credits than
+a group may carry. A longer group is a protocol error, on which the pair
+recovers, or stops if it is in its start phase. The rule is agreed with both
+core teams together with the pin orders.
+
+The unit's figures assume that a core sends a record in the cycle after its
+credit at the earliest, and the cores' retire windows assume the verdict on
+the pins 6 cycles after the trailing group.
+
+Estimates
+---------
+
+Some views rest on estimates of the kit:
+
+- The kit gives the SRAM macros one typical timing view, which both timing
+  models use at their own corner. Macro arcs in the slow and fast models are
+  therefore estimates. The constraints and the sign-off derate macro cell
+  delays by 10%, twice the derate of the other cells.
+- The kit has no layout for the macros. The GDS holds them as empty cells
+  under their own names (fakeregfile_128x64, fakeregfile_64x64,
+  fakeram_256x128), and you merge the memory layouts in their place.
+- The regfiles draw about 7.7 mW each by their Liberty views, well above the
+  specification's 2.0 mW, and the sign-off drop analysis takes that figure.
+  The drop figures also hold only for the bump array under
+  `Outline and power`_.

@@ -851,7 +851,8 @@ Test ports and MBIST
 --------------------
 
 ``tst_mode`` is held high for the whole of a scan test. It enables every clock
-gate and connects each reset synchronizer's output straight to its reset pin.
+gate and takes each domain's reset straight from its pin (``rst_n``,
+``hrst_n``), past the reset synchronizer.
 ``tst_scan_en`` selects shift. The 24 chains run from ``tst_si[k]`` to
 ``tst_so[k]``. The RTL ties ``tst_so`` low, and the chains exist only in the
 scan-inserted netlist.

@@ -393,9 +393,11 @@ The testbench figures below come from the sign-off bench group at
    * - mbist_cycles
      - 5,133
 
-In the same group the limits run, the protocol run and the mbist_fault run
-with its stuck bit in ``u_slack_ba.g_lane[5].u_sram_hi``, a macro that does
-not exist at four lanes, failed, so the group as a whole did not pass.
+In that first run the limits run, the protocol run and the mbist_fault run
+(its stuck bit was in ``u_slack_ba.g_lane[5].u_sram_hi``, a macro that does
+not exist at four lanes) failed. With the bench at four lanes (commit
+3b799b5) the group passed 16 of 16 items in run16_whole, with the same
+verify_rate, checkpoint_rate, verdict_latency and mbist_cycles.
 
 Clocking and resets
 -------------------
