@@ -172,3 +172,13 @@ area with the macros (16,479 um2).
      - 0
      - 18,557 (sign-off cell area)
      - 12c65af
+   * - 17
+     - release 1.0, run 17, ``make signoff`` from a clean clone (SIGNOFF PASS with ``--release``)
+     - GDS, views, whole sign-off
+     - +9.4 (flow); +15.9 (sign-off)
+     - 0
+     - +7.2 (flow); +7.1 (sign-off)
+     - 0
+     - 0
+     - 18,557 (sign-off cell area)
+     - 12c65af
