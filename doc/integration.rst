@@ -15,7 +15,9 @@ Views
 
 ``make views`` writes the hand-off views of the final layout into
 ``build/views``. Each file is also a make target of its own, for example
-``make build/views/vidalia_rcu_fast.lib``.
+``make build/views/vidalia_rcu_fast.lib``. The views of release 1.0 come from
+the release run, run 17, and each was read back once in a fresh tool session
+(run record "Release 1.0, run 17", section "Views and their read-back").
 
 .. list-table::
    :header-rows: 1
@@ -200,7 +202,7 @@ from the clock pin. The written constraints express this with
 pin of the register of ``vidalia_rcu.v`` whose arrival lies nearest that mean,
 one register for each clock. Your clock tree must therefore bring the cores'
 port flops to the same arrival, or you take the difference from the budgets.
-In run 16 the mean arrival of clk was 271.2 ps at SS and 178.2 ps at FF, and
+In run 17 the mean arrival of clk was 271.2 ps at SS and 178.2 ps at FF, and
 every port register lay within 13.8 ps (SS) and 10.7 ps (FF) of it.
 
 .. list-table::
@@ -316,9 +318,9 @@ The static drop limit of 3% per rail is this block's share, and the core-pair
 level keeps its own, because the drops of the levels add. The grid was
 analysed with bumps on M9, 50 um apart on each rail and 25 um between the
 rails, each feeding the straps under its 16 um pad, with the array centred on
-the die. The sign-off of run16_whole measured 2.35% on VDD and 2.37% on VSS
+the die. The sign-off of run 17 measured 2.35% on VDD and 2.37% on VSS
 with every macro at or above its specified power. The flow's own analysis of
-run 16 gave 1.57% and 2.37% at the specified macro power.
+run 17 gave 1.57% and 2.37% at the specified macro power.
 
 MBIST
 -----
@@ -361,7 +363,7 @@ because the outcome is then undefined.
 The register map is in "Vidalia-RCU interface", section "Registers". The
 interface's figure mbist_cycles counts the cycles from the start to done and
 must stay under 50,000 ("Vidalia-RCU interface", section "Throughput and
-figures"). The bench and the gate-level simulation of run16_whole measured
+figures"). The bench and the gate-level simulation of run 17 measured
 5,133 cycles.
 
 The macro numbers are those of the eight-lane layout. They are listed with
@@ -379,7 +381,7 @@ Scan
 ----
 
 The netlist ``vidalia_rcu.v`` holds 24 scan chains, each from ``tst_si[k]`` to
-``tst_so[k]``, of 1,111 to 1,112 flops in run 16. The RTL ties ``tst_so`` low.
+``tst_so[k]``, of 1,111 to 1,112 flops in run 17. The RTL ties ``tst_so`` low.
 Simulate scan and generate patterns on the netlist with the chain definition
 file.
 
@@ -451,6 +453,15 @@ Some views rest on estimates of the kit:
 - The kit has no layout for the macros. The GDS holds them as empty cells
   under their own names (fakeregfile_128x64, fakeregfile_64x64,
   fakeram_256x128), and you merge the memory layouts in their place.
+- The timing models leave out the 5% derate on their clock-to-output arcs,
+  and every arc leaves out the clock uncertainty (25 ps setup, 8 ps hold).
+  Read back against the netlist with the SPEF and SDC of the release run
+  (run 17), the slow model's clock-to-output was 31 to 40 ps shorter, and the
+  fast model's minimum clock-to-output up to 9 ps longer. Setup and hold arcs
+  agreed within 3 ps (AHB-Lite inputs within 12 ps). Every port group still
+  left its external budget with the uncertainty taken off, but you should
+  time the outputs with the netlist, SPEF and SDC, or add 40 ps to the slow
+  model's clock-to-output.
 - The regfiles draw about 7.7 mW each by their Liberty views, well above the
   specification's 2.0 mW, and the sign-off drop analysis takes that figure.
   The drop figures also hold only for the bump array under

@@ -8,12 +8,12 @@ registers in a checkpoint and the prior word of every drained leading store in
 an undo log, and on a mismatch rolls memory back and restores both cores to the
 last verified point. It is one flat ASAP7 block at 1.4 GHz (`clk`, 714 ps) with
 a 500 MHz AHB-Lite slave (`hclk`), 28 SRAM macros and, at `LANES` = 4, about
-90,000 cells after synthesis (89,959 in the sign-off size check of run16_whole).
+90,000 cells after synthesis (89,959 in the sign-off size check of run 17).
 
 ![Placed and routed layout](doc/layout.png)
 
-The picture is the final layout of run 16, drawn by `flow/picture.tcl` and
-reduced by `make doc/layout.png`.
+The picture is the final layout of run 17, the release run, drawn by
+`flow/picture.tcl` and reduced by `make doc/layout.png`.
 
 The specification is in [doc/plan.rst](doc/plan.rst) (design, budgets,
 floorplan) and [doc/interface.rst](doc/interface.rst) (ports, registers,
@@ -21,57 +21,87 @@ protocol). [doc/design_review.rst](doc/design_review.rst) keeps the plan's
 review, and [doc/protocol_models.rst](doc/protocol_models.rst) the protocol
 models.
 
-**Status: signed off.** One whole run of the sign-off command on run 16's
-final layout ended in SIGNOFF PASS (`signoff run signoff/vidalia_rcu.toml -j 8
--D flow=build/run16/flow --record --out build/signoff/run16_whole`, 98
-minutes; RTL 12c65af, flow 2bf1109, bench 3b799b5; figures in
-`runs/signoff.csv`; run record "Four lanes and a whole sign-off, run 16").
-`signoff/pending` is empty. The RTL was frozen again at commit 12c65af at
-`LANES` = 4: die 178.416 x 267.840 um (47,787 um2), core 174.096 x 261.360
-um at 0.62 starting utilization.
+**Status: signed off, release 1.0.** The release run (run 17) built every
+stage, the GDS and the hand-off views from a fresh clone of commit f680249
+with an empty build folder, and `make signoff` ended on 2026-12-22 with
+SIGNOFF PASS under the release bars (`signoff run signoff/vidalia_rcu.toml
+--release -j 8`, 30 checks passed, 7 release faults caught, record within 2%
+of `runs/signoff.csv`) and every own check passing. The run record is
+"Release 1.0, run 17". `signoff/pending` is empty. The die and core are the
+frozen outline of the RTL freeze at commit 12c65af: die 178.416 x 267.840 um
+(47,787 um2), core 174.096 x 261.360 um at 0.6201 starting utilization.
 
 ## Targets and measured results
 
-Runs are in [runs/](runs/README.rst). "Own" marks a script of the project
-(scripts/README.rst); own checks ran on build/run16/flow at commit c53372c's
-tree. Sign-off figures are from run16_whole.
+All figures are from run 17 (commit f680249, the release run's folder
+`build/signoff/whole` and its own checks). "Own" marks a script of the
+project (scripts/README.rst). Runs are in [runs/](runs/README.rst).
 
 | target (specification) | measured | source | state |
 |---|---|---|---|
-| clk 714 ps, setup at SS, all modes | worst +15.9 ps | sign-off slack 54 of 54, run16_whole | met |
-| hold at FF, all modes | worst +7.1 ps | sign-off slack, run16_whole | met |
-| uncertainties, 5% OCV, port budgets, constraints, exceptions | sdc 30 of 30, constrained 26 of 26, exceptions 3 of 3, clocks 24 of 24 | sign-off, run16_whole | met |
-| insertion delay at most 380 ps, skew at most 60 ps | 297.4 ps and 47.1 ps at SS, 195.7 ps and 31.9 ps at FF; port registers at most 13.8 ps (SS) and 10.7 ps (FF) from the mean | own `make clock-tree` on run 16 with run16_whole's SPEF (TT cut off by the check's 10-minute time-out in this session) | met |
-| slew, capacitance, port buffers | 0 pins over | sign-off electrical 19 of 19, run16_whole | met |
-| SLVT at most 28% of cells | 7.94% of 118,252 cells | own, run 16 | met |
-| outline 1.5:1 at 62%, pins, layers, channels | 0.6201; pin channels 0.579 to 0.592 | own floorplan and pin checks, run 16 | met |
-| static IR drop at most 3% per rail | 2.35% VDD, 2.37% VSS with every macro at or above its specified power; 1.57% and 2.37% at the specified macro power by the flow's own analysis | sign-off ir, run16_whole; flow ir, run 16 | met |
-| routing, DRC, LVS | router 0 violations; routing 6 of 6, drc 3 of 3, lvs 7 of 7 | sign-off, run16_whole | met |
-| collars: one gate on inputs, none on read data | 28 of 28 macros | own, run 16 | met |
-| 24 scan chains within 5%, shift simulation | 1,111 to 1,112 flops; all 24 chains shift on 6_final.v | own, run 16 | met |
+| clk 714 ps, setup at SS, all modes | worst +15.9 ps (`b_ret_rec[83]` to `u_ingest_b.parity_error_q[0]`); hclk-to-clk bound +94.4 ps | sign-off slack 54 of 54 | met |
+| hold at FF, all modes | worst +7.1 ps | sign-off slack | met |
+| uncertainties, 5% OCV, port budgets, constraints, exceptions | sdc 30 of 30, constrained 26 of 26, exceptions 3 of 3, clocks 24 of 24 (clock-pin slew at TT 50.3 ps, port registers within 13.9 ps of the mean) | sign-off | met |
+| insertion delay at most 380 ps, skew at most 60 ps | 297.4 ps and 47.1 ps at SS, 195.7 ps and 31.9 ps at FF | own `make clock-tree` on the run's parasitics | met |
+| slew, capacitance, port buffers | 0 pins over | sign-off electrical 19 of 19 | met |
+| SLVT at most 28% of cells | 7.94% of 118,252 cells | own | met |
+| outline 1.5:1 at 62%, frozen die of at most 47,787 um2 | 0.6201, aspect 1.5012, die 47,787 um2 | own floorplan check; sign-off goals 5 of 5 | met |
+| pins on M4 to M7 in the agreed order, signals up to M7, pin channels | 3,393 pins in order; 0 nets above M7; channels 0.579 to 0.592 | own pins and floorplan checks | met |
+| static IR drop at most 3% per rail | 2.35% VDD, 2.37% VSS with every macro at or above its specified power | sign-off ir | met |
+| routing, DRC, LVS | router 0 violations; routing 6 of 6, drc 3 of 3, lvs 7 of 7 | sign-off | met |
+| collars: one gate on inputs, none on read data | 28 of 28 macros | own | met |
+| 24 scan chains within 5%, shift simulation | 1,111 to 1,112 flops; all 24 chains shift on the final netlist | own | met |
 | no control output unknown after reset | 27 of 27 outputs | own four-state simulation | met |
-| MBIST of 28 macros under 50,000 cycles | 5,133 cycles | bench and gatesim 24 of 24, run16_whole | met |
-| 4 records verified a cycle | 4.000 | `bench_verify_rate`, run16_whole | met |
-| 4 checkpoint writes a cycle | 4.000 | `bench_checkpoint_rate`, run16_whole | met |
-| verdict within 6 cycles | 6 | `bench_verdict_latency`, run16_whole | met |
-| cells after synthesis | 89,959 | sign-off size, run16_whole | met |
-| equivalence, final netlist to RTL | equiv 6 of 6, rtl 7 of 7; own `make equiv` PASS in 20 s | sign-off and own, run16_whole and run 16 | met |
-| clock-domain crossings | 10 of 10 | sign-off crossings, run16_whole | met |
-| coverage 90% of lines and branches | 99.29% and 98.72% | sign-off coverage, run16_whole | met |
-| mutants 26 of 30 and 14 of 20 | 29 of 30, 18 of 20 | sign-off mutants, run16_whole | met |
+| MBIST of 28 macros under 50,000 cycles | 5,133 cycles | bench, gatesim 24 of 24 | met |
+| 4 records verified a cycle | 4.000 | `bench_verify_rate` | met |
+| 4 checkpoint writes a cycle | 4.000 | `bench_checkpoint_rate` | met |
+| verdict within 6 cycles | 6 | `bench_verdict_latency` | met |
+| about 85,000 cells after synthesis | 89,959 (size check: 89,805 without buffers and ties) | sign-off size | met |
+| equivalence, final netlist to RTL | equiv 6 of 6, rtl 7 of 7; own `make equiv` PASS in 25 s | sign-off and own | met |
+| clock-domain crossings | 10 of 10 | sign-off crossings | met |
+| coverage 90% of lines and branches | 99.29% and 98.72% | sign-off coverage | met |
+| mutants 26 of 30 and 14 of 20 | 29 of 30, 18 of 20 | sign-off mutants | met |
+| each own check fails on a bad input | 7 of 7 release faults caught | sign-off faults | met |
+
+The sign-off size check compares the synthesized count with the
+specification's `cells` setting of 170,000, twice the planned 85,000, and
+allows 1.5 times that setting ("Vidalia-RCU plan", section Area).
 
 ### Open items
 
-- The own clock-tree check ran at SS and FF on run16_whole's parasitics; its TT
-  pass was stopped by a time-out and not rerun.
-- `make views` was not run on run 16's layout; the view rules are in
-  flow/flow.mk.
-- The sign-off size check reads 170,000 planned cells from design.json; the
-  planned size at four lanes in "Vidalia-RCU plan", section Area, is not yet
-  carried into design.json.
+- The timing models' clock-to-output arcs leave out the 5% derate and the
+  clock uncertainty. The read-back found them 31 to 40 ps more optimistic at
+  SS than the netlist with the SPEF and SDC, though every port group still
+  leaves its external budget ("Vidalia-RCU integration notes", section
+  Estimates).
+- The written SDCs take their `-reference_pin` registers from a session
+  without parasitics. Read back with the views' SPEF, func setup at SS came
+  out at +5.2 ps against the sign-off's +15.9 ps (within 2% of the period).
 - Mutant survivors 31, 94 and 95 are argued equivalent at the ports in
   tb/README.rst.
-- scripts/README.rst still gives run 15's figures.
+- The lockup latch allowance in the sign-off configuration still names
+  DLLx1, while repair resized one of the two latches to DLLx2.
+
+## Release 1.0
+
+Release 1.0 is commit f680249, signed off by run 17. Later commits change
+only documents and the congestion picture. From a clean checkout,
+`make signoff` rebuilds everything below and signs it off, and `make views`
+builds the hand-off views alone into `build/views/`:
+
+| view | file |
+|---|---|
+| layout, SRAM macros as named empty cells | `vidalia_rcu.gds` |
+| abstract | `vidalia_rcu.lef` |
+| timing models at SS and FF, one corner a session | `vidalia_rcu_slow.lib`, `vidalia_rcu_fast.lib` |
+| scan-inserted netlist | `vidalia_rcu.v` |
+| parasitics at SS and FF | `vidalia_rcu_slow.spef`, `vidalia_rcu_fast.spef` |
+| constraints of each mode, standing alone | `vidalia_rcu_func.sdc`, `vidalia_rcu_shift.sdc`, `vidalia_rcu_mbist.sdc` |
+| pin orders | `pins/west.txt`, `pins/east.txt`, `pins/south.txt` |
+| scan chain definitions | `vidalia_rcu.scan_chains` |
+| collar definitions | `vidalia_rcu.collars` |
+
+"Vidalia-RCU integration notes" describes each view and the file formats.
 
 ## Building
 
@@ -89,12 +119,13 @@ netlist and the equivalence proof of the routed netlist against the RTL.
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `final` | one stage of the flow each; every stage saves its database under `build/flow/` and restarts from the one before |
 | `make gds`, `ir`, `final-timing`, `final-picture` | GDS merged with the cell layouts, static IR drop, slack on the extracted final layout, layout pictures |
-| `make views` | hand-off views in `build/views/`: GDS, LEF, Liberty per corner, scan-inserted netlist, SPEF, SDC per mode, chain definitions, pin orders |
+| `make views` | hand-off views in `build/views/` (section "Release 1.0"), each checked as it is written |
+| `make congestion-picture` | gcells over capacity at global route, over the die and macros |
 | `make bench`, `mutants`, `coverage` | the testbench, mutants and coverage through the sign-off command |
 | `make checks` | the project's own checks (scripts/README.rst) |
 | `make equiv` | equivalence of the final netlist (or `EQUIV_STAGE`) with the RTL |
 | `make model` | the Murphi protocol models, outside CI |
-| `make signoff` | every stage from a clean checkout, then the sign-off command and the own checks |
+| `make signoff` | every stage and the views from a clean checkout, then the whole sign-off with the release bars and the own checks |
 
 `build/` is a local link to a folder outside the checkout, so CI and release
 runs start empty. Runs are recorded in [runs/](runs/README.rst).
