@@ -3,7 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size at LANES = 4 is about 85,000 cells; this is the ceiling, twice that.
+# Planned size at LANES = 4 is about 85,000 cells. The setting is twice that, because synthesis settings
+# alone move the count by half; the sign-off bars the synthesized count at 1.5 times the setting.
 cells = 170000
 
 [limits]
