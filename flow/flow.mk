@@ -201,9 +201,15 @@ $(VIEW_DIR)/model_sdc/vidalia_rcu_func.sdc: $(wildcard constraints/*.sdc)
 	sed -i '/set_driving_cell/d' $(@D)/vidalia_rcu_interface.sdc
 	@! grep -l set_driving_cell $(@D)/*.sdc
 
-$(VIEW_DIR)/vidalia_rcu_%.lib: $(VIEW_DIR)/vidalia_rcu_%.spef $(VIEW_DIR)/model_sdc/vidalia_rcu_func.sdc flow/view_model.tcl flow/setup.tcl
+# The writer leaves the derate off the clock-to-output and clock tree arcs; flow/view_model_derate.py puts it on,
+# from the ratios that the writer's session measures.
+$(VIEW_DIR)/vidalia_rcu_%.lib: $(VIEW_DIR)/vidalia_rcu_%.spef $(VIEW_DIR)/model_sdc/vidalia_rcu_func.sdc flow/view_model.tcl \
+		flow/view_model_derate.py flow/setup.tcl
 	$(call run_view,view_model_$*,VIEW_CORNER=$* VIEW_DIR=$(VIEW_DIR) $(PNR_RUN) flow/view_model.tcl)
 	@grep -h "^views:" $(VIEW_LOGS)/view_model_$*.log
+	$(call run_view,view_model_derate_$*,flow/view_model_derate.py --written $(VIEW_DIR)/model_raw/vidalia_rcu_$*.lib \
+		--ratios $(VIEW_DIR)/model_raw/derate_$*.tsv --output $@)
+	@grep -h "^view_model_derate:" $(VIEW_LOGS)/view_model_derate_$*.log
 
 $(VIEW_DIR)/vidalia_rcu.lef $(VIEW_DIR)/vidalia_rcu.v: $(VIEW_DIR)/vidalia_rcu_slow.lib ;
 
@@ -227,7 +233,8 @@ check_view_sdc = @(for sdc in $(1); do \
 		echo "views: $$sdc stands alone and creates clk and hclk"; \
 	done)
 
-$(VIEW_DIR)/vidalia_rcu_%.sdc: $(FLOW_DIR)/6_final.odb flow/view_sdc.tcl $(FLOW_COMMON)
+$(VIEW_DIR)/vidalia_rcu_%.sdc: $(FLOW_DIR)/6_final.odb $(VIEW_DIR)/vidalia_rcu_slow.spef $(VIEW_DIR)/vidalia_rcu_fast.spef \
+		flow/view_sdc.tcl $(FLOW_COMMON)
 	@mkdir -p $(@D)
 	$(call run_view,view_sdc_$*,VIEW_MODE=$* VIEW_DIR=$(VIEW_DIR) $(PNR_RUN) flow/view_sdc.tcl)
 	$(call check_view_sdc,$@) || { mv $@ $@.rejected; exit 1; }
