@@ -79,6 +79,18 @@ clock-tree:
 pins:
 	PINS_DEF=$(CHECK_DEF) $(VIEWER_RUN) scripts/pins.tcl
 
+# Read-back of the hand-off views in fresh tool sessions, against the whole sign-off run's timing reports
+# READBACK_ONLY picks reads (timing liberty lef scan gds); the timing read needs a sign-off run's timing folder.
+READBACK_OUT     ?= build/readback
+READBACK_SIGNOFF ?= $(SIGNOFF_OUT)/whole
+READBACK_ONLY    ?=
+READBACK_THREADS ?= 4
+
+.PHONY: readback
+readback:
+	scripts/readback/readback.py $(VIEW_DIR) $(FLOW_DIR) --signoff $(READBACK_SIGNOFF) --out $(READBACK_OUT) \
+		--threads $(READBACK_THREADS) $(if $(READBACK_ONLY),--only $(READBACK_ONLY))
+
 # Continuous integration: the README's test command
 CI_STAGE ?= route
 
@@ -100,9 +112,10 @@ ci-scan-shift:
 ci-equiv:
 	$(MAKE) equiv EQUIV_STAGE=6_route
 
-# Rebuild to GDS and the views, then the whole sign-off with the release bars and the own checks
-# The own checks run whatever the sign-off's verdict, so that one run shows every miss. SIGNOFF_GROUPS runs
-# the command group by group instead, each in a folder of its own, with the timing group's parasitics.
+# Rebuild to GDS and the views, then the whole sign-off with the release bars, the own checks and the views'
+# read-back. The own checks and the read-back run whatever the sign-off's verdict, so that one run shows every
+# miss. SIGNOFF_GROUPS runs the command group by group instead, each in a folder of its own, with the timing
+# group's parasitics and reports.
 SIGNOFF_GROUPS ?=
 SIGNOFF_JOBS   ?= 8
 SIGNOFF_FLAGS  ?= --release
@@ -112,15 +125,16 @@ signoff:
 	@status=0; \
 	if [ -z "$(SIGNOFF_GROUPS)" ]; then \
 		signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) -D flow=$(FLOW_DIR) --out $(SIGNOFF_OUT)/whole || status=1; \
-		spef=$(SIGNOFF_OUT)/whole/parasitics/SS.spef; \
+		spef=$(SIGNOFF_OUT)/whole/parasitics/SS.spef; reports=$(SIGNOFF_OUT)/whole; \
 	else \
 		for group in $(SIGNOFF_GROUPS); do \
 			signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D flow=$(FLOW_DIR) --only $$group --out $(SIGNOFF_OUT)/$$group || status=1; \
 		done; \
-		spef=$(SIGNOFF_OUT)/timing/parasitics/SS.spef; \
+		spef=$(SIGNOFF_OUT)/timing/parasitics/SS.spef; reports=$(SIGNOFF_OUT)/timing; \
 	fi; \
 	$(MAKE) -k checks CHECK_STAGE=6_final CHECK_SPEF=$$spef || status=1; \
-	echo "signoff: sign-off and own checks $$( [ $$status = 0 ] && echo passed || echo failed )"; \
+	$(MAKE) readback READBACK_SIGNOFF=$$reports || status=1; \
+	echo "signoff: sign-off, own checks and read-back $$( [ $$status = 0 ] && echo passed || echo failed )"; \
 	exit $$status
 
 # Layout picture of the README, from the final layout's picture
