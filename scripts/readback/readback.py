@@ -283,7 +283,7 @@ def read_timing(args, out, env, sessions, modes, corners):
         rows = []
         candidates = []
         for corner in corners:
-            session = result["sessions"].get(f"{mode}_{corner}")
+            session = result.get("sessions", {}).get(f"{mode}_{corner}")
             candidates += [
                 (corner, "setup, worst", session, ("all", "setup"), "setup"),
                 (corner, "hold, worst", session, ("all", "hold"), "hold"),
@@ -570,7 +570,7 @@ def summary_timing(result, modes, corners):
     rows = []
     for mode in modes:
         for corner in corners:
-            session = result["sessions"].get(f"{mode}_{corner}")
+            session = result.get("sessions", {}).get(f"{mode}_{corner}")
             if session is None:
                 rows.append([mode, corner] + ["failed"] * 5)
                 continue
@@ -605,7 +605,7 @@ def summary_timing(result, modes, corners):
     for mode in modes:
         for corner, key in (("slow", ("all", "setup")), ("slow", ("clk_to_clk", "setup")), ("slow", ("hclk_to_clk", "setup")),
                             ("slow", ("clk_to_hclk", "setup")), ("fast", ("all", "hold"))):
-            session = result["sessions"].get(f"{mode}_{corner}")
+            session = result.get("sessions", {}).get(f"{mode}_{corner}")
             found = session and session["paths"].get(key)
             if found:
                 lines.append(f"    {mode} {corner} {key[0]} {key[1]}: {found['slack']:.1f} ps, {found['start']} ({found['launch']}) "
@@ -617,7 +617,7 @@ def summary_timing(result, modes, corners):
     for group in ("retire", "log", "ras", "ahb", "test"):
         cells = [group]
         for corner, side in (("slow", "setup"), ("fast", "hold")):
-            session = result["sessions"].get(f"func_{corner}")
+            session = result.get("sessions", {}).get(f"func_{corner}")
             for direction in ("in", "out"):
                 found = session and session["paths"].get((f"{group}_{direction}", side))
                 cells.append(fmt(found["slack"]) if found else "-")
@@ -650,7 +650,7 @@ def summary_timing(result, modes, corners):
     lines.append("Unconstrained endpoints and inputs without an input delay (check_setup). check_setup counts the")
     lines.append("synchronizer first stages as unconstrained because their ports carry no input delay, though the")
     lines.append("bounds above time them:")
-    for tag, session in result["sessions"].items():
+    for tag, session in result.get("sessions", {}).items():
         ends = sorted(session.get("unconstrained", []))
         inputs = sorted(session.get("no_input_delay", []))
         text = f"    {tag}: {len(ends)} unconstrained endpoints"
