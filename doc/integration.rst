@@ -15,9 +15,11 @@ Views
 
 ``make views`` writes the hand-off views of the final layout into
 ``build/views``. Each file is also a make target of its own, for example
-``make build/views/vidalia_rcu_fast.lib``. The views of release 1.0 come from
-the release run, run 17, and each was read back once in a fresh tool session
-(run record "Release 1.0, run 17", section "Views and their read-back").
+``make build/views/vidalia_rcu_fast.lib``. The views of release 1.0.1 come from
+its release run, run 18, and ``make signoff`` read every one of them back in
+fresh tool sessions afterwards (`Read-back`_; run record "Release 1.0.1, run
+18"). Release 1.0.1 has the layout of release 1.0: only the timing models and
+the constraint files changed.
 
 .. list-table::
    :header-rows: 1
@@ -35,8 +37,9 @@ the release run, run 17, and each was read back once in a fresh tool session
      - abstract with signal pins on M4 to M7, supply pins on M9 and
        obstructions
    * - vidalia_rcu_slow.lib, vidalia_rcu_fast.lib
-     - flow/view_model.tcl
-     - timing models of the slow (SS) and fast (FF) corner
+     - flow/view_model.tcl, then flow/view_model_derate.py
+     - timing models of the slow (SS) and fast (FF) corner, each with the
+       block's derate on every arc (`Timing models and OCV`_)
    * - vidalia_rcu.v
      - flow/view_model.tcl
      - scan-inserted netlist of the final layout
@@ -45,7 +48,8 @@ the release run, run 17, and each was read back once in a fresh tool session
      - parasitics of the final layout at each corner
    * - vidalia_rcu_func.sdc, vidalia_rcu_shift.sdc, vidalia_rcu_mbist.sdc
      - flow/view_sdc.tcl
-     - constraints of each mode, written from the final layout
+     - constraints of each mode, written from the final layout with the
+       reference pins of the port budgets chosen on its parasitics
    * - vidalia_rcu.scan_chains
      - flow/view_scan_chains.py
      - the 24 scan chains in shift order
@@ -59,8 +63,23 @@ the release run, run 17, and each was read back once in a fresh tool session
 Each timing model is written in a session that loads only its own corner's
 cells, together with the parasitics of that corner. It is timed with the
 functional constraints less ``set_driving_cell``, which would otherwise add
-the port driver to every arc. What the models leave out is given under
-`Port timing`_.
+the port driver to every arc. The model writer applies the constraints'
+derates to the setup and hold arcs but writes the clock-to-output and clock
+tree arcs without them. The same session therefore measures every output's
+arrival and each clock's latency with the derates and without them, and
+flow/view_model_derate.py scales each of those arcs by its measured ratio; the
+file's first comment says so. The model as written and the measured arrivals
+stay in ``build/views/model_raw/``. What the models carry and leave out is
+given under `Timing models and OCV`_.
+
+The constraint files are written in a session that reads the final layout's
+parasitics of both corners (``vidalia_rcu_slow.spef`` and
+``vidalia_rcu_fast.spef``) before the constraints, so that each port budget
+counts from the register nearest the mean clock arrival on those parasitics
+(`Port timing`_). The writer, with two corners loaded, names the slow library
+on every driving cell and repeats the macros' derates; flow/view_sdc.tcl takes
+the library name off, so that one file serves both corners, and keeps each
+derate line once.
 
 The constraint files stand alone. Each creates both clocks, sources no other
 file and names neither the constraints folder nor a path of an installed
@@ -95,8 +114,53 @@ The targets below build everything they need from a clean checkout:
        completeness check
    * - ``make signoff``
      - the same with the static drop, final timing and layout pictures, then
-       the whole sign-off with the release bars and the project's own checks,
-       which run whatever the sign-off's verdict
+       the whole sign-off with the release bars, the project's own checks and
+       the read-back of the views, which run whatever the sign-off's verdict
+   * - ``make readback``
+     - nothing: it reads the built views and, for its timing read, a whole
+       sign-off run's reports (``READBACK_SIGNOFF``, default
+       ``build/signoff/whole``)
+
+Read-back
+~~~~~~~~~
+
+``make readback`` (scripts/readback/readback.py) reads the views the way an
+integrator reads them, every tool in a fresh session of its own, reports its
+progress session by session, and writes ``build/readback/summary.txt``. A
+missing view, a line it cannot parse, a tool error or a session past its time
+or memory limit fails the read. ``READBACK_ONLY`` picks reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - read
+     - what passes
+   * - timing
+     - OpenSTA on ``vidalia_rcu.v`` with each corner's SPEF and each mode's
+       written SDC (six sessions): worst setup and hold of every mode at SS and
+       FF within 2% of the mode's clk period of the whole sign-off run's
+       (``build/signoff/whole/timing/MODE/SS`` and ``FF``), no negative slack,
+       and the same clocks, uncertainties, derates, case values, exception
+       counts and port delay counts as the sign-off's effective constraints
+   * - liberty
+     - every port group's input setup, input hold, clock-to-output and minimum
+       clock-to-output in each model against the netlist timed with that
+       corner's SPEF and the func SDC, within 2% of the group's clock period
+       (`Timing models and OCV`_), and every group inside its external budget
+   * - lef
+     - every pin of ``pins/*.txt`` on its edge and layer, in the file's order
+   * - scan
+     - the chain file's records agree with one another, and each chain's
+       length equals what the scan shift simulation confirms on the same
+       netlist
+   * - gds
+     - one top cell ``vidalia_rcu`` as large as the final layout's die, and 28
+       placements of the three SRAM cells, which are empty
+
+The release fault ``model_underated`` of the sign-off configuration divides
+the slow model's clock-to-output arcs by the derate, as the writer gives them,
+and the liberty read fails on it.
 
 Scan chain definitions
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -200,8 +264,13 @@ They count from the mean arrival of the clock at the block's registers, not
 from the clock pin. The written constraints express this with
 ``-reference_pin``. Every input and output delay is taken against the clock
 pin of the register of ``vidalia_rcu.v`` whose arrival lies nearest that mean,
-one register for each clock. Your clock tree must therefore bring the cores'
-port flops to the same arrival, or you take the difference from the budgets.
+one register for each clock. The register is chosen on the final layout's
+parasitics of both corners, as the one whose arrival lies nearest the mean at
+both; the sign-off chooses its own at each corner on its own extraction. Read
+back in run 18, each written SDC with the view SPEF gave the sign-off's worst
+setup and hold in every mode at SS and FF within 3.6 ps. Your clock tree must
+bring the cores' port flops to the same arrival, or you take the difference
+from the budgets.
 In run 17 the mean arrival of clk was 271.2 ps at SS and 178.2 ps at FF, and
 every port register lay within 13.8 ps (SS) and 10.7 ps (FF) of it.
 
@@ -242,7 +311,37 @@ BUFx2_ASAP7_75t_R, the clock inputs by BUFx4_ASAP7_75t_R, and every output as
 loaded with 4 fF. Paths between clk and hclk are bounded to one clk period in
 each direction with no hold check.
 
-The timing models leave some of this out:
+Timing models and OCV
+~~~~~~~~~~~~~~~~~~~~~
+
+Both timing models carry the block's on-chip variation, and neither carries
+clock uncertainty:
+
+- Every arc includes the block's derate: late (1.05) on maximum arcs, early
+  (0.95) on minimum arcs, and the SRAM macros' 1.10 and 0.90 on paths through
+  a macro. This holds for both models: the slow model's minimum arcs and the
+  fast model's maximum arcs carry it too. In release 1.0.1 the measured
+  ratios were 1.05 and 0.95 on every clock-to-output and clock tree arc, since
+  no output path passes through a macro.
+- Derate only your own cells and nets at the top. If your constraints derate
+  cell delays globally, set the block's cell back to 1.0, for example in
+  OpenSTA ``set_timing_derate -cell_delay -early 1.0 [get_lib_cells
+  vidalia_rcu_slow/vidalia_rcu]`` and the same with ``-late``, and likewise for
+  ``vidalia_rcu_fast``.
+- Clock uncertainty is in no arc. Apply your own with
+  ``set_clock_uncertainty`` at the top; the block was signed off with 25 ps
+  for setup and 8 ps for hold.
+
+Read back in run 18 against ``vidalia_rcu.v`` timed with each corner's SPEF
+and the written func SDC, every port group's input setup, input hold,
+clock-to-output and minimum clock-to-output in both models agreed within
+9.3 ps (the tolerance is 2% of the period: 14.3 ps on clk groups, 40 ps on
+the AHB-Lite group). Both sides count from the clock's edge at the block's
+pin, after the SDC's driving cell, which stands for your clock buffer. The
+comparison is per group; at single ports the largest difference was 14.8 ps
+(the slow model's clock-to-output of ``b_rst_data[80]`` below the netlist's).
+
+The timing models also leave some of the constraints out:
 
 - The model writer drops exceptions given with ``-through`` or ``-to``,
   among them the bounds of the clk and hclk crossing. The models are
@@ -453,15 +552,12 @@ Some views rest on estimates of the kit:
 - The kit has no layout for the macros. The GDS holds them as empty cells
   under their own names (fakeregfile_128x64, fakeregfile_64x64,
   fakeram_256x128), and you merge the memory layouts in their place.
-- The timing models leave out the 5% derate on their clock-to-output arcs,
-  and every arc leaves out the clock uncertainty (25 ps setup, 8 ps hold).
-  Read back against the netlist with the SPEF and SDC of the release run
-  (run 17), the slow model's clock-to-output was 31 to 40 ps shorter, and the
-  fast model's minimum clock-to-output up to 9 ps longer. Setup and hold arcs
-  agreed within 3 ps (AHB-Lite inputs within 12 ps). Every port group still
-  left its external budget with the uncertainty taken off, but you should
-  time the outputs with the netlist, SPEF and SDC, or add 40 ps to the slow
-  model's clock-to-output.
+- The timing models interpolate the block's timing at the slews and loads of
+  their tables, and their arcs agree with the netlist per port group, not at
+  every port (`Timing models and OCV`_). On the clock-to-output rows the models
+  were the more optimistic side, by at most 9.3 ps for a group (RAS outputs at
+  SS) and 14.8 ps at one port (run 18). Where a path at the top keeps less
+  margin than that, time it with the netlist, SPEF and SDC.
 - The regfiles draw about 7.7 mW each by their Liberty views, well above the
   specification's 2.0 mW, and the sign-off drop analysis takes that figure.
   The drop figures also hold only for the bump array under

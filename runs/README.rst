@@ -182,3 +182,13 @@ area with the macros (16,479 um2).
      - 0
      - 18,557 (sign-off cell area)
      - 12c65af
+   * - 18
+     - release 1.0.1, run 18, ``make signoff`` from a clean clone of a302ce7 (SIGNOFF PASS with ``--release``, read-back PASS)
+     - GDS, views, whole sign-off, read-back
+     - +9.4 (flow); +15.9 (sign-off)
+     - 0
+     - +7.2 (flow); +7.1 (sign-off)
+     - 0
+     - 0
+     - 18,557 (sign-off cell area)
+     - 12c65af

@@ -8,12 +8,13 @@ registers in a checkpoint and the prior word of every drained leading store in
 an undo log, and on a mismatch rolls memory back and restores both cores to the
 last verified point. It is one flat ASAP7 block at 1.4 GHz (`clk`, 714 ps) with
 a 500 MHz AHB-Lite slave (`hclk`), 28 SRAM macros and, at `LANES` = 4, about
-90,000 cells after synthesis (89,959 in the sign-off size check of run 17).
+90,000 cells after synthesis (89,959 in the sign-off size check of run 18).
 
 ![Placed and routed layout](doc/layout.png)
 
-The picture is the final layout of run 17, the release run, drawn by
-`flow/picture.tcl` and reduced by `make doc/layout.png`.
+The picture is the final layout of run 17, drawn by `flow/picture.tcl` and
+reduced by `make doc/layout.png`; run 18, the release run of release 1.0.1,
+rebuilt the same layout (section "Release 1.0.1").
 
 The specification is in [doc/plan.rst](doc/plan.rst) (design, budgets,
 floorplan) and [doc/interface.rst](doc/interface.rst) (ports, registers,
@@ -21,20 +22,22 @@ protocol). [doc/design_review.rst](doc/design_review.rst) keeps the plan's
 review, and [doc/protocol_models.rst](doc/protocol_models.rst) the protocol
 models.
 
-**Status: signed off, release 1.0.** The release run (run 17) built every
-stage, the GDS and the hand-off views from a fresh clone of commit f680249
-with an empty build folder, and `make signoff` ended on 2026-12-22 with
+**Status: signed off, release 1.0.1.** The release run (run 18) built every
+stage, the GDS and the hand-off views from a fresh clone of commit a302ce7
+with an empty build folder, and `make signoff` ended on 2026-12-23 with
 SIGNOFF PASS under the release bars (`signoff run signoff/vidalia_rcu.toml
---release -j 8`, 30 checks passed, 7 release faults caught, record within 2%
-of `runs/signoff.csv`) and every own check passing. The run record is
-"Release 1.0, run 17". `signoff/pending` is empty. The die and core are the
-frozen outline of the RTL freeze at commit 12c65af: die 178.416 x 267.840 um
-(47,787 um2), core 174.096 x 261.360 um at 0.6201 starting utilization.
+--release -j 8`, 30 checks passed, 8 release faults caught, record within 2%
+of `runs/signoff.csv`), every own check passing and the read-back of the views
+passing all five reads. The run record is "Release 1.0.1, run 18".
+`signoff/pending` is empty. The die and core are the frozen outline of the
+RTL freeze at commit 12c65af: die 178.416 x 267.840 um (47,787 um2), core
+174.096 x 261.360 um at 0.6201 starting utilization.
 
 ## Targets and measured results
 
-All figures are from run 17 (commit f680249, the release run's folder
-`build/signoff/whole` and its own checks). "Own" marks a script of the
+All figures are from run 18 (commit a302ce7, the release run's folder
+`build/signoff/whole`, its own checks and its read-back `build/readback`);
+run 17 (release 1.0) gave the same sign-off and own-check figures. "Own" marks a script of the
 project (scripts/README.rst). Runs are in [runs/](runs/README.rst).
 
 | target (specification) | measured | source | state |
@@ -61,7 +64,10 @@ project (scripts/README.rst). Runs are in [runs/](runs/README.rst).
 | clock-domain crossings | 10 of 10 | sign-off crossings | met |
 | coverage 90% of lines and branches | 99.29% and 98.72% | sign-off coverage | met |
 | mutants 26 of 30 and 14 of 20 | 29 of 30, 18 of 20 | sign-off mutants | met |
-| each own check fails on a bad input | 7 of 7 release faults caught | sign-off faults | met |
+| each own check fails on a bad input | 8 of 8 release faults caught | sign-off faults | met |
+| written SDCs give the sign-off's worst setup and hold, every mode, SS and FF, within 2% (14.3 ps) | within 3.6 ps (func and mbist setup at SS: +12.4 against +15.9 ps) | own `make readback`, timing | met |
+| timing models agree with the netlist per port group within 2% of the period | within 9.3 ps (RAS clock-to-output at SS); 36 of 36 rows | own `make readback`, liberty | met |
+| abstract pins, chain file, GDS read back | 3,393 pins in order; 24 chain lengths equal the simulation's; top cell, die and 28 SRAM instances | own `make readback` | met |
 
 The sign-off size check compares the synthesized count with the
 specification's `cells` setting of 170,000, twice the planned 85,000, and
@@ -69,39 +75,57 @@ allows 1.5 times that setting ("Vidalia-RCU plan", section Area).
 
 ### Open items
 
-- The timing models' clock-to-output arcs leave out the 5% derate and the
-  clock uncertainty. The read-back found them 31 to 40 ps more optimistic at
-  SS than the netlist with the SPEF and SDC, though every port group still
-  leaves its external budget ("Vidalia-RCU integration notes", section
-  Estimates).
-- The written SDCs take their `-reference_pin` registers from a session
-  without parasitics. Read back with the views' SPEF, func setup at SS came
-  out at +5.2 ps against the sign-off's +15.9 ps (within 2% of the period).
 - Mutant survivors 31, 94 and 95 are argued equivalent at the ports in
   tb/README.rst.
-- The lockup latch allowance in the sign-off configuration still names
-  DLLx1, while repair resized one of the two latches to DLLx2.
+- The timing models agree with the netlist per port group, not at every
+  port: at single ports the slow model's clock-to-output lies up to 14.8 ps
+  under the netlist's (`b_rst_data[80]`, run 18), just over 2% of the period.
+  The integration notes say so.
+- The written SDCs choose one reference pin a clock for both corners, while
+  the sign-off chooses one a corner on its own extraction; the remaining gap
+  is 3.6 ps (run 18).
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is commit f680249, signed off by run 17. Later commits change
-only documents and the congestion picture. From a clean checkout,
-`make signoff` rebuilds everything below and signs it off, and `make views`
-builds the hand-off views alone into `build/views/`:
+Release 1.0.1 is commit a302ce7, signed off by run 18. It changes no RTL and
+no layout: run 18 rebuilt the final DEF and netlist byte for byte equal to
+release 1.0's (md5 f65c4076 and 0b106e90), and its GDS has the same cells,
+instances and shapes as release 1.0's (`scripts/same_layout.py`). For the
+integrator:
 
-| view | file |
-|---|---|
-| layout, SRAM macros as named empty cells | `vidalia_rcu.gds` |
-| abstract | `vidalia_rcu.lef` |
-| timing models at SS and FF, one corner a session | `vidalia_rcu_slow.lib`, `vidalia_rcu_fast.lib` |
-| scan-inserted netlist | `vidalia_rcu.v` |
-| parasitics at SS and FF | `vidalia_rcu_slow.spef`, `vidalia_rcu_fast.spef` |
-| constraints of each mode, standing alone | `vidalia_rcu_func.sdc`, `vidalia_rcu_shift.sdc`, `vidalia_rcu_mbist.sdc` |
-| pin orders | `pins/west.txt`, `pins/east.txt`, `pins/south.txt` |
-| scan chain definitions | `vidalia_rcu.scan_chains` |
-| collar definitions | `vidalia_rcu.collars` |
+- The timing models carry the block's derate on every arc: late (1.05) on
+  maximum arcs and early (0.95) on minimum arcs, the macros' 10% on paths
+  through them. Release 1.0's clock-to-output and clock tree arcs had no
+  derate, and its slow model promised 29 to 33 ps more clock-to-output margin
+  than the netlist. Do not derate the block's cell again at the top, and
+  apply your own clock uncertainty: no arc holds any ("Vidalia-RCU
+  integration notes", section "Timing models and OCV").
+- The written SDCs choose the reference pins of the port budgets on the
+  final layout's parasitics. With the view SPEF, func setup at SS is now
+  +12.4 ps against the sign-off's +15.9 ps (release 1.0: +5.2 ps).
+- `make readback`, which `make signoff` runs after the sign-off, reads every
+  view back in fresh tool sessions and fails on a view that disagrees with
+  the sign-off, the netlist or the pin orders.
+
+Changed views are the two timing models and the three constraint files; the
+others are byte for byte release 1.0's. From a clean checkout, `make signoff`
+rebuilds everything below, signs it off and reads the views back, and
+`make views` builds the hand-off views alone into `build/views/`:
+
+| view | file | release 1.0.1 |
+|---|---|---|
+| layout, SRAM macros as named empty cells | `vidalia_rcu.gds` | same geometry |
+| abstract | `vidalia_rcu.lef` | same |
+| timing models at SS and FF, one corner a session, derate on every arc | `vidalia_rcu_slow.lib`, `vidalia_rcu_fast.lib` | changed |
+| scan-inserted netlist | `vidalia_rcu.v` | same |
+| parasitics at SS and FF | `vidalia_rcu_slow.spef`, `vidalia_rcu_fast.spef` | same |
+| constraints of each mode, standing alone | `vidalia_rcu_func.sdc`, `vidalia_rcu_shift.sdc`, `vidalia_rcu_mbist.sdc` | changed (reference pins, driving cells without a library name) |
+| pin orders | `pins/west.txt`, `pins/east.txt`, `pins/south.txt` | same |
+| scan chain definitions | `vidalia_rcu.scan_chains` | same |
+| collar definitions | `vidalia_rcu.collars` | same |
 
 "Vidalia-RCU integration notes" describes each view and the file formats.
+Release 1.0 was commit f680249, signed off by run 17.
 
 ## Building
 
@@ -119,13 +143,14 @@ netlist and the equivalence proof of the routed netlist against the RTL.
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `final` | one stage of the flow each; every stage saves its database under `build/flow/` and restarts from the one before |
 | `make gds`, `ir`, `final-timing`, `final-picture` | GDS merged with the cell layouts, static IR drop, slack on the extracted final layout, layout pictures |
-| `make views` | hand-off views in `build/views/` (section "Release 1.0"), each checked as it is written |
+| `make views` | hand-off views in `build/views/` (section "Release 1.0.1"), each checked as it is written |
+| `make readback` | the views read back in fresh tool sessions against the sign-off run, the netlist, the pin orders and the shift simulation |
 | `make congestion-picture` | gcells over capacity at global route, over the die and macros |
 | `make bench`, `mutants`, `coverage` | the testbench, mutants and coverage through the sign-off command |
 | `make checks` | the project's own checks (scripts/README.rst) |
 | `make equiv` | equivalence of the final netlist (or `EQUIV_STAGE`) with the RTL |
 | `make model` | the Murphi protocol models, outside CI |
-| `make signoff` | every stage and the views from a clean checkout, then the whole sign-off with the release bars and the own checks |
+| `make signoff` | every stage and the views from a clean checkout, then the whole sign-off with the release bars, the own checks and the read-back |
 
 `build/` is a local link to a folder outside the checkout, so CI and release
 runs start empty. Runs are recorded in [runs/](runs/README.rst).
