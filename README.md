@@ -87,8 +87,10 @@ allows 1.5 times that setting ("Vidalia-RCU plan", section Area).
 
 ## Release 1.0.1
 
-Release 1.0.1 is commit a302ce7, signed off by run 18. It changes no RTL and
-no layout: run 18 rebuilt the final DEF and netlist byte for byte equal to
+Release 1.0.1 is commit a302ce7, signed off by run 18. Later commits change
+only documents, the read-back's summary when a read ends before its sessions
+(commit 57695c7) and add `scripts/same_layout.py`. The release changes no RTL
+and no layout: run 18 rebuilt the final DEF and netlist byte for byte equal to
 release 1.0's (md5 f65c4076 and 0b106e90), and its GDS has the same cells,
 instances and shapes as release 1.0's (`scripts/same_layout.py`). For the
 integrator:
