@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-# Vidalia-RCU timing model: the block's derate on the clock-to-output and clock tree arcs
-#
-# The model writer applies the constraints' derates to the input setup and hold arcs, but writes the
-# clock-to-output arcs and the clock tree arcs without them. flow/view_model.tcl measures, in the session that
-# writes the model, the arrival of the worst path at every output and the clock latencies with the derates and
-# without them. This script scales each such arc by that ratio: an output's maximum arc (the one without
-# sdf_cond) by its late ratio and its minimum arc (the one with sdf_cond) by its early ratio, and each clock's
-# max_clock_tree_path and min_clock_tree_path arcs likewise. Paths through the SRAM macros thus take the
-# macros' own derate. Transition tables and check arcs are left as written.
+# Timing model derate
 
 import argparse
 import re
@@ -56,12 +48,15 @@ def scale_values(lines, ratio):
 
 def process_timing(block, pin, direction, ratios, counts):
     # One timing() group: scale its delay tables if it is a clock-to-output or clock tree arc
+    # Scale by the ratio of derated to underated arrival measured in the writer's session, because the model
+    # writer leaves the derates off these arcs. Paths through the SRAM macros then carry the macros' own derate.
     header = "\n".join(block)
     kind = re.search(r"timing_type\s*:\s*(\w+)\s*;", header)
     kind = kind.group(1) if kind else "combinational"
     related = re.search(r'related_pin\s*:\s*"?([^";]+)"?\s*;', header)
     related = related.group(1) if related else None
     if kind in ("rising_edge", "falling_edge") and direction == "output":
+        # Take the arc with sdf_cond as the minimum one and the arc without it as the maximum
         side = "min" if re.search(r"^\s*sdf_cond\s*:", header, re.MULTILINE) else "max"
         key = ("output", pin, related, side)
     elif kind in ("max_clock_tree_path", "min_clock_tree_path"):

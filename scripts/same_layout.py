@@ -1,15 +1,10 @@
 #!/usr/bin/env python3
-# Vidalia-RCU: two GDS files with the same geometry
-#
-# Run in $PYTHON_EXE, which has the klayout module:
-#     $PYTHON_EXE scripts/same_layout.py A.gds B.gds
-# Compares the two layouts cell by cell with KLayout's LayoutDiff: cell names, instances with their
-# transformations, and the shapes of every layer, boxes, polygons, paths and texts alike. File headers
-# (library name, dates) are not geometry and are not compared. Prints one PASS or FAIL line.
+# Same GDS geometry
 
 import sys
 import time
 
+# Run in $PYTHON_EXE, the interpreter that has the klayout module
 try:
     import klayout.db as db
 except ImportError as error:
@@ -38,6 +33,7 @@ def main():
     if first.dbu != second.dbu:
         print(f"FAIL same_layout: database units differ ({first.dbu} and {second.dbu})")
         sys.exit(1)
+    # Compare cells, instances and shapes only. File headers (library name, dates) are not geometry.
     differences = []
     diff = db.LayoutDiff()
     diff.on_cell_in_a_only = lambda cell: differences.append(f"cell {cell.name} only in the first")

@@ -1,15 +1,10 @@
-# Vidalia-RCU mean clock latency, port slews and the port timing that the models must agree with
-#
-# Times are in ps from the clock's edge at its port. Per output and clock: the latest and earliest arrival. Per
-# input and clock: the latest allowed arrival (arrival plus setup slack) and the earliest allowed arrival
-# (arrival less hold slack) at the pins that the port drives, each the tightest over those pins, rise and fall.
-# Each clock's arrival is likewise read at the pins that its port drives. The SDC's driving cells stand for the
-# top's own buffers, which the top counts itself, so the block's arcs start after them.
+# Clock latency and port timing
 
 set views $::env(READBACK_VIEWS)
 set corner $::env(READBACK_CORNER)
 set out_dir $::env(READBACK_OUT)
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+# Open the facts file, times in ps from the clock's edge at its port
 set facts [open $out_dir/latency_$corner.tsv w]
 puts $facts "# Written by [file normalize [info script]]"
 
@@ -129,6 +124,8 @@ proc arrivals {vertex side} {
 }
 
 # Pins that a port drives
+# Time ports and clocks at these pins rather than at the port, because the SDC's driving cells stand for the
+# top's own buffers, which the top counts itself.
 proc port_loads {port} {
     set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
     set loads {}
@@ -176,6 +173,8 @@ foreach port [get_ports *] {
         }
         continue
     }
+    # Take an input's latest allowed arrival as arrival plus setup slack and its earliest as arrival less hold
+    # slack, each the tightest over the pins that it drives, rise and fall.
     set latest {}
     set earliest {}
     foreach load [port_loads $port] {

@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-# Vidalia-RCU port arcs of the timing models against the port budgets and against the netlist
-#
-# Convention of the models: each carries the block's derate (late on maximum arcs, early on minimum arcs, the
-# SRAM macros' own on paths through them) and no clock uncertainty. So every arc of a model is compared with the
-# netlist timed in sta with that corner's SPEF and the func SDC, with the SDC's uncertainty given back.
+# Timing model port arcs
 
 import argparse
 import bisect
@@ -248,6 +244,8 @@ def agreement(models, facts, periods, uncertainty, point):
                 fail(f"no arrival of {clock} at its port at the {corner} corner")
             edge_early, edge_late = clock_port[clock]
             period = periods[clock]
+            # Give the SDC's uncertainty back to the netlist's times, because the models carry the block's derate
+            # but no clock uncertainty.
             setup_margin = uncertainty.get(f"{clock} setup", 0.0)
             hold_margin = uncertainty.get(f"{clock} hold", 0.0)
             pins = sorted(pin for pin in model["pins"] if any(fnmatch.fnmatchcase(pin, pattern) for pattern in patterns))

@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
 # Vidalia-RCU hand-off view read-back
-#
-# Reads the hand-off views the way an integrator reads them, each tool in a fresh session of its own, and
-# judges five reads: timing of the netlist with each corner's SPEF and each mode's written SDC against the
-# sign-off run; the timing models' port arcs against the budgets and against the netlist; the abstract's pins
-# against the pin orders; the scan chain file against the shift simulation; the GDS's top cell, die and SRAM
-# instances. A missing view, an unparsed line, a tool error or a time-out fails the read.
 
 import argparse
 import hashlib
@@ -63,6 +57,7 @@ REUSE = False
 
 def run_session(name, command, log_path, env=None, cwd=None, limit_gb=6.0, timeout=3600, finished=None):
     # Run one tool session in a group of its own, watching its memory
+    # Start every tool in a fresh session of its own, to read the views the way an integrator does.
     if REUSE and finished and Path(log_path).is_file() and finished in Path(log_path).read_text(errors="replace"):
         say(f"{name}: reusing {log_path}")
         return {"name": name, "status": 0, "seconds": 0.0, "peak_gb": 0.0, "reused": True}
