@@ -14,8 +14,13 @@ value of every drained leading store in an undo log. On a mismatch it rolls
 memory back from the log, streams the checkpoint to both cores and restarts the
 pair from the record after its last verified one.
 
-This document gives what you see at the ports and registers. The design behind
-them is described in "Vidalia-RCU plan".
+This document gives what you see at the ports and registers of release 1.1.
+The design behind them is described in "Vidalia-RCU plan".
+
+Release 1.1 differs from release 1.0.1 in two registers only: ID reads
+version 2, and a write to ERR_COUNT clears both of its halves. The places that
+changed are marked "New in 1.1". Ports, pin orders, clocks, modes, MBIST and
+timing are those of release 1.0.1.
 
 Conventions
 -----------
@@ -644,8 +649,8 @@ slave. Fields not listed read as zero and ignore writes.
    * - 0x00
      - ID
      - RO
-     - 0x5243_0001
-     - "RC", version 1
+     - 0x5243_0002
+     - "RC", version 2 (New in 1.1: 0x5243_0001 in release 1.0.1)
    * - 0x04
      - CTRL
      - RW
@@ -681,10 +686,11 @@ slave. Fields not listed read as zero and ignore writes.
      - write 1 to bit 0 to clear ERR_INFO
    * - 0x38
      - ERR_COUNT
-     - RO
+     - RW
      - 0x0000_0000
      - [15:0] recovered events, [31:16] uncorrectable events, each
-       saturating
+       saturating; a write of any value clears both halves (New in 1.1:
+       read-only in release 1.0.1)
    * - 0x40
      - MBIST_STATUS
      - RO
@@ -775,6 +781,16 @@ group and not the record within it. An event in the same cycle as a write to
 ERR_CLEAR is captured after the clear. ERR_COUNT counts every event, in the
 half given by its class, and stops at 0xFFFF.
 
+New in 1.1: a write of any value to ERR_COUNT clears both halves and gets
+OKAY, where release 1.0.1 answered it with ERROR. ERR_CLEAR does not touch
+ERR_COUNT, whatever value is written to it, and the ERR_COUNT write does not
+touch ERR_INFO. The clear acts in one clk cycle inside the register crossing.
+An event in that cycle is counted after the clear, so its half reads 1 and the
+other half 0. This holds also for a half that had saturated at 0xFFFF, and a
+saturated half counts again from 0 after a clear. The clear's cycle is not
+visible at the pins, so for an event reported on ``ras_`` while the write
+crosses, whether it is counted before or after the clear is free.
+
 AHB-Lite slave
 --------------
 
@@ -803,7 +819,8 @@ These transfers get the two-cycle ERROR response and change nothing:
 - a word address that is not aligned (``ahb_haddr[1:0]`` not zero);
 - a write to a read-only register.
 
-A read of ERR_CLEAR returns zero with OKAY.
+A read of ERR_CLEAR returns zero with OKAY. A write to ERR_COUNT gets OKAY
+(New in 1.1).
 
 RAS output
 ----------
@@ -944,7 +961,8 @@ transfer while the logic behind it is in reset.
      - a transfer is taken and waits with ``ahb_hreadyout`` low until the clk
        domain is out of reset, then it is performed on the reset values
      - the slave and its side of the crossing are reset, the clk side returns
-       to idle by itself
+       to idle by itself; a write in its data phase may be performed twice
+       (for ERR_COUNT, New in 1.1, a second clear)
    * - MBIST
      - controllers reset, done and fail low
      - unchanged
@@ -956,7 +974,10 @@ whose data phase is under way when the hclk reset begins is also performed
 after the reset ends, and it may then take effect twice if it had already
 reached the registers. Reads change nothing and every write sets fields to a
 value, so this repeat is seen only as an ERR_CLEAR that also clears an event
-captured in between.
+captured in between. New in 1.1: a repeated write to ERR_COUNT clears the
+count a second time, so events counted between the two clears are lost. After
+such a reset ERR_COUNT reads either the events since the first clear or the
+events since the second, and both outcomes are allowed.
 
 After a clk reset the pairs stay disabled until you enable them, and after an
 hclk reset a read returns the configuration in force. An access in the first
@@ -1005,6 +1026,17 @@ Where requests meet
      - ignored, OKAY response
    * - write to ERR_CLEAR with an event in the same cycle
      - the event is captured after the clear
+   * - write to ERR_COUNT with an event in the clear's clk cycle (New in 1.1)
+     - the event is counted after the clear, its half reads 1, also when
+       that half was saturated
+   * - write to ERR_COUNT and an event on ``ras_`` while the write crosses
+       (New in 1.1)
+     - counted before or after the clear, which is free
+   * - write to ERR_CLEAR with any value, and ERR_COUNT (New in 1.1)
+     - ERR_COUNT is kept
+   * - hclk reset in the data phase of a write to ERR_COUNT (New in 1.1)
+     - the clear may be performed twice, and events counted in between are
+       lost
    * - lead change
      - only while the pair's enable bit stays 0, and the pair then starts
        at sequence 0
