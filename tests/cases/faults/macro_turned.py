@@ -5,7 +5,7 @@ import re
 import sys
 from pathlib import Path
 
-PLACED_DEF = Path("build/flow/4_place.def")
+PLACED_DEF = Path(sys.argv[1] if len(sys.argv) > 1 else "build/flow/4_place.def")
 MACRO = "u_slack_ab.g_lane[0].u_sram_hi.u_macro"
 
 

@@ -1,15 +1,14 @@
 #!/usr/bin/env python3
-# Fault: slow timing model whose clock-to-output arcs lack the derate
-#
-# Divides every maximum clock-to-output arc of the slow model (an output's rising_edge timing group without
-# sdf_cond) by the late derate of 1.05, as the model writer gave those arcs before flow/view_model_derate.py.
-# The read-back's comparison of the model with the netlist must then fail.
+# Fault: underated slow model
 
 import re
 import sys
 from pathlib import Path
 
-MODEL = Path("build/views/vidalia_rcu_slow.lib")
+VIEWS = Path(sys.argv[1] if len(sys.argv) > 1 else "build/views")
+MODEL = VIEWS / "vidalia_rcu_slow.lib"
+# Undo the late derate on the maximum clock-to-output arcs, as the model writer gave them before
+# flow/view_model_derate.py. The read-back's comparison of the model with the netlist must then fail.
 LATE = 1.05
 
 

@@ -5,7 +5,8 @@ import re
 import sys
 from pathlib import Path
 
-FINAL_DEF = Path("build/flow/6_final.def")
+FLOW = Path(sys.argv[1] if len(sys.argv) > 1 else "build/flow")
+FINAL_DEF = FLOW / "6_final.def"
 PORT = "a_ret_rec[5]"
 
 

@@ -5,7 +5,8 @@ import re
 import sys
 from pathlib import Path
 
-NETLIST = Path("build/flow/6_final.v")
+FLOW = Path(sys.argv[1] if len(sys.argv) > 1 else "build/flow")
+NETLIST = FLOW / "6_final.v"
 
 
 def main():

@@ -5,8 +5,9 @@ import re
 import sys
 from pathlib import Path
 
-NETLIST = Path("build/flow/6_final.v")
-CHAINS = Path("build/flow/scan_chains.txt")
+FLOW = Path(sys.argv[1] if len(sys.argv) > 1 else "build/flow")
+NETLIST = FLOW / "6_final.v"
+CHAINS = FLOW / "scan_chains.txt"
 CHAIN = 3
 POSITION = 500
 

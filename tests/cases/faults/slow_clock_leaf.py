@@ -5,7 +5,8 @@ import re
 import sys
 from pathlib import Path
 
-FINAL_DEF = Path("build/flow/6_final.def")
+FLOW = Path(sys.argv[1] if len(sys.argv) > 1 else "build/flow")
+FINAL_DEF = FLOW / "6_final.def"
 # A hold buffer has the pins of a buffer (A, Y) and a far weaker drive
 SLOW_MASTER = "HB1xp67_ASAP7_75t_R"
 
