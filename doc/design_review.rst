@@ -286,6 +286,88 @@ the specification, with the figures of run 01 and run 12.
        run with its fault in lanes 0 to 3 and the netlist runs will judge
        the fix.
 
+Release 1.1 review
+------------------
+
+The plan's section "Release 1.1 ECO" was reviewed against the requirements,
+the landed interface and RTL (``rcu_regs``, ``rcu_ras``, ``rcu_ahb``) and the
+sign-off command's text on frozen designs and ECOs. Five faults were found,
+and the plan carries their fixes. The release run of release 1.1 (run record
+"Release 1.1, run 20") judges every row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The ECO stitches the new register at the end of a 1,111-flop chain,
+       but only the place stage writes the chain list, so the scan shift
+       check and the chain file view still read 1,111 flops and the flop
+       that now drives the scan output is in no list. Every scan flop
+       inverts, so the chain's polarity changes too, and release 1.0.1
+       patterns unload it one bit late.
+     - medium
+     - The ECO writes its own chain list by tracing every chain in its
+       database, and the scan shift check, the chain file view and the scan
+       fault read it. The integration notes name the chain (13), its new
+       length (1,112) and polarity (non-inverting).
+     - own scan shift through all 24 chains of the ECO netlist, the chain
+       file read back against it (``make readback``, scan), release fault
+       scan_chain_cut on the ECO build
+   * - E2
+     - Copying the whole cones of the two read-data bits and the two count
+       halves brings in the read multiplexer and both incrementers, about
+       200 to 260 cells and 70 long nets from the centre to the south band,
+       against 15.9 ps of setup and 7.1 ps of hold margin, and a bound set
+       from a 40 to 80 gate estimate fails.
+     - medium
+     - The smallest patch: a gate at each changed register's D pin, the new
+       register with its decode and buffers, the ID's two read bits; about
+       50 cells added, under 10 removed and about 90 nets with changed pins.
+       equiv proves it against the resynthesized patched RTL.
+     - sign-off frozen (cells_added, cells_removed, nets_rerouted) against
+       the goals, equiv and rtl, own ``make eco-equiv``
+   * - E3
+     - The plan left the ECO's bounds to figures derived later, so the
+       change could pass against bounds fitted to its own result. A second
+       locked limits file is not needed: a configuration of another name
+       that includes the locked limits passes the lock check.
+     - medium
+     - The plan sets the bounds before the ECO runs: cells_moved 0,
+       cells_resized 0, cells_added at most 75, cells_removed at most 10,
+       nets_rerouted at most 1,000. A miss stays listed with its figure and
+       cause.
+     - goals of ``signoff/vidalia_rcu_eco.toml`` in its whole sign-off
+   * - E4
+     - A clear on a new bit 1 of ERR_CLEAR breaks release 1.0.1 software,
+       which may clear ERR_INFO by writing 0xFFFF_FFFF: on release 1.1 that
+       write would also clear ERR_COUNT, and an error rate computed from it
+       would count only events since the last ERR_INFO clear.
+     - medium
+     - The clear is a write of any value to ERR_COUNT (0x38), which got
+       ERROR in release 1.0.1, so no working software writes it. ERR_CLEAR
+       is unchanged.
+     - ahb run: ERR_CLEAR written with 0xFFFF_FFFF keeps ERR_COUNT, then a
+       write to ERR_COUNT clears it with OKAY
+   * - E5
+     - Written as ``low <= count_up``, the clear leaves a half at 0xFFFF
+       with ``count_up`` low because of the saturation term, so an event in
+       the clear's cycle reads 0 where the plan says 1. The testbench cannot
+       see that cycle, which lies inside the AHB crossing.
+     - low
+     - In the clear's cycle the low byte takes the half's raw event without
+       the saturation term. An assertion in ``rcu_ras`` checks the rule in
+       every simulation, and at the pins the order of a clear and an event
+       that crosses with it is free.
+     - limits run: a half saturated through the pins (65,535 events),
+       cleared and counting again from 0, with the assertion active in
+       every RTL run of the bench
+
 Protocol models
 ---------------
 

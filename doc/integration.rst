@@ -10,11 +10,52 @@ ports and protocol are specified in "Vidalia-RCU interface" and its design in
 drop, scan chains and MBIST) are in the README, section "Targets and measured
 results".
 
+Changes in release 1.1
+----------------------
+
+Release 1.1 is release 1.0.1 with a functional ECO on its routed layout. Two
+registers change, and one scan chain grows by one flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - item
+     - release 1.0.1
+     - release 1.1
+   * - ID (0x00)
+     - 0x5243_0001
+     - 0x5243_0002
+   * - write to ERR_COUNT (0x38)
+     - ERROR response, no effect
+     - OKAY, clears both halves ("Vidalia-RCU interface", section Errors)
+   * - scan chain 13
+     - 1,111 flops, inverting
+     - 1,112 flops, non-inverting; the new register
+       ``u_regs.count_clear$_SDFF_PP0_`` is its last flop, next to
+       ``tst_so[13]``
+   * - other chains
+     - 1,111 to 1,112 flops
+     - unchanged
+   * - cells
+     - 
+     - 54 added, none moved, resized or removed
+
+Ports, pin shapes and orders, outline, macro placement, clocks, modes, MBIST
+and the timing budgets are those of release 1.0.1. Scan patterns made for
+release 1.0.1 do not fit release 1.1: chain 13 is one flop longer and has
+changed polarity, so you must generate them again from the new chain
+definition file. Every view of release 1.1 is written from the ECO's layout,
+so take all of them together: GDS, abstract, netlist, both parasitics, both
+timing models, the three constraint files, the chain file and the collar file.
+The pin order files are unchanged.
+
 Views
 -----
 
-``make views`` writes the hand-off views of the final layout into
-``build/views``. Each file is also a make target of its own, for example
+``make views`` writes the hand-off views of release 1.0.1's final layout into
+``build/views``, and ``make eco-views`` those of release 1.1 into
+``build/eco/views``. Each file is also a make target of its own, for example
 ``make build/views/vidalia_rcu_fast.lib``. The views of release 1.0.1 come from
 its release run, run 18, and ``make signoff`` read every one of them back in
 fresh tool sessions afterwards (`Read-back`_; run record "Release 1.0.1, run
@@ -480,7 +521,8 @@ Scan
 ----
 
 The netlist ``vidalia_rcu.v`` holds 24 scan chains, each from ``tst_si[k]`` to
-``tst_so[k]``, of 1,111 to 1,112 flops in run 17. The RTL ties ``tst_so`` low.
+``tst_so[k]``, of 1,111 to 1,112 flops. In release 1.1 chains 0 to 10 and 13
+have 1,112 flops and the others 1,111. The RTL ties ``tst_so`` low.
 Simulate scan and generate patterns on the netlist with the chain definition
 file.
 
