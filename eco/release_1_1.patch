@@ -329,7 +329,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +       pair stopped); last, at rest, the recovered half of ERR_COUNT
 +       saturated by trailing log writes (3 events past 0xFFFF), then
 +       ERR_COUNT written with 0xFFFF_FFFF while the events go on (both
-+       halves cleared, ERR_INFO kept), then 5 more events
++       halves cleared, ERR_INFO kept), then 300 more events, past 0x00FF
       - R6, R8, case 2, case 5
     * - resets
       - writes and reads of REGION 2 addressed during ``hrst_n`` and in the
@@ -471,7 +471,7 @@ diff -ruN a/tb/rcu_tb_pkg.sv b/tb/rcu_tb_pkg.sv
 diff -ruN a/tb/rcu_tb_runs.svh b/tb/rcu_tb_runs.svh
 --- a/tb/rcu_tb_runs.svh
 +++ b/tb/rcu_tb_runs.svh
-@@ -419,6 +419,40 @@
+@@ -419,6 +419,41 @@
    write_ctrl(4'b1111, 4'b1010);
    wait_verified(3, 600);
    quiesce(4'hF);
@@ -505,14 +505,15 @@ diff -ruN a/tb/rcu_tb_runs.svh b/tb/rcu_tb_runs.svh
 +  env.info($sformatf("ERR_COUNT %h after the clear", env.model.count_word(env.model.counts[0])));
 +  reg_check(REG_ERR_INFO);
 +
-+  // count again from the cleared value
-+  flood_start(5);
++  // count again from the cleared value, past the low byte
++  // Crossing 0x00FF shows a full flag that the clear left set.
++  flood_start(300);
 +  flood_wait();
 +  reg_check(REG_ERR_COUNT);
  endtask
  
  // Writes and reads of REGION 2 addressed during a reset and just after it
-@@ -469,6 +503,7 @@
+@@ -469,6 +504,7 @@
    int id;
    int id_other;
    longint mark;
@@ -520,7 +521,7 @@ diff -ruN a/tb/rcu_tb_runs.svh b/tb/rcu_tb_runs.svh
    case_address_in_reset(0);
    case_address_in_reset(1);
    start_all(4'b0110, 5, 2);
-@@ -533,6 +568,29 @@
+@@ -533,6 +569,29 @@
    wait_ahb(id);
    cycles(100);
  
@@ -550,7 +551,7 @@ diff -ruN a/tb/rcu_tb_runs.svh b/tb/rcu_tb_runs.svh
    // clk reset during a recovery
    env.add_fault(1, 1, trail_of(1).next_count[1] + 20, FAULT_DATA);
    mark_cycle = env.cycle;
-@@ -675,6 +733,24 @@
+@@ -675,6 +734,24 @@
    recover(2, 1, FAULT_DATA);
    reg_check(REG_ERR_INFO);
  
