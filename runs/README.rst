@@ -192,3 +192,13 @@ area with the macros (16,479 um2).
      - 0
      - 18,557 (sign-off cell area)
      - 12c65af
+   * - 19
+     - release 1.1 ECO, run 19, ``eco/eco.tcl`` on the frozen release 1.0.1 database (54 cells added, none moved, resized or removed), sign-off groups with ``--record``
+     - ECO, GDS, views, sign-off by groups, read-back
+     - +9.4 (flow); +16.7 (sign-off)
+     - 0
+     - +7.2 (flow); +7.1 (sign-off)
+     - 0
+     - 0
+     - 18,562 (sign-off cell area)
+     - 12c65af and eco/release_1_1.patch
