@@ -8,66 +8,69 @@ registers in a checkpoint and the prior word of every drained leading store in
 an undo log, and on a mismatch rolls memory back and restores both cores to the
 last verified point. It is one flat ASAP7 block at 1.4 GHz (`clk`, 714 ps) with
 a 500 MHz AHB-Lite slave (`hclk`), 28 SRAM macros and, at `LANES` = 4, about
-90,000 cells after synthesis (89,959 in the sign-off size check of run 18).
+90,000 cells after synthesis (89,973 in the sign-off size check of run 20).
 
 ![Placed and routed layout](doc/layout.png)
 
-The picture is the final layout of run 17, drawn by `flow/picture.tcl` and
-reduced by `make doc/layout.png`; run 18, the release run of release 1.0.1,
-rebuilt the same layout (section "Release 1.0.1").
+The picture is the final layout of release 1.1 from run 19, drawn by
+`flow/picture.tcl` and reduced by `make doc/layout.png`. Release 1.1 is
+release 1.0.1's layout with 54 cells added by a functional ECO (section
+"Release 1.1").
 
 The specification is in [doc/plan.rst](doc/plan.rst) (design, budgets,
-floorplan) and [doc/interface.rst](doc/interface.rst) (ports, registers,
-protocol). [doc/design_review.rst](doc/design_review.rst) keeps the plan's
-review, and [doc/protocol_models.rst](doc/protocol_models.rst) the protocol
-models.
+floorplan, the release 1.1 ECO) and [doc/interface.rst](doc/interface.rst)
+(ports, registers, protocol). [doc/design_review.rst](doc/design_review.rst)
+keeps the plan's reviews, and [doc/protocol_models.rst](doc/protocol_models.rst)
+the protocol models.
 
-**Status: signed off, release 1.0.1.** The release run (run 18) built every
-stage, the GDS and the hand-off views from a fresh clone of commit a302ce7
-with an empty build folder, and `make signoff` ended on 2026-12-23 with
-SIGNOFF PASS under the release bars (`signoff run signoff/vidalia_rcu.toml
---release -j 8`, 30 checks passed, 8 release faults caught, record within 2%
-of `runs/signoff.csv`), every own check passing and the read-back of the views
-passing all five reads. The run record is "Release 1.0.1, run 18".
-`signoff/pending` is empty. The die and core are the frozen outline of the
-RTL freeze at commit 12c65af: die 178.416 x 267.840 um (47,787 um2), core
-174.096 x 261.360 um at 0.6201 starting utilization.
+**Status: release 1.1 is not yet signed off; its release run is under way.**
+Run 19 built release 1.0.1's database with its checksums, applied the ECO and
+passed every group of the sign-off command on the ECO configuration
+(`signoff/vidalia_rcu_eco.toml`) run one or a few at a time with `--record`,
+except goals, which needs every group's figures at once (its five bounds of
+the change passed beside the frozen check). The release faults were caught 9
+of 9 from a scratch copy of the configuration without the release flag, and
+every own check and the read-back passed. The release run of release 1.1,
+`make signoff` from a fresh clone of commit 66d2b73 (run 20), started on
+2026-12-23 at 06:59. `signoff/pending` is empty.
 
 ## Targets and measured results
 
-All figures are from run 18 (commit a302ce7, the release run's folder
-`build/signoff/whole`, its own checks and its read-back `build/readback`);
-run 17 (release 1.0) gave the same sign-off and own-check figures. "Own" marks a script of the
-project (scripts/README.rst). Runs are in [runs/](runs/README.rst).
+All figures are from run 19 (the ECO layout of commit 4841bd6's script, the
+sign-off groups in `build/eco/signoff/{layout,function2,decks,sdc}`, the own
+checks on the layout group's parasitics and the read-back against its
+reports). "Own" marks a script of the project
+(scripts/README.rst). Runs are in [runs/](runs/README.rst).
 
 | target (specification) | measured | source | state |
 |---|---|---|---|
-| clk 714 ps, setup at SS, all modes | worst +15.9 ps (`b_ret_rec[83]` to `u_ingest_b.parity_error_q[0]`); hclk-to-clk bound +94.4 ps | sign-off slack 54 of 54 | met |
+| clk 714 ps, setup at SS, all modes | worst +16.7 ps (`b_ret_rec[83]` to `u_ingest_b.parity_error_q[0]`); hclk-to-clk bound +78.4 ps | sign-off slack 54 of 54 | met |
 | hold at FF, all modes | worst +7.1 ps | sign-off slack | met |
-| uncertainties, 5% OCV, port budgets, constraints, exceptions | sdc 30 of 30, constrained 26 of 26, exceptions 3 of 3, clocks 24 of 24 (clock-pin slew at TT 50.3 ps, port registers within 13.9 ps of the mean) | sign-off | met |
-| insertion delay at most 380 ps, skew at most 60 ps | 297.4 ps and 47.1 ps at SS, 195.7 ps and 31.9 ps at FF | own `make clock-tree` on the run's parasitics | met |
+| uncertainties, 5% OCV, port budgets, constraints, exceptions | sdc 30 of 30, constrained 26 of 26, exceptions 3 of 3 (17 exceptions over 5,226 endpoints), clocks 24 of 24 | sign-off | met |
+| insertion delay at most 380 ps, skew at most 60 ps | 297.4 ps and 47.1 ps at SS, 195.7 ps and 31.9 ps at FF | own `make eco-checks` on the run's parasitics | met |
 | slew, capacitance, port buffers | 0 pins over | sign-off electrical 19 of 19 | met |
-| SLVT at most 28% of cells | 7.94% of 118,252 cells | own | met |
-| outline 1.5:1 at 62%, frozen die of at most 47,787 um2 | 0.6201, aspect 1.5012, die 47,787 um2 | own floorplan check; sign-off goals 5 of 5 | met |
-| pins on M4 to M7 in the agreed order, signals up to M7, pin channels | 3,393 pins in order; 0 nets above M7; channels 0.579 to 0.592 | own pins and floorplan checks | met |
+| SLVT at most 28% of cells | 7.94% of 118,306 cells | own | met |
+| outline 1.5:1 at 62%, frozen die of at most 47,787 um2 | 0.6201, aspect 1.5012, die 47,787 um2 | own floorplan check; sign-off goals | met |
+| pins on M4 to M7 in the agreed order, signals up to M7, pin channels | 3,393 pins in order; 0 nets above M7; channels 0.601 to 0.632 | own pins and floorplan checks | met |
 | static IR drop at most 3% per rail | 2.35% VDD, 2.37% VSS with every macro at or above its specified power | sign-off ir | met |
 | routing, DRC, LVS | router 0 violations; routing 6 of 6, drc 3 of 3, lvs 7 of 7 | sign-off | met |
 | collars: one gate on inputs, none on read data | 28 of 28 macros | own | met |
-| 24 scan chains within 5%, shift simulation | 1,111 to 1,112 flops; all 24 chains shift on the final netlist | own | met |
-| no control output unknown after reset | 27 of 27 outputs | own four-state simulation | met |
+| 24 scan chains within 5%, shift simulation | 1,111 to 1,112 flops (chain 13 now 1,112); all 24 chains shift on the ECO netlist | own | met |
+| no control output unknown after reset | 27 of 27 outputs | own four-state simulation of the patched RTL | met |
 | MBIST of 28 macros under 50,000 cycles | 5,133 cycles | bench, gatesim 24 of 24 | met |
 | 4 records verified a cycle | 4.000 | `bench_verify_rate` | met |
 | 4 checkpoint writes a cycle | 4.000 | `bench_checkpoint_rate` | met |
 | verdict within 6 cycles | 6 | `bench_verdict_latency` | met |
-| about 85,000 cells after synthesis | 89,959 (size check: 89,805 without buffers and ties) | sign-off size | met |
-| equivalence, final netlist to RTL | equiv 6 of 6, rtl 7 of 7; own `make equiv` PASS in 25 s | sign-off and own | met |
+| about 85,000 cells after synthesis | 89,973 (size check: 89,751 without buffers and ties) | sign-off size | met |
+| ECO changes no start cell, at most 75 cells added and 10 removed, at most 1,000 nets rerouted | 0 moved, 0 resized, 54 added, 0 removed, 113 nets rerouted; ports, pins, pin order, outline, placement and clock tree kept (the new register excepted) | sign-off frozen 7 of 7 and goals | met |
+| equivalence, ECO netlist to the resynthesized patched RTL | equiv 6 of 6, rtl 7 of 7; own `make eco-equiv` PASS in 24 s | sign-off and own | met |
 | clock-domain crossings | 10 of 10 | sign-off crossings | met |
-| coverage 90% of lines and branches | 99.29% and 98.72% | sign-off coverage | met |
+| coverage 90% of lines and branches | 99.48% and 98.94% | sign-off coverage | met |
 | mutants 26 of 30 and 14 of 20 | 29 of 30, 18 of 20 | sign-off mutants | met |
-| each own check fails on a bad input | 8 of 8 release faults caught | sign-off faults | met |
-| written SDCs give the sign-off's worst setup and hold, every mode, SS and FF, within 2% (14.3 ps) | within 3.6 ps (func and mbist setup at SS: +12.4 against +15.9 ps) | own `make readback`, timing | met |
-| timing models agree with the netlist per port group within 2% of the period | within 9.3 ps (RAS clock-to-output at SS); 36 of 36 rows | own `make readback`, liberty | met |
-| abstract pins, chain file, GDS read back | 3,393 pins in order; 24 chain lengths equal the simulation's; top cell, die and 28 SRAM instances | own `make readback` | met |
+| each own check and the release 1.1 bench fail on a bad input | 9 of 9 release faults caught | sign-off faults, from a scratch copy of the configuration without the release flag | met |
+| written SDCs give the sign-off's worst setup and hold, every mode, SS and FF, within 2% (14.3 ps) | within 9.3 ps (hclk-to-clk setup at SS: +69.1 against +78.4 ps; func setup +12.4 against +16.7 ps) | own `make eco-readback`, timing | met |
+| timing models agree with the netlist per port group within 2% of the period | within 9.4 ps (RAS clock-to-output at SS); every group row | own `make eco-readback`, liberty | met |
+| abstract pins, chain file, GDS read back | 3,393 pins in order; 24 chain lengths equal the simulation's; top cell, die and 28 SRAM instances | own `make eco-readback` | met |
 
 The sign-off size check compares the synthesized count with the
 specification's `cells` setting of 170,000, twice the planned 85,000, and
@@ -76,58 +79,82 @@ allows 1.5 times that setting ("Vidalia-RCU plan", section Area).
 ### Open items
 
 - Mutant survivors 31, 94 and 95 are argued equivalent at the ports in
-  tb/README.rst.
+  tb/README.rst; the release 1.1 bench leaves the same three.
+- The testbench cannot see the clk cycle in which the count clear acts, which
+  lies inside the register crossing. Only the assertion `a_count_clear` in
+  `rcu_ras` checks that an event of that cycle counts 1, and mutants run
+  without assertions, so a mutant of that term would survive if drawn (none
+  was). The model accepts either order for events from the write's data phase
+  to its response, a little wider than the crossing, and infers a repeated
+  clear after an hclk reset from the count rather than observing it.
+- The bench saturates the recovered half only; the uncorrectable half's clear
+  is checked through one class 5 event, which exists only below eight lanes.
+  The bench keeps at most three unreported events per core in its flood of
+  log writes, which rests on the RAS queue depth of four in the RTL; the
+  specification does not state that depth.
+- The proof of the ECO's netlist against release 1.0.1's RTL, kept as a check
+  that the proof can fail, ends without a proof (the checker's exit 2), not
+  with a counterexample.
 - The timing models agree with the netlist per port group, not at every
-  port: at single ports the slow model's clock-to-output lies up to 14.8 ps
-  under the netlist's (`b_rst_data[80]`, run 18), just over 2% of the period.
-  The integration notes say so.
+  port: at single ports the slow model's clock-to-output lay up to 14.8 ps
+  under the netlist's in release 1.0.1 (`b_rst_data[80]`, run 18), just over
+  2% of the period. The integration notes say so.
 - The written SDCs choose one reference pin a clock for both corners, while
-  the sign-off chooses one a corner on its own extraction; the remaining gap
-  is 3.6 ps (run 18).
+  the sign-off chooses one a corner on its own extraction. The read-back's
+  largest gap to the sign-off is 9.3 ps on the hclk-to-clk bound and 4.3 ps
+  on func setup at SS (run 19), against 3.6 ps in release 1.0.1.
+- `flow/view_model_derate.py` and `flow/pins/order.tcl` of the frozen flow
+  had their opening comments moved beside their steps after release 1.0.1;
+  no code or output changed, and the frozen build's checksums are unchanged.
+
+## Release 1.1
+
+Release 1.1 is commit 66d2b73, whose release run is run 20. It adds a clear
+of ERR_COUNT as a functional ECO on release 1.0.1's routed layout
+("Vidalia-RCU plan", section "Release 1.1 ECO"). For the integrator:
+
+- ID reads 0x5243_0002. A write of any value to ERR_COUNT (0x38) clears both
+  halves and gets OKAY, where release 1.0.1 answered ERROR. ERR_CLEAR is
+  unchanged ("Vidalia-RCU interface", section Errors).
+- Scan chain 13 ends on the new register `u_regs.count_clear$_SDFF_PP0_` and
+  holds 1,112 flops, non-inverting, where it held 1,111, inverting. Scan
+  patterns made for release 1.0.1 do not fit: make them again from the new
+  chain file.
+- Ports, pin shapes and orders, outline, macro placement, clocks, modes,
+  MBIST and the timing budgets are release 1.0.1's; the sign-off's frozen
+  check found no change to them, and no start cell moved, was resized or
+  removed.
+
+`make signoff` rebuilds release 1.0.1's database, checks that its final DEF
+and netlist keep their checksums (f65c4076 and 0b106e90), applies the ECO,
+builds the views of release 1.1 into `build/eco/views/`, signs them off with
+`signoff/vidalia_rcu_eco.toml` under the release bars, and runs the own
+checks and the read-back on the ECO's layout. Every view changed except the
+pin orders and the collar records:
+
+| view | file | release 1.1 |
+|---|---|---|
+| layout, SRAM macros as named empty cells | `vidalia_rcu.gds` | changed (54 cells, 113 nets) |
+| abstract | `vidalia_rcu.lef` | changed (obstructions over the new cells) |
+| timing models at SS and FF, derate on every arc | `vidalia_rcu_slow.lib`, `vidalia_rcu_fast.lib` | changed |
+| scan-inserted netlist | `vidalia_rcu.v` | changed |
+| parasitics at SS and FF | `vidalia_rcu_slow.spef`, `vidalia_rcu_fast.spef` | changed |
+| constraints of each mode, standing alone | `vidalia_rcu_func.sdc`, `vidalia_rcu_shift.sdc`, `vidalia_rcu_mbist.sdc` | changed (hclk budgets count from `u_ahb.ahb_hrdata[19]$_DFFE_PP_/CLK`, the hclk register nearest the mean latency on the new parasitics) |
+| pin orders | `pins/west.txt`, `pins/east.txt`, `pins/south.txt` | same |
+| scan chain definitions | `vidalia_rcu.scan_chains` | changed (chain 13) |
+| collar definitions | `vidalia_rcu.collars` | same records (the header names the ECO database) |
+
+"Vidalia-RCU integration notes" describes each view and the file formats.
 
 ## Release 1.0.1
 
-Release 1.0.1 is commit a302ce7, signed off by run 18. Later commits change
-only documents, the read-back's summary when a read ends before its sessions
-(commit 57695c7) and add `scripts/same_layout.py`. The release changes no RTL
-and no layout: run 18 rebuilt the final DEF and netlist byte for byte equal to
-release 1.0's (md5 f65c4076 and 0b106e90), and its GDS has the same cells,
-instances and shapes as release 1.0's (`scripts/same_layout.py`). For the
-integrator:
-
-- The timing models carry the block's derate on every arc: late (1.05) on
-  maximum arcs and early (0.95) on minimum arcs, the macros' 10% on paths
-  through them. Release 1.0's clock-to-output and clock tree arcs had no
-  derate, and its slow model promised 29 to 33 ps more clock-to-output margin
-  than the netlist. Do not derate the block's cell again at the top, and
-  apply your own clock uncertainty: no arc holds any ("Vidalia-RCU
-  integration notes", section "Timing models and OCV").
-- The written SDCs choose the reference pins of the port budgets on the
-  final layout's parasitics. With the view SPEF, func setup at SS is now
-  +12.4 ps against the sign-off's +15.9 ps (release 1.0: +5.2 ps).
-- `make readback`, which `make signoff` runs after the sign-off, reads every
-  view back in fresh tool sessions and fails on a view that disagrees with
-  the sign-off, the netlist or the pin orders.
-
-Changed views are the two timing models and the three constraint files; the
-others are byte for byte release 1.0's. From a clean checkout, `make signoff`
-rebuilds everything below, signs it off and reads the views back, and
-`make views` builds the hand-off views alone into `build/views/`:
-
-| view | file | release 1.0.1 |
-|---|---|---|
-| layout, SRAM macros as named empty cells | `vidalia_rcu.gds` | same geometry |
-| abstract | `vidalia_rcu.lef` | same |
-| timing models at SS and FF, one corner a session, derate on every arc | `vidalia_rcu_slow.lib`, `vidalia_rcu_fast.lib` | changed |
-| scan-inserted netlist | `vidalia_rcu.v` | same |
-| parasitics at SS and FF | `vidalia_rcu_slow.spef`, `vidalia_rcu_fast.spef` | same |
-| constraints of each mode, standing alone | `vidalia_rcu_func.sdc`, `vidalia_rcu_shift.sdc`, `vidalia_rcu_mbist.sdc` | changed (reference pins, driving cells without a library name) |
-| pin orders | `pins/west.txt`, `pins/east.txt`, `pins/south.txt` | same |
-| scan chain definitions | `vidalia_rcu.scan_chains` | same |
-| collar definitions | `vidalia_rcu.collars` | same |
-
-"Vidalia-RCU integration notes" describes each view and the file formats.
-Release 1.0 was commit f680249, signed off by run 17.
+Release 1.0.1 is commit a302ce7, signed off by run 18 ("Release 1.0.1, run
+18"); release 1.0 was commit f680249, signed off by run 17. The frozen
+design's RTL, constraints, flow and synthesis script are unchanged since, so
+`make gds views` still builds release 1.0.1's layout and views into
+`build/flow/` and `build/views/`, and `make signoff-1.0.1` signs it off with
+`signoff/vidalia_rcu.toml` under the release bars, with the own checks and the
+read-back, as run 18 did.
 
 ## Building
 
@@ -139,7 +166,14 @@ It runs the sign-off command's lock, design, bench, mutant and coverage
 checks, the flow at full size through detailed routing (`CI_STAGE`, default
 `route`), the early constraint check on the placed design, the floorplan and
 scan check, the scan shift simulation through all 24 chains of the routed
-netlist and the equivalence proof of the routed netlist against the RTL.
+netlist and the equivalence proof of the routed netlist against the RTL. For
+release 1.1 it then runs the lock, design, bench, mutant and coverage checks
+of the patched copy under `signoff/vidalia_rcu_eco.toml`, each with its own
+output folder, builds the frozen final layout, applies the ECO, proves the
+ECO's netlist equal to the resynthesized patched RTL and simulates scan shift
+through its 24 chains. A local `.ci/run` of commit e9fb35e took 21 minutes
+with two sign-off runs beside it on the machine (run record "Release 1.1
+ECO, run 19"), so CI keeps the ECO layout stage.
 
 | target | what it does |
 |---|---|
@@ -151,8 +185,13 @@ netlist and the equivalence proof of the routed netlist against the RTL.
 | `make bench`, `mutants`, `coverage` | the testbench, mutants and coverage through the sign-off command |
 | `make checks` | the project's own checks (scripts/README.rst) |
 | `make equiv` | equivalence of the final netlist (or `EQUIV_STAGE`) with the RTL |
+| `make eco-src`, `eco-synth` | the release 1.1 patch applied to a copy in `build/eco/src`, and that copy synthesized with the frozen script |
+| `make eco`, `eco-views` | the ECO on the frozen final layout, with its GDS, slack, pictures and views in `build/eco/` |
+| `make eco-equiv`, `eco-checks`, `eco-readback` | the ECO's netlist against the patched RTL, the own checks and the read-back on the ECO |
+| `make eco-bench`, `eco-mutants`, `eco-coverage` | the patched copy's testbench, mutants and coverage |
 | `make model` | the Murphi protocol models, outside CI |
-| `make signoff` | every stage and the views from a clean checkout, then the whole sign-off with the release bars, the own checks and the read-back |
+| `make signoff` | release 1.1 from a clean checkout: release 1.0.1's database with its checksums, the ECO, its views, the whole sign-off of the ECO configuration with the release bars, the own checks and the read-back |
+| `make signoff-1.0.1` | release 1.0.1: every stage and the views, the whole sign-off with the release bars, the own checks and the read-back |
 
 `build/` is a local link to a folder outside the checkout, so CI and release
 runs start empty. Runs are recorded in [runs/](runs/README.rst).
@@ -162,7 +201,8 @@ runs start empty. Runs are recorded in [runs/](runs/README.rst).
 The project needs these installed tools:
 
 - `signoff`, the sign-off command, configured in `signoff/vidalia_rcu.toml`
-  with the specification's locked limits `signoff/vidalia_rcu.limits.toml`;
+  (release 1.0.1) and `signoff/vidalia_rcu_eco.toml` (release 1.1), both with
+  the specification's locked limits `signoff/vidalia_rcu.limits.toml`;
 - the synthesis, place-and-route, simulation and equivalence tools named in
   [tools/README.rst](tools/README.rst), with their versions and the step each
   one runs;
@@ -174,9 +214,10 @@ The project needs these installed tools:
 
 | folder | content |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file; `rtl/macros/` the behavioral models of the three SRAM macros |
+| `rtl/` | SystemVerilog RTL of release 1.0.1, one module per file; `rtl/macros/` the behavioral models of the three SRAM macros |
+| `eco/` | release 1.1: the patch to the RTL, reference model and testbench, the ECO stage and its make rules |
 | `tb/`, `model/` | self-checking testbench and its transaction-level reference model; `model/murphi/` the protocol models |
-| `tests/cases/` | directed scenarios from the protocol models and the plan's second review |
+| `tests/cases/` | directed scenarios from the protocol models and the plan's second review; `faults/` the release faults of the own checks and of the release 1.1 bench |
 | `constraints/` | SDC of the func, shift and mbist modes |
 | `flow/` | the layout flow, one Tcl file per stage, and the pin-order files |
 | `tools/` | everything that names a tool: make include, synthesis script, equivalence driver |
