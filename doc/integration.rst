@@ -56,11 +56,12 @@ Views
 ``make views`` writes the hand-off views of release 1.0.1's final layout into
 ``build/views``, and ``make eco-views`` those of release 1.1 into
 ``build/eco/views``. Each file is also a make target of its own, for example
-``make build/views/vidalia_rcu_fast.lib``. The views of release 1.0.1 come from
-its release run, run 18, and ``make signoff`` read every one of them back in
-fresh tool sessions afterwards (`Read-back`_; run record "Release 1.0.1, run
-18"). Release 1.0.1 has the layout of release 1.0: only the timing models and
-the constraint files changed.
+``make build/views/vidalia_rcu_fast.lib``. The views of release 1.1 come from
+its release run, run 20, and ``make signoff`` read every one of them back in
+fresh tool sessions afterwards (`Read-back`_; run record "Release 1.1, run
+20"). The views of release 1.0.1 come from run 18. Release 1.0.1 has the
+layout of release 1.0: only the timing models and the constraint files
+changed.
 
 .. list-table::
    :header-rows: 1
@@ -309,7 +310,8 @@ one register for each clock. The register is chosen on the final layout's
 parasitics of both corners, as the one whose arrival lies nearest the mean at
 both; the sign-off chooses its own at each corner on its own extraction. Read
 back in run 18, each written SDC with the view SPEF gave the sign-off's worst
-setup and hold in every mode at SS and FF within 3.6 ps. Your clock tree must
+setup and hold in every mode at SS and FF within 3.6 ps, and in run 20
+(release 1.1) within 9.3 ps, the largest gap on the hclk-to-clk bound. Your clock tree must
 bring the cores' port flops to the same arrival, or you take the difference
 from the budgets.
 In run 17 the mean arrival of clk was 271.2 ps at SS and 178.2 ps at FF, and
@@ -376,7 +378,7 @@ clock uncertainty:
 Read back in run 18 against ``vidalia_rcu.v`` timed with each corner's SPEF
 and the written func SDC, every port group's input setup, input hold,
 clock-to-output and minimum clock-to-output in both models agreed within
-9.3 ps (the tolerance is 2% of the period: 14.3 ps on clk groups, 40 ps on
+9.3 ps (9.4 ps for release 1.1 in run 20) (the tolerance is 2% of the period: 14.3 ps on clk groups, 40 ps on
 the AHB-Lite group). Both sides count from the clock's edge at the block's
 pin, after the SDC's driving cell, which stands for your clock buffer. The
 comparison is per group; at single ports the largest difference was 14.8 ps

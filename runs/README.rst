@@ -202,3 +202,13 @@ area with the macros (16,479 um2).
      - 0
      - 18,562 (sign-off cell area)
      - 12c65af and eco/release_1_1.patch
+   * - 20
+     - release 1.1, run 20, ``make signoff`` from a clean clone of 66d2b73 (SIGNOFF PASS of ``vidalia_rcu_eco`` with ``--release``, read-back PASS)
+     - frozen database, ECO, GDS, views, whole sign-off, read-back
+     - +9.4 (flow); +16.7 (sign-off)
+     - 0
+     - +7.2 (flow); +7.1 (sign-off)
+     - 0
+     - 0
+     - 18,562 (sign-off cell area)
+     - 12c65af and eco/release_1_1.patch

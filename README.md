@@ -12,7 +12,7 @@ a 500 MHz AHB-Lite slave (`hclk`), 28 SRAM macros and, at `LANES` = 4, about
 
 ![Placed and routed layout](doc/layout.png)
 
-The picture is the final layout of release 1.1 from run 19, drawn by
+The picture is the final layout of release 1.1 (run 19; run 20 rebuilt it byte for byte), drawn by
 `flow/picture.tcl` and reduced by `make doc/layout.png`. Release 1.1 is
 release 1.0.1's layout with 54 cells added by a functional ECO (section
 "Release 1.1").
@@ -23,23 +23,22 @@ floorplan, the release 1.1 ECO) and [doc/interface.rst](doc/interface.rst)
 keeps the plan's reviews, and [doc/protocol_models.rst](doc/protocol_models.rst)
 the protocol models.
 
-**Status: release 1.1 is not yet signed off; its release run is under way.**
-Run 19 built release 1.0.1's database with its checksums, applied the ECO and
-passed every group of the sign-off command on the ECO configuration
-(`signoff/vidalia_rcu_eco.toml`) run one or a few at a time with `--record`,
-except goals, which needs every group's figures at once (its five bounds of
-the change passed beside the frozen check). The release faults were caught 9
-of 9 from a scratch copy of the configuration without the release flag, and
-every own check and the read-back passed. The release run of release 1.1,
-`make signoff` from a fresh clone of commit 66d2b73 (run 20), started on
-2026-12-23 at 06:59. `signoff/pending` is empty.
+**Status: signed off, release 1.1.** The release run (run 20) rebuilt
+release 1.0.1's database from a fresh clone of commit 66d2b73 with an empty
+build folder, found its final DEF and netlist equal to release 1.0.1's (md5
+f65c4076 and 0b106e90), applied the ECO and built the views, and `make
+signoff` ended on 2026-12-23 with SIGNOFF PASS under the release bars
+(`signoff run signoff/vidalia_rcu_eco.toml --release -j 8`, 31 checks
+passed, 9 release faults caught, record within 2% of `runs/signoff.csv`),
+every own check passing on the ECO's layout and the read-back of its views
+passing all five reads. The run record is "Release 1.1, run 20".
+`signoff/pending` is empty. Release 1.0.1 stays signed off by run 18.
 
 ## Targets and measured results
 
-All figures are from run 19 (the ECO layout of commit 4841bd6's script, the
-sign-off groups in `build/eco/signoff/{layout,function2,decks,sdc}`, the own
-checks on the layout group's parasitics and the read-back against its
-reports). "Own" marks a script of the project
+All figures are from run 20 (commit 66d2b73, the release run's folder
+`build/eco/signoff/whole`, its own checks and its read-back
+`build/eco/readback`); run 19 gave the same figures group by group. "Own" marks a script of the project
 (scripts/README.rst). Runs are in [runs/](runs/README.rst).
 
 | target (specification) | measured | source | state |
@@ -50,7 +49,7 @@ reports). "Own" marks a script of the project
 | insertion delay at most 380 ps, skew at most 60 ps | 297.4 ps and 47.1 ps at SS, 195.7 ps and 31.9 ps at FF | own `make eco-checks` on the run's parasitics | met |
 | slew, capacitance, port buffers | 0 pins over | sign-off electrical 19 of 19 | met |
 | SLVT at most 28% of cells | 7.94% of 118,306 cells | own | met |
-| outline 1.5:1 at 62%, frozen die of at most 47,787 um2 | 0.6201, aspect 1.5012, die 47,787 um2 | own floorplan check; sign-off goals | met |
+| outline 1.5:1 at 62%, frozen die of at most 47,787 um2 | 0.6201, aspect 1.5012, die 47,787 um2 | own floorplan check; sign-off goals 10 of 10 | met |
 | pins on M4 to M7 in the agreed order, signals up to M7, pin channels | 3,393 pins in order; 0 nets above M7; channels 0.601 to 0.632 | own pins and floorplan checks | met |
 | static IR drop at most 3% per rail | 2.35% VDD, 2.37% VSS with every macro at or above its specified power | sign-off ir | met |
 | routing, DRC, LVS | router 0 violations; routing 6 of 6, drc 3 of 3, lvs 7 of 7 | sign-off | met |
@@ -67,8 +66,8 @@ reports). "Own" marks a script of the project
 | clock-domain crossings | 10 of 10 | sign-off crossings | met |
 | coverage 90% of lines and branches | 99.48% and 98.94% | sign-off coverage | met |
 | mutants 26 of 30 and 14 of 20 | 29 of 30, 18 of 20 | sign-off mutants | met |
-| each own check and the release 1.1 bench fail on a bad input | 9 of 9 release faults caught | sign-off faults, from a scratch copy of the configuration without the release flag | met |
-| written SDCs give the sign-off's worst setup and hold, every mode, SS and FF, within 2% (14.3 ps) | within 9.3 ps (hclk-to-clk setup at SS: +69.1 against +78.4 ps; func setup +12.4 against +16.7 ps) | own `make eco-readback`, timing | met |
+| each own check and the release 1.1 bench fail on a bad input | 9 of 9 release faults caught | sign-off faults | met |
+| written SDCs give the sign-off's worst setup and hold, every mode, SS and FF, within 2% (14.3 ps) | within 9.3 ps (hclk-to-clk setup at SS: +69.1 against +78.4 ps; func setup +12.4 against +16.7 ps) | own `make eco-readback`, timing (`runs/20_readback_summary.txt`) | met |
 | timing models agree with the netlist per port group within 2% of the period | within 9.4 ps (RAS clock-to-output at SS); every group row | own `make eco-readback`, liberty | met |
 | abstract pins, chain file, GDS read back | 3,393 pins in order; 24 chain lengths equal the simulation's; top cell, die and 28 SRAM instances | own `make eco-readback` | met |
 
@@ -102,14 +101,14 @@ allows 1.5 times that setting ("Vidalia-RCU plan", section Area).
 - The written SDCs choose one reference pin a clock for both corners, while
   the sign-off chooses one a corner on its own extraction. The read-back's
   largest gap to the sign-off is 9.3 ps on the hclk-to-clk bound and 4.3 ps
-  on func setup at SS (run 19), against 3.6 ps in release 1.0.1.
+  on func setup at SS (run 20), against 3.6 ps in release 1.0.1.
 - `flow/view_model_derate.py` and `flow/pins/order.tcl` of the frozen flow
   had their opening comments moved beside their steps after release 1.0.1;
   no code or output changed, and the frozen build's checksums are unchanged.
 
 ## Release 1.1
 
-Release 1.1 is commit 66d2b73, whose release run is run 20. It adds a clear
+Release 1.1 is commit 66d2b73, signed off by run 20. It adds a clear
 of ERR_COUNT as a functional ECO on release 1.0.1's routed layout
 ("Vidalia-RCU plan", section "Release 1.1 ECO"). For the integrator:
 
@@ -125,7 +124,7 @@ of ERR_COUNT as a functional ECO on release 1.0.1's routed layout
   check found no change to them, and no start cell moved, was resized or
   removed.
 
-`make signoff` rebuilds release 1.0.1's database, checks that its final DEF
+From a clean checkout, `make signoff` rebuilds release 1.0.1's database, checks that its final DEF
 and netlist keep their checksums (f65c4076 and 0b106e90), applies the ECO,
 builds the views of release 1.1 into `build/eco/views/`, signs them off with
 `signoff/vidalia_rcu_eco.toml` under the release bars, and runs the own
