@@ -3,9 +3,10 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size at LANES = 4 is about 85,000 cells. The setting is twice that, because synthesis settings
-# alone move the count by half; the sign-off bars the synthesized count at 1.5 times the setting.
-cells = 170000
+# Planned size at LANES = 4, as the plan sets it after trial synthesis: about 85,000 cells. The requirements'
+# estimate is about 51,000 at four lanes (85,000 at eight, less about 40%). The sign-off bars the synthesized
+# count at 1.5 times the setting.
+cells = 85000
 
 [limits]
 ir_drop_pct = 3
