@@ -5,7 +5,6 @@ SHELL := /bin/bash
 include tools/tools.mk
 include tools/equiv.mk
 include flow/flow.mk
-include eco/eco.mk
 
 SIGNOFF_CONFIG := signoff/vidalia_rcu.toml
 SIGNOFF_OUT    := build/signoff
@@ -95,9 +94,9 @@ readback:
 # Continuous integration: the README's test command
 CI_STAGE ?= route
 
-.PHONY: ci ci-function ci-flow ci-scan-shift ci-equiv ci-eco-function ci-eco-flow
+.PHONY: ci ci-function ci-flow ci-scan-shift ci-equiv
 
-ci: ci-function ci-flow early check-floorplan ci-scan-shift ci-equiv ci-eco-function ci-eco-flow
+ci: ci-function ci-flow early check-floorplan ci-scan-shift ci-equiv
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_function
@@ -113,30 +112,15 @@ ci-scan-shift:
 ci-equiv:
 	$(MAKE) equiv EQUIV_STAGE=6_route
 
-# Release 1.1: rebuild release 1.0.1's database and check its checksums, apply the ECO, build the ECO's GDS and
-# views, then the whole sign-off of the ECO configuration with the release bars, the own checks and the views'
+# Rebuild to GDS and the views, then the whole sign-off with the release bars, the own checks and the views'
 # read-back. The checks and the read-back run whatever the sign-off's verdict, so that one run shows every miss.
+# SIGNOFF_GROUPS runs the command group by group instead, each in a folder of its own, with the timing group's
+# parasitics and reports.
 SIGNOFF_JOBS   ?= 8
 SIGNOFF_FLAGS  ?= --release
-
-.PHONY: signoff-1.0.1
-
-signoff:
-	$(MAKE) eco-frozen
-	$(MAKE) eco-views
-	@status=0; \
-	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF)/whole || status=1; \
-	$(MAKE) eco-checks || status=1; \
-	$(MAKE) eco-readback || status=1; \
-	echo "signoff: release 1.1 sign-off, own checks and read-back $$( [ $$status = 0 ] && echo passed || echo failed )"; \
-	exit $$status
-
-# Release 1.0.1, the frozen design: rebuild to GDS and the views, then the whole sign-off with the release bars,
-# the own checks and the views' read-back. SIGNOFF_GROUPS runs the command group by group instead, each in a
-# folder of its own, with the timing group's parasitics and reports.
 SIGNOFF_GROUPS ?=
 
-signoff-1.0.1:
+signoff:
 	$(MAKE) gds ir final-timing final-picture views
 	@status=0; \
 	if [ -z "$(SIGNOFF_GROUPS)" ]; then \
@@ -156,11 +140,3 @@ signoff-1.0.1:
 # Layout picture of the README, from the final layout's picture
 doc/layout.png: $(FLOW_DIR)/6_final.png
 	convert $< -resize 420x -colors 64 -strip $@
-
-# Release 1.1 in CI: the patched copy's bench, mutants and coverage, then the ECO on the frozen final layout,
-# its scan shift and its proof against the patched RTL
-ci-eco-function: eco-bench eco-mutants eco-coverage
-
-ci-eco-flow: eco-equiv
-	SCAN_WORK=$(ECO_DIR)/scan_shift $(ECO_MAKE) scan-shift
-

@@ -39,9 +39,15 @@ package rcu_model_pkg;
   localparam bit [7:0] REG_MBIST_STATUS = 8'h40;
   localparam bit [7:0] REG_MBIST_FAIL0 = 8'h44;
   localparam bit [7:0] REG_MBIST_FAIL1 = 8'h48;
-  localparam bit [31:0] ID_VALUE = 32'h5243_0001;
+  localparam bit [31:0] ID_VALUE = 32'h5243_0002;
 
   typedef bit [127:0] rec_t;
+
+  // ERR_COUNT halves
+  typedef struct {
+    int recovered;
+    int fatal;
+  } count_t;
   typedef int int_array_t[PAIRS];
 
   // Record fields
@@ -388,9 +394,14 @@ package rcu_model_pkg;
     int err_class;
     int err_pair;
     bit [11:0] err_seq;
-    int recovered_count;
-    int fatal_count;
     bit ras_fatal;
+
+    // ERR_COUNT values that a read may return
+    // An event on ras_ while a write to ERR_COUNT crosses may be counted before
+    // or after the clear, so each such event adds a candidate.
+    count_t counts[$];
+    count_t cleared[$];
+    bit clearing;
 
     // MBIST results
     bit mbist_done;
@@ -430,8 +441,9 @@ package rcu_model_pkg;
       err_class = 0;
       err_pair = 0;
       err_seq = '0;
-      recovered_count = 0;
-      fatal_count = 0;
+      counts = '{'{0, 0}};
+      cleared.delete();
+      clearing = 0;
       ras_fatal = 0;
       mbist_done = 0;
       mbist_fail = 0;
@@ -543,7 +555,7 @@ package rcu_model_pkg;
           end
         end
         REG_ERR_INFO: v = {14'h0, err_seq, 2'(err_pair), 3'(err_class), err_valid};
-        REG_ERR_COUNT: v = {16'(fatal_count), 16'(recovered_count)};
+        REG_ERR_COUNT: v = count_word(counts[0]);
         REG_MBIST_STATUS: v = {29'h0, mbist_running, mbist_fail, mbist_done};
         REG_MBIST_FAIL0: v = mbist_fail_map[31:0];
         REG_MBIST_FAIL1: v = {20'h0, mbist_fail_map[43:32]};
@@ -570,7 +582,7 @@ package rcu_model_pkg;
     endfunction
 
     function bit reg_writable(bit [7:0] offset);
-      return offset == REG_CTRL || offset == REG_ERR_CLEAR ||
+      return offset == REG_CTRL || offset == REG_ERR_CLEAR || offset == REG_ERR_COUNT ||
              (offset >= REG_REGION && offset < REG_REGION + 16);
     endfunction
 
@@ -588,15 +600,84 @@ package rcu_model_pkg;
         err_pair = p;
         err_seq = seq;
       end
-      if (cls <= RAS_PROTOCOL) begin
-        if (recovered_count < 65535)
-          recovered_count++;
-      end
-      else begin
-        if (fatal_count < 65535)
-          fatal_count++;
+      count_event(cls > RAS_PROTOCOL);
+      if (cls > RAS_PROTOCOL)
         ras_fatal = 1;
+    endfunction
+
+    // Count one event in its half, saturating at 0xFFFF
+    function void count_event(bit fatal);
+      if (clearing) begin
+        // a clear in the event's own cycle counts the event after it
+        cleared.push_back('{0, 0});
+        for (int i = 0; i < cleared.size(); i++)
+          cleared[i] = bump(cleared[i], fatal);
       end
+      else
+        for (int i = 0; i < counts.size(); i++)
+          counts[i] = bump(counts[i], fatal);
+    endfunction
+
+    function count_t bump(count_t c, bit fatal);
+      if (fatal && c.fatal < 65535)
+        c.fatal++;
+      else if (!fatal && c.recovered < 65535)
+        c.recovered++;
+      return c;
+    endfunction
+
+    function bit [31:0] count_word(count_t c);
+      return {16'(c.fatal), 16'(c.recovered)};
+    endfunction
+
+    // Write to ERR_COUNT, from its data phase to its response
+    // An hclk reset in the data phase can repeat the clear before the
+    // response, and the last clear sets the count, so the window covers both.
+    function void count_clear_begin();
+      clearing = 1;
+      cleared.delete();
+    endfunction
+
+    function void count_clear_end();
+      if (!clearing)
+        return;
+      cleared.push_back('{0, 0});
+      counts.delete();
+      foreach (cleared[i])
+        if (!count_known(cleared[i]))
+          counts.push_back(cleared[i]);
+      cleared.delete();
+      clearing = 0;
+    endfunction
+
+    function bit count_known(count_t c);
+      foreach (counts[i])
+        if (counts[i].recovered == c.recovered && counts[i].fatal == c.fatal)
+          return 1;
+      return 0;
+    endfunction
+
+    // Check an ERR_COUNT read and keep the candidates it matches
+    function bit take_count(bit [31:0] value, bit [31:0] mask);
+      count_t kept[$];
+      foreach (counts[i])
+        if (((count_word(counts[i]) ^ value) & mask) == 0)
+          kept.push_back(counts[i]);
+      if (kept.size() == 0)
+        return 0;
+      counts = kept;
+      return 1;
+    endfunction
+
+    function string count_text();
+      string s;
+      s = "";
+      foreach (counts[i])
+        if (i < 8)
+          s = {s, i == 0 ? "" : ", ", $sformatf("%h", count_word(counts[i]))};
+      if (counts.size() > 8)
+        s = {s, $sformatf(" or %0d more", counts.size() - 8)};
+      return s;
     endfunction
 
     function void clear_error();

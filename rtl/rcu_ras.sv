@@ -36,6 +36,7 @@ module rcu_ras (
   input  logic [1:0]  mb_ev_pair,
   input  logic [11:0] mb_ev_seq,
   input  logic        err_clear,
+  input  logic        count_clear,
   output logic        ras_valid,
   output logic [2:0]  ras_class,
   output logic [1:0]  ras_pair,
@@ -214,13 +215,24 @@ module rcu_ras (
     logic [7:0] high;
     logic       low_full;
     logic       high_full;
+    logic       event_seen;
     logic       count_up;
 
-    assign count_up = ras_valid && (ras_class[2] == 1'(half)) && !(low_full && high_full);
+    assign event_seen = ras_valid && (ras_class[2] == 1'(half));
+    assign count_up = event_seen && !(low_full && high_full);
 
+    // Clear the count
+    // An event in the clear's cycle counts after the clear, also in a
+    // saturated half, so it bypasses the saturation term.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         low <= 8'd0;
+        high <= 8'd0;
+        low_full <= 1'b0;
+        high_full <= 1'b0;
+      end
+      else if (count_clear) begin
+        low <= 8'(event_seen);
         high <= 8'd0;
         low_full <= 1'b0;
         high_full <= 1'b0;
@@ -257,6 +269,13 @@ module rcu_ras (
     a_no_overflow : assert property (@(posedge clk)
       disable iff (!$sampled(reset_seen) || $sampled(rst_n) !== 1'b1)
       source_valid[s] |-> push[s]);
+  end
+
+  // Check the count clear's cycle: each half holds only the event of that cycle
+  for (genvar half = 0; half < 2; half++) begin : g_clear_check
+    a_count_clear : assert property (@(posedge clk)
+      disable iff (!$sampled(reset_seen) || $sampled(rst_n) !== 1'b1)
+      count_clear |=> err_count[16*half +: 16] == 16'($past(ras_valid && ras_class[2] == 1'(half))));
   end
 
 endmodule

@@ -17,6 +17,7 @@ module rcu_regs (
   output logic [35:0] cfg_log_base,
   output logic [7:0]  cfg_log_size,
   output logic        err_clear,
+  output logic        count_clear,
   input  logic [7:0]  pair_state,
   input  logic [3:0]  pair_start_phase,
   input  logic [47:0] pair_verified,
@@ -43,7 +44,7 @@ module rcu_regs (
   localparam logic [5:0] MBIST_FAIL0 = 6'h11;
   localparam logic [5:0] MBIST_FAIL1 = 6'h12;
 
-  localparam logic [31:0] ID_VALUE = 32'h5243_0001;
+  localparam logic [31:0] ID_VALUE = 32'h5243_0002;
 
   logic [1:0]  pair;
   logic        is_region;
@@ -108,6 +109,7 @@ module rcu_regs (
       writable = 1'b1;
     end
     else if (reg_addr == ERR_COUNT) begin
+      writable = 1'b1;
       read_value = err_count;
     end
     else if (reg_addr == MBIST_STATUS) begin
@@ -193,6 +195,16 @@ module rcu_regs (
     end
     else begin
       err_clear <= write_ok & (reg_addr == ERR_CLEAR) & reg_wdata[0];
+    end
+  end
+
+  // Error count clear pulse, on a write of any value
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_clear <= 1'b0;
+    end
+    else begin
+      count_clear <= write_ok & (reg_addr == ERR_COUNT);
     end
   end
 

@@ -113,6 +113,7 @@ module vidalia_rcu
   logic [35:0]              cfg_log_base;
   logic [7:0]               cfg_log_size;
   logic                     err_clear;
+  logic                     count_clear;
   logic [3:0]               pair_run;
   logic [3:0]               pair_clear;
   logic [47:0]              pair_restart_seq;
@@ -780,6 +781,7 @@ module vidalia_rcu
     .cfg_log_base     (cfg_log_base),
     .cfg_log_size     (cfg_log_size),
     .err_clear        (err_clear),
+    .count_clear      (count_clear),
     .pair_state       (pair_state),
     .pair_start_phase (pair_start_phase),
     .pair_verified    (pair_verified),
@@ -828,6 +830,7 @@ module vidalia_rcu
     .mb_ev_pair   (mb_ev_pair),
     .mb_ev_seq    (mb_ev_seq),
     .err_clear    (err_clear),
+    .count_clear  (count_clear),
     .ras_valid    (ras_valid),
     .ras_class    (ras_class),
     .ras_pair     (ras_pair),

@@ -159,6 +159,8 @@ class rcu_tb_ahb_master;
         rdata_last = rdata;
       end
       if (done) begin
+        if (clears_count(data_x))
+          env.model.count_clear_end();
         data_x.done = 1;
         data_x.error = resp;
         data_x.rdata = rdata;
@@ -176,6 +178,8 @@ class rcu_tb_ahb_master;
       owner = addr_x.to_dut ? 1 : 2;
       if (!addr_x.to_dut)
         other.take(addr_x);
+      if (clears_count(addr_x))
+        env.model.count_clear_begin();
       addr_valid = 0;
       error_first = 0;
     end
@@ -187,6 +191,11 @@ class rcu_tb_ahb_master;
       addr_x = queue.pop_front();
       addr_valid = 1;
     end
+  endfunction
+
+  // Legal write to ERR_COUNT, which the model follows from data phase to response
+  function bit clears_count(ahb_xfer_t x);
+    return x.to_dut && x.write && x.htrans[1] && x.addr == REG_ERR_COUNT && x.size == 3'b010;
   endfunction
 
   function string kind(bit write);

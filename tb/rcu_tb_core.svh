@@ -478,6 +478,17 @@ class rcu_tb_core;
                         env.cycle + 1 + 64);
       return;
     end
+    if (env.flood_left > 0 && env.flood_pair[core] >= 0 && env.cycle % 2 == core &&
+        env.flood_flight[core] < FLOOD_FLIGHT) begin
+      env.flood_left--;
+      env.flood_flight[core]++;
+      nxt.log_valid = 1;
+      nxt.log_tid = 2'(env.flood_pair[core]);
+      nxt.log_seq = 12'(env.flood_left);
+      nxt.log_addr = 40'h00_0FF0_0000 | 40'(env.flood_pair[core]);
+      env.sb.expect_ras(RAS_PROTOCOL, env.flood_pair[core], 12'(env.flood_left), 0, env.cycle + 1 + 64);
+      return;
+    end
     if (rng.below(1000) >= env.log_pm[core])
       return;
     for (int i = 0; i < PAIRS; i++) begin

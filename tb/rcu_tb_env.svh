@@ -78,6 +78,12 @@ class rcu_tb_env;
   int trail_log_tid[2];
   bit [11:0] trail_log_seq[2];
 
+  // trailing log writes from both cores in turn, one RAS event a cycle
+  longint flood_left;
+  int flood_pair[2];
+  int flood_flight[2];
+  longint flood_seen;
+
   // progress and statistics
   longint verified_records[2];
   longint verified_regs[2];
@@ -117,6 +123,7 @@ class rcu_tb_env;
       drained_delay[c] = 1;
       log_pm[c] = 1000;
       oversize_pair[c] = -1;
+      flood_pair[c] = -1;
     end
   endfunction
 

@@ -10,6 +10,11 @@ package rcu_tb_pkg;
   localparam int RESERVE_LANE_MAX = 13;
   localparam int RESERVE_PAIR_MAX = 10;
 
+  // Trailing log writes of one core in flight
+  // Three stay below the depth of the unit's RAS queue of a log port, which
+  // must never overflow, and still give one event a cycle from both cores.
+  localparam int FLOOD_FLIGHT = 3;
+
   // Core ports as the bench sees them
   typedef struct packed {
     logic [15:0] ret_crd;

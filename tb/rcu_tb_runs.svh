@@ -419,6 +419,41 @@ task automatic run_limits();
   write_ctrl(4'b1111, 4'b1010);
   wait_verified(3, 600);
   quiesce(4'hF);
+  saturate_count();
+endtask
+
+// Saturate the recovered half of ERR_COUNT, clear it and count again
+// The pairs rest, and trailing log writes give one event a cycle, so the
+// run grows by about 65,600 cycles.
+task automatic saturate_count();
+  longint events;
+  reg_check(REG_ERR_COUNT);
+  if (LANES < 8 && env.model.counts[0].fatal == 0)
+    env.error("ERR_COUNT: no uncorrectable event before the clear");
+  watchdog_limit = watchdog_limit + 80000;
+  events = 65535 - env.model.counts[0].recovered + 3;
+  env.info($sformatf("%0d trailing log writes to saturate ERR_COUNT", events));
+  flood_start(events);
+  flood_wait();
+  reg_check(REG_ERR_COUNT);
+  reg_check(REG_ERR_INFO);
+
+  // clear with the events going on, so that one falls in the clear's cycle
+  flood_start(80);
+  cycles(10);
+  reg_write(REG_ERR_COUNT, 32'hFFFF_FFFF);
+  if (env.flood_left == 0)
+    env.error("trailing log writes ended before the ERR_COUNT write completed");
+  flood_wait();
+  reg_check(REG_ERR_COUNT);
+  env.info($sformatf("ERR_COUNT %h after the clear", env.model.count_word(env.model.counts[0])));
+  reg_check(REG_ERR_INFO);
+
+  // count again from the cleared value, past the low byte
+  // Crossing 0x00FF shows a full flag that the clear left set.
+  flood_start(300);
+  flood_wait();
+  reg_check(REG_ERR_COUNT);
 endtask
 
 // Writes and reads of REGION 2 addressed during a reset and just after it
@@ -469,6 +504,7 @@ task automatic run_resets();
   int id;
   int id_other;
   longint mark;
+  string order;
   case_address_in_reset(0);
   case_address_in_reset(1);
   start_all(4'b0110, 5, 2);
@@ -532,6 +568,29 @@ task automatic run_resets();
   env.hclk_reset = 0;
   wait_ahb(id);
   cycles(100);
+
+  // hclk reset in the data phase of an ERR_COUNT write, with an event every cycle
+  // The clear may act before the reset and again after it, so the count
+  // holds the events since either clear.
+  flood_start(160);
+  cycles(10);
+  id = ahb.push(1, 1, REG_ERR_COUNT, 32'h5A5A_A5A5);
+  hcycles(2);
+  hclk_reset(5);
+  if (ahb.is_done(id))
+    env.error("ERR_COUNT write completed before the hclk reset");
+  mark = env.flood_seen;
+  hcycles(3);
+  env.hclk_reset = 0;
+  wait_ahb(id);
+  if (env.flood_left == 0)
+    env.error("trailing log writes ended before the ERR_COUNT write completed");
+  flood_wait();
+  reg_check(REG_ERR_COUNT);
+  mark = env.flood_seen - mark;
+  order = env.model.counts[0].recovered <= mark ? "after" : "before";
+  env.info($sformatf("ERR_COUNT %h with %0d events since hrst_n rose: the last clear acted %s it",
+                     env.model.count_word(env.model.counts[0]), mark, order));
 
   // clk reset during a recovery
   env.add_fault(1, 1, trail_of(1).next_count[1] + 20, FAULT_DATA);
@@ -673,6 +732,24 @@ task automatic run_ahb();
   reg_check(REG_ERR_INFO);
   reg_check(REG_ERR_COUNT);
   recover(2, 1, FAULT_DATA);
+  reg_check(REG_ERR_INFO);
+
+  // ERR_CLEAR with every bit set keeps ERR_COUNT
+  if (env.model.count_word(env.model.counts[0]) == 0)
+    env.error("ERR_COUNT zero before the ERR_CLEAR write");
+  reg_write(REG_ERR_CLEAR, 32'hFFFF_FFFF);
+  env.model.clear_error();
+  reg_check(REG_ERR_INFO);
+  reg_check(REG_ERR_COUNT);
+
+  // a write of zero to ERR_COUNT clears it and keeps ERR_INFO
+  env.trail_log_tid[0] = 1;
+  env.trail_log_seq[0] = 12'h321;
+  env.trail_log_req[0] = 1;
+  cycles(40);
+  reg_check(REG_ERR_INFO);
+  reg_write(REG_ERR_COUNT, 32'h0);
+  reg_check(REG_ERR_COUNT);
   reg_check(REG_ERR_INFO);
 
   // move pair 0 to lead on core B

@@ -410,7 +410,8 @@ class rcu_tb_scoreboard;
         ras.delete(found);
         ras_events++;
         env.model.log_error(e.cls, e.pair, e.seq);
-        env.info($sformatf("RAS event class %0d pair %0d", e.cls, e.pair));
+        if (!flood_event(e))
+          env.info($sformatf("RAS event class %0d pair %0d", e.cls, e.pair));
       end
     end
 
@@ -425,6 +426,20 @@ class rcu_tb_scoreboard;
       fatal_since = -1;
     if (!env.model.ras_fatal && s.ras_fatal === 1'b1 && !fatal_expected())
       env.error("ras_fatal high without an uncorrectable event");
+  endfunction
+
+  // Take an event of the back-to-back trailing log writes, with a line every 8,192
+  function bit flood_event(ras_exp_t e);
+    for (int c = 0; c < 2; c++)
+      if (env.flood_flight[c] > 0 && e.cls == RAS_PROTOCOL && e.pair == env.flood_pair[c]) begin
+        env.flood_flight[c]--;
+        env.flood_seen++;
+        env.progress();
+        if (env.flood_seen % 8192 == 0)
+          env.info($sformatf("%0d events of trailing log writes", env.flood_seen));
+        return 1;
+      end
+    return 0;
   endfunction
 
   function bit fatal_expected();

@@ -272,8 +272,15 @@ module vidalia_rcu_tb;
   endtask
 
   // Read a register and compare it with the model
+  // ERR_COUNT may match one of several values after a clear.
   task automatic reg_check(bit [7:0] addr, bit [31:0] mask = 32'hFFFF_FFFF);
     bit [31:0] value;
+    if (addr == REG_ERR_COUNT) begin
+      reg_get(addr, value);
+      if (!env.model.take_count(value, mask))
+        env.error($sformatf("ERR_COUNT %h, expected %s (mask %h)", value, env.model.count_text(), mask));
+      return;
+    end
     value = env.model.read_reg(addr, expected_states(), expected_start_phase(), 0);
     reg_read(addr, value, mask);
   endtask
@@ -341,6 +348,28 @@ module vidalia_rcu_tb;
   task automatic clear_errors();
     reg_write(REG_ERR_CLEAR, 32'h1);
     env.model.clear_error();
+  endtask
+
+  // Send trailing log writes from both cores in turn, one RAS event a cycle
+  // Each core writes for the lowest enabled pair that leads on the other core.
+  task automatic flood_start(longint events);
+    for (int c = 0; c < 2; c++) begin
+      env.flood_pair[c] = -1;
+      for (int p = PAIRS - 1; p >= 0; p--)
+        if (env.model.pairs[p].enabled && env.model.pairs[p].lead_core() != c)
+          env.flood_pair[c] = p;
+    end
+    env.flood_left = events;
+  endtask
+
+  // Wait until every trailing log write sent is reported
+  task automatic flood_wait();
+    longint start;
+    int limit;
+    start = env.cycle;
+    limit = 2 * int'(env.flood_left) + 200;
+    while ((env.flood_left > 0 || env.flood_flight[0] > 0 || env.flood_flight[1] > 0) && !env.finished)
+      tick(start, limit, "events of the trailing log writes");
   endtask
 
   // Run until pair p has verified count, or fail
