@@ -14,13 +14,8 @@ value of every drained leading store in an undo log. On a mismatch it rolls
 memory back from the log, streams the checkpoint to both cores and restarts the
 pair from the record after its last verified one.
 
-This document gives what you see at the ports and registers of release 1.1.
+This document gives what you see at the ports and registers of release 1.2.
 The design behind them is described in "Vidalia-RCU plan".
-
-Release 1.1 differs from release 1.0.1 in two registers only: ID reads
-version 2, and a write to ERR_COUNT clears both of its halves. The places that
-changed are marked "New in 1.1". Ports, pin orders, clocks, modes, MBIST and
-timing are those of release 1.0.1.
 
 Conventions
 -----------
@@ -311,7 +306,7 @@ South edge
    * - tst_mbist_en
      - 1
      - in
-     - MBIST mode, static
+     - MBIST mode, changed only in a clk reset
    * - tst_mbist_start
      - 1
      - in
@@ -497,15 +492,14 @@ trusted.
 Pair start
 ----------
 
-A pair starts at sequence 0 when its enable bit goes from 0 to 1, and an
-enabled pair starts again when ``tst_mbist_en`` falls. Before any other record,
+A pair starts at sequence 0 when its enable bit goes from 0 to 1. Before any other record,
 both threads of the pair retire one register-write record (kind 1) for each
 register 0 to 63, with record s writing register s. The unit does not check
 this, but only then does the checkpoint hold the pair's whole register state.
 
 Until the pair's verified sequence has reached 63 the pair is in its start
 phase (STATUS bit 8+p). A mismatch in the start phase cannot be recovered: the
-pair stops, and the event is class 5.
+pair stops, and the mismatch is reported as one class 5 event.
 
 Undo log
 --------
@@ -650,7 +644,7 @@ slave. Fields not listed read as zero and ignore writes.
      - ID
      - RO
      - 0x5243_0002
-     - "RC", version 2 (New in 1.1: 0x5243_0001 in release 1.0.1)
+     - "RC", version 2
    * - 0x04
      - CTRL
      - RW
@@ -689,8 +683,7 @@ slave. Fields not listed read as zero and ignore writes.
      - RW
      - 0x0000_0000
      - [15:0] recovered events, [31:16] uncorrectable events, each
-       saturating; a write of any value clears both halves (New in 1.1:
-       read-only in release 1.0.1)
+       saturating; a write of any value clears both halves
    * - 0x40
      - MBIST_STATUS
      - RO
@@ -778,18 +771,19 @@ retire link, the log write's seq for class 3 on a log port, and 0 for class 6.
 A group is checked and reported as a whole, whichever of its records is
 faulty, and the pair restarts at r in every case, so the seq field names the
 group and not the record within it. An event in the same cycle as a write to
-ERR_CLEAR is captured after the clear. ERR_COUNT counts every event, in the
-half given by its class, and stops at 0xFFFF.
+ERR_CLEAR is captured after the clear. ERR_COUNT counts every event, shown on
+``ras_`` or dropped (see `RAS output`_), in the half given by its class, and
+stops at 0xFFFF.
 
-New in 1.1: a write of any value to ERR_COUNT clears both halves and gets
-OKAY, where release 1.0.1 answered it with ERROR. ERR_CLEAR does not touch
+A write of any value to ERR_COUNT clears both halves and gets OKAY. ERR_CLEAR does not touch
 ERR_COUNT, whatever value is written to it, and the ERR_COUNT write does not
 touch ERR_INFO. The clear acts in one clk cycle inside the register crossing.
-An event in that cycle is counted after the clear, so its half reads 1 and the
-other half 0. This holds also for a half that had saturated at 0xFFFF, and a
-saturated half counts again from 0 after a clear. The clear's cycle is not
-visible at the pins, so for an event reported on ``ras_`` while the write
-crosses, whether it is counted before or after the clear is free.
+Events in that cycle are counted after the clear, so a single event leaves its
+half at 1 and the other half at 0. This holds also for a half that had
+saturated at 0xFFFF, and a saturated half counts again from 0 after a clear.
+The clear's cycle is not visible at the pins, so for an event reported on
+``ras_`` while the write crosses, and for an event dropped in that time,
+whether it is counted before or after the clear is free.
 
 AHB-Lite slave
 --------------
@@ -819,17 +813,25 @@ These transfers get the two-cycle ERROR response and change nothing:
 - a word address that is not aligned (``ahb_haddr[1:0]`` not zero);
 - a write to a read-only register.
 
-A read of ERR_CLEAR returns zero with OKAY. A write to ERR_COUNT gets OKAY
-(New in 1.1).
+A read of ERR_CLEAR returns zero with OKAY. A write to ERR_COUNT gets OKAY.
 
 RAS output
 ----------
 
-``ras_valid`` pulses for one cycle for each error event, with its class and
-pair on ``ras_class`` and ``ras_pair``. When several events fall in the same
-cycle they are reported in later cycles, one per cycle, and their order is
-free. ``ras_fatal`` rises with the first uncorrectable event and stays high
-until the clk domain is reset.
+``ras_valid`` pulses for one cycle for each error event shown, with its class
+and pair on ``ras_class`` and ``ras_pair``. The port shows at most one event a
+cycle. Events come from eight sources: the retire ingest of each core, the
+verdict of each direction, the undo log of each direction, the recovery
+sequencer and the MBIST controllers. Each source keeps up to 8 of its events
+waiting, and the port takes one a cycle from the waiting sources in turn, so
+events that fall in the same cycle are shown in later cycles, in an order that
+is free. An event that finds 8 events of its own source waiting is dropped. It
+is counted in ERR_COUNT, but it is not shown on ``ras_`` and ERR_INFO does not
+capture it. Two sources that each raise an event in every cycle, as a stuck
+bit on both retire links gives, lose none in their first 15 cycles. The
+recovery sequencer and the MBIST controllers raise too few events to fill their
+queues, so every uncorrectable event is shown. ``ras_fatal`` rises with the
+first uncorrectable event and stays high until the clk domain is reset.
 
 .. list-table::
    :header-rows: 1
@@ -852,7 +854,7 @@ until the clk domain is reset.
      - checkpoint parity error in a restore
      - uncorrectable
    * - 5
-     - recovery in the start phase
+     - mismatch in the start phase, the pair stops
      - uncorrectable
    * - 6
      - MBIST failure, with pair 0
@@ -875,11 +877,18 @@ gate and takes each domain's reset straight from its pin (``rst_n``,
 scan-inserted netlist.
 
 MBIST tests all 28 macros with March C- on a solid and a checkerboard
-background. You run it as follows:
+background.
 
-1. Raise ``tst_mbist_en`` and keep it high. Every pair is then in effect
-   disabled, every clear is asserted, and the unit ignores records and log
-   writes. The AHB slave keeps working.
+``tst_mbist_en`` may change only while the clk domain is in reset, that is
+while ``rst_n`` is low and at least two clk cycles after it fell (see
+`Resets`_). Its edges are not timed, and every mode holds it constant. No
+record, verdict or recovery is therefore in flight when it rises, because the
+reset has dropped them all. You run MBIST as follows:
+
+1. Hold ``rst_n`` low, raise ``tst_mbist_en``, and release ``rst_n``. Keep
+   ``tst_mbist_en`` high. Every pair is then in effect disabled, every clear
+   is asserted, and the unit ignores records and log writes. The AHB slave
+   keeps working.
 2. Raise ``tst_mbist_start``. It is synchronized inside, and its rising edge
    starts MBIST while ``tst_mbist_en`` is high. The start clears done and
    fail.
@@ -887,12 +896,14 @@ background. You run it as follows:
    ``tst_mbist_fail`` is then valid. Both stay as they are
    until the next start, and MBIST_STATUS, MBIST_FAIL0 and MBIST_FAIL1 give
    the same result and the failing macros. A failure is also reported as one
-   class 6 event.
-4. Lower ``tst_mbist_en``. MBIST leaves the macros and the checkpoint parity
-   undefined, so every enabled pair starts again at sequence 0.
+   class 6 event. Read the registers before step 4, whose reset clears them.
+4. Hold ``rst_n`` low, lower ``tst_mbist_en``, and release ``rst_n``. The
+   reset also clears CTRL, and MBIST leaves the macros and the checkpoint
+   parity undefined, so you enable the pairs again and each starts at
+   sequence 0.
 
-The outcome of a second rising edge of ``tst_mbist_start`` while MBIST runs,
-and of lowering ``tst_mbist_en`` before done, is free.
+The outcome of a second rising edge of ``tst_mbist_start`` while MBIST runs is
+free. A clk reset before done stops MBIST (see `Resets`_).
 
 The macro numbers are those of the eight-lane layout, so a number does not
 move with ``LANES``. At four lanes the numbers of slack lanes 4 to 7 have no
@@ -962,7 +973,7 @@ transfer while the logic behind it is in reset.
        domain is out of reset, then it is performed on the reset values
      - the slave and its side of the crossing are reset, the clk side returns
        to idle by itself; a write in its data phase may be performed twice
-       (for ERR_COUNT, New in 1.1, a second clear)
+       (for ERR_COUNT, a second clear)
    * - MBIST
      - controllers reset, done and fail low
      - unchanged
@@ -974,7 +985,7 @@ whose data phase is under way when the hclk reset begins is also performed
 after the reset ends, and it may then take effect twice if it had already
 reached the registers. Reads change nothing and every write sets fields to a
 value, so this repeat is seen only as an ERR_CLEAR that also clears an event
-captured in between. New in 1.1: a repeated write to ERR_COUNT clears the
+captured in between. A repeated write to ERR_COUNT clears the
 count a second time, so events counted between the two clears are lost. After
 such a reset ERR_COUNT reads either the events since the first clear or the
 events since the second, and both outcomes are allowed.
@@ -1026,15 +1037,14 @@ Where requests meet
      - ignored, OKAY response
    * - write to ERR_CLEAR with an event in the same cycle
      - the event is captured after the clear
-   * - write to ERR_COUNT with an event in the clear's clk cycle (New in 1.1)
+   * - write to ERR_COUNT with an event in the clear's clk cycle
      - the event is counted after the clear, its half reads 1, also when
        that half was saturated
    * - write to ERR_COUNT and an event on ``ras_`` while the write crosses
-       (New in 1.1)
      - counted before or after the clear, which is free
-   * - write to ERR_CLEAR with any value, and ERR_COUNT (New in 1.1)
+   * - write to ERR_CLEAR with any value, and ERR_COUNT
      - ERR_COUNT is kept
-   * - hclk reset in the data phase of a write to ERR_COUNT (New in 1.1)
+   * - hclk reset in the data phase of a write to ERR_COUNT
      - the clear may be performed twice, and events counted in between are
        lost
    * - lead change
@@ -1045,10 +1055,10 @@ Where requests meet
    * - record arriving for a disabled, recovering or stopped pair
      - dropped, with no credit, verdict or event
    * - several RAS events in one cycle
-     - each reported once, in an order that is free
-   * - ``tst_mbist_en`` rising while pairs run
-     - pairs in effect disabled, records in flight dropped without verdict,
-       recoveries abandoned
+     - each shown once, in an order that is free, unless its source already
+       has 8 events waiting (see `RAS output`_); each is counted once
+   * - ``tst_mbist_en`` changing outside a clk reset
+     - not allowed (see `Test ports and MBIST`_)
    * - clk reset alone, hclk reset alone
      - see Resets
 
