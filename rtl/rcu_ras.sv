@@ -47,19 +47,20 @@ module rcu_ras (
 
   // Sources and queue depth
   // Each source has its own queue, and one event a cycle leaves by round
-  // robin, so a source waits at most SOURCES - 1 cycles for its turn. An
-  // event that finds its queue full is dropped, and the overflow assertion
-  // below flags it in simulation.
+  // robin, so a source waits at most SOURCES - 1 cycles for its turn. Two
+  // sources that raise an event every cycle fill their queues of 8 in the
+  // 16th cycle. An event that finds its queue full is dropped from the port
+  // but still counted.
   localparam int SOURCES = 8;
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 8;
   localparam int EVENT_BITS = 17;
 
   logic [SOURCES-1:0]    source_valid;
   logic [EVENT_BITS-1:0] source_event [SOURCES];
   logic [EVENT_BITS-1:0] queue [SOURCES][DEPTH];
-  logic [1:0]            read_pointer [SOURCES];
-  logic [1:0]            write_pointer [SOURCES];
-  logic [2:0]            fill [SOURCES];
+  logic [2:0]            read_pointer [SOURCES];
+  logic [2:0]            write_pointer [SOURCES];
+  logic [3:0]            fill [SOURCES];
   logic [SOURCES-1:0]    waiting;
   logic [SOURCES-1:0]    grant;
   logic [SOURCES-1:0]    above_last;
@@ -69,6 +70,9 @@ module rcu_ras (
   logic [11:0]           ras_seq;
   logic                  info_valid;
   logic [SOURCES-1:0]    push;
+  logic [SOURCES-1:0]    drop;
+  logic [3:0]            dropped [2];
+  logic [3:0]            dropped_q [2];
 
   // Gather the sources, {seq, pair, class}
   assign source_valid = {mb_ev_valid, rec_ev_valid, l1_ev_valid, l0_ev_valid,
@@ -85,7 +89,7 @@ module rcu_ras (
   // Pick one waiting source, round robin from the last grant
   always_comb begin
     for (int s = 0; s < SOURCES; s++) begin
-      waiting[s] = fill[s] != 3'd0;
+      waiting[s] = fill[s] != 4'd0;
     end
   end
 
@@ -119,7 +123,28 @@ module rcu_ras (
   // Queue a new event while there is room, also into the slot leaving now
   always_comb begin
     for (int s = 0; s < SOURCES; s++) begin
-      push[s] = source_valid[s] && ((fill[s] != 3'(DEPTH)) || grant[s]);
+      push[s] = source_valid[s] && ((fill[s] != 4'(DEPTH)) || grant[s]);
+      drop[s] = source_valid[s] && !push[s];
+    end
+  end
+
+  // Count dropped events by half
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      dropped[half] = 4'd0;
+      for (int s = 0; s < SOURCES; s++) begin
+        dropped[half] = dropped[half] + 4'(drop[s] && (source_event[s][2] == 1'(half)));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dropped_q[0] <= 4'd0;
+      dropped_q[1] <= 4'd0;
+    end
+    else begin
+      dropped_q <= dropped;
     end
   end
 
@@ -137,9 +162,9 @@ module rcu_ras (
     if (!rst_n) begin
       last_grant <= 8'h80;
       for (int s = 0; s < SOURCES; s++) begin
-        read_pointer[s] <= 2'd0;
-        write_pointer[s] <= 2'd0;
-        fill[s] <= 3'd0;
+        read_pointer[s] <= 3'd0;
+        write_pointer[s] <= 3'd0;
+        fill[s] <= 4'd0;
       end
     end
     else begin
@@ -148,12 +173,12 @@ module rcu_ras (
       end
       for (int s = 0; s < SOURCES; s++) begin
         if (push[s]) begin
-          write_pointer[s] <= write_pointer[s] + 2'd1;
+          write_pointer[s] <= write_pointer[s] + 3'd1;
         end
         if (grant[s]) begin
-          read_pointer[s] <= read_pointer[s] + 2'd1;
+          read_pointer[s] <= read_pointer[s] + 3'd1;
         end
-        fill[s] <= fill[s] + 3'(push[s]) - 3'(grant[s]);
+        fill[s] <= fill[s] + 4'(push[s]) - 4'(grant[s]);
       end
     end
   end
@@ -208,46 +233,35 @@ module rcu_ras (
   end
 
   // Count events, recovered in the low half, uncorrectable in the high half
-  // Each 16-bit count is kept as two bytes with registered all-ones flags,
-  // so no carry chain is longer than 8 bits.
+  // A half takes the event shown on the port and the events dropped in the
+  // cycle before, up to 9 in one cycle, and stops at 0xFFFF.
   for (genvar half = 0; half < 2; half++) begin : g_count
-    logic [7:0] low;
-    logic [7:0] high;
-    logic       low_full;
-    logic       high_full;
-    logic       event_seen;
-    logic       count_up;
+    logic [15:0] count;
+    logic [3:0]  events;
+    logic [16:0] sum;
 
-    assign event_seen = ras_valid && (ras_class[2] == 1'(half));
-    assign count_up = event_seen && !(low_full && high_full);
+    assign events = 4'(ras_valid && (ras_class[2] == 1'(half))) + dropped_q[half];
+    assign sum = {1'b0, count} + 17'(events);
 
     // Clear the count
-    // An event in the clear's cycle counts after the clear, also in a
-    // saturated half, so it bypasses the saturation term.
+    // Events in the clear's cycle count after the clear, also in a
+    // saturated half.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        low <= 8'd0;
-        high <= 8'd0;
-        low_full <= 1'b0;
-        high_full <= 1'b0;
+        count <= 16'd0;
       end
       else if (count_clear) begin
-        low <= 8'(event_seen);
-        high <= 8'd0;
-        low_full <= 1'b0;
-        high_full <= 1'b0;
+        count <= 16'(events);
       end
-      else if (count_up) begin
-        low <= low + 8'd1;
-        low_full <= low == 8'hFE;
-        if (low_full) begin
-          high <= high + 8'd1;
-          high_full <= high == 8'hFE;
-        end
+      else if (sum[16]) begin
+        count <= 16'hFFFF;
+      end
+      else begin
+        count <= sum[15:0];
       end
     end
 
-    assign err_count[16*half +: 16] = {high, low};
+    assign err_count[16*half +: 16] = count;
   end
 
   // Hold the checks off until the first reset
@@ -265,7 +279,10 @@ module rcu_ras (
   end
 
   // Invariants
-  for (genvar s = 0; s < SOURCES; s++) begin : g_check
+  // The recovery sequencer raises at most five events in a row (four start
+  // stops and one checkpoint parity error) and MBIST one a run, so their
+  // queues never fill and every uncorrectable event is shown.
+  for (genvar s = 6; s < SOURCES; s++) begin : g_check
     a_no_overflow : assert property (@(posedge clk)
       disable iff (!$sampled(reset_seen) || $sampled(rst_n) !== 1'b1)
       source_valid[s] |-> push[s]);
@@ -275,7 +292,7 @@ module rcu_ras (
   for (genvar half = 0; half < 2; half++) begin : g_clear_check
     a_count_clear : assert property (@(posedge clk)
       disable iff (!$sampled(reset_seen) || $sampled(rst_n) !== 1'b1)
-      count_clear |=> err_count[16*half +: 16] == 16'($past(ras_valid && ras_class[2] == 1'(half))));
+      count_clear |=> err_count[16*half +: 16] == 16'($past(g_count[half].events)));
   end
 
 endmodule

@@ -85,6 +85,7 @@ module rcu_recovery (
   logic [1:0]  active_pair;
   logic        active_dir;
   logic        abandoned;
+  logic        leaving;
   logic        parity_seen;
   logic        parity_event;
   logic        finish;
@@ -310,9 +311,11 @@ module rcu_recovery (
     end
   end
 
+  // A pair that leaves recovery at this edge is not pending any more,
+  // although its state and drained flag still show it.
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      pending[p] = (state[p] == RECOVERY) && drained_seen[p];
+      pending[p] = (state[p] == RECOVERY) && drained_seen[p] && (state_next[p] == RECOVERY);
     end
     for (int p = 0; p < 4; p++) begin
       oldest[p] = pending[p];
@@ -335,7 +338,11 @@ module rcu_recovery (
   // started is waited for, so the next recovery finds both engines idle.
   // MBIST mode does not wait for the restore, since the checkpoint may not
   // finish it then, and no pair can reach a recovery within its 16 beats.
+  // The abandoned flag lags the pair's state by one edge, so a step that
+  // would start at the edge where the pair leaves recovery also checks
+  // leaving.
   assign finish = step == RELEASE;
+  assign leaving = state_next[active_pair] != RECOVERY;
   assign stop = (step == RESTORE) && restore_done && !abandoned && (parity_seen || restore_parity_err);
   assign parity_event = (step == RESTORE) && restore_parity_err && !parity_seen && !abandoned;
   assign ring_reset_pulse = (step == RESTORE) && restore_done && !abandoned && !parity_seen && !restore_parity_err;
@@ -367,7 +374,7 @@ module rcu_recovery (
           end
         end
         QUEUE: begin
-          if (abandoned) begin
+          if (abandoned || leaving) begin
             step <= IDLE;
           end
           else if (!ckpt_busy[{active_dir, active_pair}]) begin
@@ -376,7 +383,7 @@ module rcu_recovery (
           end
         end
         REPLAY: begin
-          if (replay_done && abandoned) begin
+          if (replay_done && (abandoned || leaving)) begin
             step <= IDLE;
           end
           else if (replay_done) begin
@@ -412,7 +419,10 @@ module rcu_recovery (
 
   // Report unrecoverable pairs
   // Start-phase stops wait in stop_pending, one bit per pair, so that up to
-  // two in one cycle and a checkpoint parity error are all reported.
+  // two in one cycle and a checkpoint parity error are all reported. A
+  // start-phase mismatch is reported here even when a disable takes the pair
+  // at the same edge, because its verdict was given and the verdict unit
+  // leaves the event to this report.
   always_comb begin
     stop_pair = 2'd0;
     for (int p = 3; p >= 0; p--) begin
@@ -432,7 +442,7 @@ module rcu_recovery (
     end
     else begin
       for (int p = 0; p < 4; p++) begin
-        if (state[p] == RUNNING && mismatch[p] && unrecoverable[p] && enabled[p]) begin
+        if (state[p] == RUNNING && mismatch[p] && unrecoverable[p]) begin
           stop_pending[p] <= 1'b1;
         end
       end

@@ -609,8 +609,10 @@ module rcu_undo_log #(
     end
   end
 
+  // Load the port only with a write that goes out, so an abandoned replay
+  // leaves the last transfer on the pins
   always_ff @(posedge clk) begin
-    if (send) begin
+    if (send && !abort) begin
       rpl_addr <= slot_entry[slot_read][103:64];
       rpl_data <= slot_entry[slot_read][63:0];
     end

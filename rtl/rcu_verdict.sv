@@ -12,6 +12,7 @@ module rcu_verdict
   input  logic [3:0]           pair_run,
   input  logic [3:0]           pair_clear,
   input  logic [47:0]          pair_restart_seq,
+  input  logic [3:0]           pair_start_phase,
 
   // Lane results
   input  logic                 res_valid,
@@ -61,6 +62,7 @@ module rcu_verdict
   logic             pass;
   logic [11:0]      restart_point;
   logic [11:0]      verdict_seq;
+  logic             start_stop;
   logic             report;
   logic [2:0]       report_class;
 
@@ -74,8 +76,11 @@ module rcu_verdict
   assign verdict_seq = pass ? res_last_seq : restart_point;
 
   // Classify the failure
-  // A poisoned leading twin was reported by its ingest already.
-  assign report = live & !pass & (any_poison | !lead_poison);
+  // A poisoned leading twin was reported by its ingest already. A plain
+  // mismatch in the start phase stops the pair, and the recovery sequencer
+  // reports it as class 5 alone, with the same start-phase test.
+  assign start_stop = pair_start_phase[res_pair] & (restart_point[11:6] == 6'd0);
+  assign report = live & !pass & (any_poison | (!lead_poison & !start_stop));
 
   always_comb begin
     if (any_poison) begin
