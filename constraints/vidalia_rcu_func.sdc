@@ -13,7 +13,8 @@ source [file join $sdc_dir vidalia_rcu_clocks.sdc]
 set_case_analysis 0 [get_ports tst_mode]
 # Scan shift is off in functional mode, so every scan flop takes its D input.
 set_case_analysis 0 [get_ports tst_scan_en]
-# MBIST is off in functional mode, so the collars pass the functional memory ports.
+# MBIST is off in functional mode and tst_mbist_en changes only in a clk reset, so the collars pass the functional
+# memory ports.
 set_case_analysis 0 [get_ports tst_mbist_en]
 
 # Port budgets

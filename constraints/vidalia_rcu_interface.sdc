@@ -36,7 +36,9 @@ set_port_budget $clk_edge $ras_budget {ras_*}
 set_port_budget $hclk_edge $ahb_budget {ahb_*}
 
 # Test controller
-set_port_budget $clk_edge [expr {$test_share * $clk_period}] {tst_mode tst_scan_en tst_si* tst_so* tst_mbist_en tst_mbist_done tst_mbist_fail}
+# tst_mbist_en changes only while the clk domain is in reset and every mode holds it by case analysis, so it has
+# no budget.
+set_port_budget $clk_edge [expr {$test_share * $clk_period}] {tst_mode tst_scan_en tst_si* tst_so* tst_mbist_done tst_mbist_fail}
 
 # Asynchronous inputs
 # The resets and tst_mbist_start keep no input delay: they are not sampled against a clock edge, so a bound from

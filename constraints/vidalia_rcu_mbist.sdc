@@ -13,7 +13,7 @@ source [file join $sdc_dir vidalia_rcu_clocks.sdc]
 set_case_analysis 0 [get_ports tst_mode]
 # Scan shift is off during MBIST, so every scan flop takes its D input.
 set_case_analysis 0 [get_ports tst_scan_en]
-# MBIST mode is static, so the collars select the MBIST controllers for the whole mode.
+# tst_mbist_en changes only in a clk reset, so the collars select the MBIST controllers for the whole mode.
 set_case_analysis 1 [get_ports tst_mbist_en]
 
 # Port budgets

@@ -13,7 +13,8 @@ source [file join $sdc_dir vidalia_rcu_clocks.sdc]
 set_case_analysis 1 [get_ports tst_mode]
 # Shift holds scan enable high, so every scan flop takes its scan input.
 set_case_analysis 1 [get_ports tst_scan_en]
-# MBIST is off during scan shift, so the collars pass the functional memory ports.
+# MBIST is off during scan shift and tst_mbist_en changes only in a clk reset, so the collars pass the functional
+# memory ports.
 set_case_analysis 0 [get_ports tst_mbist_en]
 
 # Port budgets, 30% of the shift period on every port

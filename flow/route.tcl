@@ -49,10 +49,13 @@ repair_design
 set_case_analysis 0 $test_controls
 
 # Setup on global routes, MBIST mode first
+# Detailed routing took up to 9.2 ps from the global-route slack (mbist at SS, +2.2 to -7.0 ps), so repair
+# aims 10 ps above zero. The functional pass neither sizes down nor swaps Vt, because those moves, made for
+# that mode alone, gave back 50 ps of the MBIST pass on paths that tst_mbist_en slows.
 set_case_analysis 1 [get_ports tst_mbist_en]
-repair_timing -setup
+repair_timing -setup -setup_margin 10
 set_case_analysis 0 [get_ports tst_mbist_en]
-repair_timing -setup
+repair_timing -setup -setup_margin 10 -skip_size_down -skip_vt_swap
 
 # Hold with the test controls free, at the fast corner
 unset_case_analysis $test_controls
