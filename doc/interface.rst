@@ -381,11 +381,12 @@ Credits
 Every record a core sends uses a credit of its thread, and no stage between the
 input pins and the verdict ever stalls. A core counts credits per thread and
 sends a record only against one. ``X_ret_crd`` returns 0 to 8 credits per
-thread in every cycle. A trailing thread gets at most ``LANES`` a cycle, but a
-leading thread can get 8, for example while its region comes back after a
-clear. Note that a thread can therefore hold more credits than a group may
-carry, and the group limit is a rule for the cores (rule 2 under `Rules for
-the cores`_), not a result of the credits.
+thread in every cycle, and credits owed beyond 8 wait for later cycles. A
+trailing thread gets at most ``LANES`` a cycle, but a leading thread can get 8,
+for example while its region comes back after a clear. Note that a thread can
+therefore hold more credits than a group may carry, and the group limit is a
+rule for the cores (rule 2 under `Rules for the cores`_), not a result of the
+credits.
 
 .. list-table::
    :header-rows: 1
@@ -420,10 +421,13 @@ register write of a lane in which the pair already holds 10 entries, or at the
 last leading record written.
 
 A core may send a record in the cycle after the credit for it is on the pins,
-and no earlier. With both cores answering a credit in the next cycle, a slack
-entry or a checkpoint reservation comes back as a new credit 9 cycles after the
-credit that used it. This is the credit loop. The unit must keep it at 9
-cycles or less, and the throughput figures below are measured with cores that
+and no earlier. A leading record on the pins in cycle n gets its trailing
+credit in cycle n+4 at the earliest, and a trailing record on the pins in
+cycle m frees its entry as a leading credit in cycle m+4 at the earliest. With
+both cores answering a credit in the next cycle, a slack entry therefore comes
+back as a new leading credit 10 cycles after the credit that used it, and a
+checkpoint reservation as a new trailing credit 9 cycles after. These are the
+credit loops, and the throughput figures below are measured with cores that
 answer in the next cycle.
 
 Clears

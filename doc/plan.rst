@@ -238,32 +238,47 @@ which the credit register loads:
      - leading record on the pins
      - trailing record on the pins
    * - c+4
-     - record written, trailing credit loaded
+     - record written
      - 
    * - c+5
+     - trailing credit loaded
+     - 
+   * - c+6
      - trailing record on the pins
      - 
    * - c+7
-     - trailing read address
+     - 
      - verdict, entry written into the queue
    * - c+8
-     - entry read
+     - trailing read address
      - bank written, entry freed
    * - c+9
-     - leading credit loaded again
+     - entry read
      - trailing credit loaded again
+   * - c+10
+     - leading credit loaded again
+     - 
 
-Both loops are 9 cycles. At four records a cycle a pair needs 36 slack
-entries in flight, and at four checkpoint writes a cycle a direction needs 36
-queue reservations.
+The slack loop is 10 cycles and the reservation loop 9. At four records a
+cycle a pair needs 40 slack entries in flight, and at four checkpoint writes a
+cycle a direction needs 36 queue reservations.
+
+A thread gets at most 8 credits a cycle, and credits owed beyond that wait for
+later cycles. At four lanes this never holds a pair back, because a group
+carries at most four records. At eight lanes the whole region is owed when a
+clear falls, and the credits of the entries freed meanwhile queue up behind
+it. A pair that runs at 8 records a cycle from then on gets each freed entry's
+credit only after the credits ahead of it, so its loop lasts as many cycles as
+its region has rows, 16 at the smallest region, for as long as it keeps that
+rate. Its credits still arrive 8 a cycle, so the pair keeps its rate.
 
 Slack regions and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each direction has 128 rows of ``LANES`` entries, 512 records at
 ``LANES`` = 4. A pair owns 16, 32, 64 or 128 rows, 32 by default. The
-smallest region, 64 entries, already covers the 36 of the loop, and the
-default of 128 lets the trailing thread fall 92 records behind before the
+smallest region, 64 entries, already covers the 40 of the loop, and the
+default of 128 lets the trailing thread fall 88 records behind before the
 leading thread waits. Four pairs at the default fill one direction exactly, so
 the defaults are valid whichever way the pairs lead.
 
