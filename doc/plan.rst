@@ -9,9 +9,9 @@ Alternatives", sections 2 and 5, and has one unit per core pair. The unit is
 one flat ASAP7 block, ``vidalia_rcu``, at 1.4 GHz (``clk``, 714 ps). It has
 ``LANES`` = 4 check lanes per direction and 28 SRAM macros, and the first
 synthesis at four lanes gave 89,987 cells with every register kept, of which
-26,675 are registers, against a first estimate of 85,000. What it does at its
-ports is specified in "Vidalia-RCU interface". This document gives the design
-behind it, its budgets, and its floorplan and clocking.
+26,675 are registers, against a planned 85,000 (section Area). What it does at
+its ports is specified in "Vidalia-RCU interface". This document gives the
+design behind it, its budgets, and its floorplan and clocking.
 
 Data flow
 ---------
@@ -712,17 +712,20 @@ Area
      - 
      - 45,502
 
-The planned size at four lanes is about 85,000 cells after synthesis.
+The requirements estimate about 85,000 cells after synthesis at the planned
+eight lanes, and about 40% fewer at four lanes, which gives about 51,000. After
+trial synthesis the planned size at four lanes is about 85,000 cells.
 Synthesis with registers free to merge gives 86,399 cells (25,215
 registers), and with every register kept, as the flow builds it so that the
 RTL check pairs them by name, 89,987 (run 16). The sign-off size check counts
-89,959 (run16_whole), 6% over the plan. That check compares the synthesized
-count with the specification's ``cells`` setting of 170,000, twice the
-planned size, and allows up to 1.5 times that setting. The registers still exceed the first estimate of
-26,000 at eight lanes, because the checkpoint write queues and the ingest
-port registers do not shrink with the lanes. The final layout of run 16
-holds 118,252 cells with the clock tree, hold and repair buffers and tie
-cells, 7.94% of them SLVT, against at most 28%.
+89,959 (run16_whole), 6% over the planned size and about 76% over the
+requirements' four-lane estimate. The count does not fall by 40% because the
+checkpoint write queues and the ingest port registers do not shrink with the
+lanes, so the registers still exceed the first estimate of 26,000 at eight
+lanes. The size check bars the synthesized count at 1.5 times the planned
+85,000, that is at 127,500 cells. The final layout of run 16 holds 118,252
+cells with the clock tree, hold and repair buffers and tie cells, 7.94% of
+them SLVT, against at most 28%.
 
 RTL freeze
 ~~~~~~~~~~

@@ -60,7 +60,7 @@ All figures are from run 20 (commit 66d2b73, the release run's folder
 | 4 records verified a cycle | 4.000 | `bench_verify_rate` | met |
 | 4 checkpoint writes a cycle | 4.000 | `bench_checkpoint_rate` | met |
 | verdict within 6 cycles | 6 | `bench_verdict_latency` | met |
-| about 85,000 cells after synthesis | 89,973 (size check: 89,751 without buffers and ties) | sign-off size | met |
+| about 85,000 cells after synthesis, the planned four-lane size, barred at 1.5 times that (127,500). The requirements estimate about 51,000 at four lanes, which the design exceeds by about 76% because the checkpoint write queues and the ingest port registers do not shrink with the lanes | 89,973 (size check: 89,751 without buffers and ties) | sign-off size | met |
 | ECO changes no start cell, at most 75 cells added and 10 removed, at most 1,000 nets rerouted | 0 moved, 0 resized, 54 added, 0 removed, 113 nets rerouted; ports, pins, pin order, outline, placement and clock tree kept (the new register excepted) | sign-off frozen 7 of 7 and goals | met |
 | equivalence, ECO netlist to the resynthesized patched RTL | equiv 6 of 6, rtl 7 of 7; own `make eco-equiv` PASS in 24 s | sign-off and own | met |
 | clock-domain crossings | 10 of 10 | sign-off crossings | met |
