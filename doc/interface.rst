@@ -35,9 +35,11 @@ means that b - a, modulo 4,096, lies between 1 and 2,047.
 A data output that comes with a valid (``X_vrd_tid``, ``X_vrd_seq`` and
 ``X_vrd_mismatch`` of a slot, the ``X_rst_`` fields, ``X_rpl_addr`` and
 ``X_rpl_data``, ``ras_class`` and ``ras_pair``) holds the value of its last
-transfer while its valid is low. Before the first transfer after a reset of its
-domain its value is undefined. ``ahb_hrdata`` holds the data of the last read
-outside a read's data phase.
+transfer while its valid is low, except after a replay write that a disable
+withdraws (see `Configuration changes`_). Before the first transfer after a
+reset of its domain its value is undefined. ``ahb_hrdata`` holds the data of
+the last read outside a read's data phase. An ERROR response leaves
+``ahb_hrdata`` as it was.
 
 Pairs and directions
 --------------------
@@ -496,14 +498,18 @@ trusted.
 Pair start
 ----------
 
-A pair starts at sequence 0 when its enable bit goes from 0 to 1. Before any other record,
-both threads of the pair retire one register-write record (kind 1) for each
-register 0 to 63, with record s writing register s. The unit does not check
-this, but only then does the checkpoint hold the pair's whole register state.
+A pair starts at sequence 0 when its enable bit goes from 0 to 1. Before any
+other record, both threads of the pair retire one register-write record (kind
+1) for each register 0 to 63, with record s writing register s. The unit does
+not check this, but only then does the checkpoint hold the pair's whole
+register state.
 
 Until the pair's verified sequence has reached 63 the pair is in its start
-phase (STATUS bit 8+p). A mismatch in the start phase cannot be recovered: the
-pair stops, and the mismatch is reported as one class 5 event.
+phase, which STATUS bit 8+p shows. The bit is 0 while the pair is disabled, and
+a pair stopped in its start phase keeps it. A mismatch in the start phase
+cannot be recovered: the pair stops, and the mismatch is reported as one
+class 5 event. A parity or protocol error found in the start phase is still
+reported as class 2 or 3, and the stop as class 5.
 
 Undo log
 --------
@@ -530,7 +536,8 @@ asserted.
    * - leading thread, seq at or before the verified sequence
      - dropped, its credit returned
    * - thread that does not lead on core X
-     - dropped, reported as class 3
+     - dropped, reported as class 3 by ``lead_b[p]``, also while the pair is
+       disabled
    * - leading thread while its ``X_log_clear`` is asserted
      - dropped, no report
 
@@ -556,19 +563,20 @@ recovery keep running. At the ports a recovery goes through these steps:
 2. ``X_log_flush[p]`` is asserted to the leading core. The core discards the
    thread's undrained stores with seq at or after r, drains the rest, and
    raises ``X_log_drained[p]`` once its last log write has been sent. Until
-   then the unit still accepts the pair's log writes and returns their
-   credits, also for writes that it drops. The unit ignores
-   ``X_log_drained`` of a thread whose flush it does not assert. At the edge at which the unit first
-   samples ``X_log_drained[p]`` high it asserts ``X_log_clear[p]`` and
-   releases ``X_log_flush[p]``, and the core holds drained high until it sees
-   flush low.
+   then the unit still accepts the pair's log writes and returns their credits,
+   also for writes that it drops. The unit ignores ``X_log_drained`` of a
+   thread whose flush it does not assert. At the edge at which the unit first
+   samples ``X_log_drained[p]`` high it asserts ``X_log_clear[p]`` and releases
+   ``X_log_flush[p]``, and the core holds drained high until it sees flush low.
 3. The unit waits until its checkpoint write queue holds no verified register
    write of the pair. Nothing shows at the ports.
 4. Every log entry of the pair still in its ring is replayed on the leading
    core's ``X_rpl_`` port, newest first, at most one per cycle, and freed. A
    replay write is taken at an edge at which ``X_rpl_valid`` and
    ``X_rpl_ready`` are both high. Address and data stay stable while valid is
-   high and ready is low. The core writes the whole 64-bit word into its L2.
+   high and ready is low, and valid falls while ready is low only when a
+   disable abandons the replay. The core writes the whole 64-bit word into its
+   L2.
 5. The pair's 64 registers go to both cores in 16 beats of four, in index
    order, with ``X_rst_last`` on beat 15. Beat i holds registers 4i to 4i+3.
    Each register holds the value of the pair's newest verified register write
@@ -580,7 +588,8 @@ recovery keep running. At the ports a recovery goes through these steps:
    registers.
 
 The delay between steps is free. Two cases stop the pair instead of restarting
-it, and a stopped pair stays so until it is disabled and enabled again:
+it, and a stopped pair stays so until it is disabled, by a write to CTRL or a
+clk reset, and enabled again:
 
 .. list-table::
    :header-rows: 1
@@ -617,12 +626,16 @@ The unit is correct only if both cores keep these rules:
    verified sequence for a 12-bit compare to wrap.
 5. The L2 holds other threads' accesses to a word until the store that drained
    there is verified, which the core learns from the verdicts. A rollback of
-   one pair then never overwrites another pair's verified store. The hold of
-   a store that a recovery abandons ends with that pair's replay, at its first
-   ``X_rst_valid`` beat. Note that pairs that share a word then fail together:
-   if one pair's trailing thread stops for good while it holds the word, the
-   other pair waits for ever, so the cores need a watchdog on a trailing
-   thread that stops.
+   one pair then never overwrites another pair's verified store. The hold of a
+   store that a recovery abandons ends with that pair's replay, at its first
+   ``X_rst_valid`` beat. A pair that stops in its start phase gets no replay,
+   and a disabled pair gets no further verdict or replay, so the holds of its
+   stores end when its clears rise for the stop or the disable. For a pair
+   whose clears are already high when it is disabled, they end when the AHB
+   write that disables it has completed. Note that pairs that share a word then
+   fail together: if one pair's trailing thread stops for good while it holds
+   the word, the other pair waits for ever, so the cores need a watchdog on a
+   trailing thread that stops.
 6. On a mismatch verdict both cores stop the pair's threads, and they resume
    it at r only after the clears have been released.
 7. A core answers ``X_log_flush`` as described in step 2 of a recovery, and it
@@ -670,7 +683,8 @@ slave. Fields not listed read as zero and ignore writes.
      - VERIFIED p
      - RO
      - 0x0000_0FFF
-     - [11:0] verified sequence of pair p
+     - [11:0] verified sequence of pair p, 0xFFF while the pair is disabled
+       and while ``tst_mbist_en`` is high
    * - 0x30
      - ERR_INFO
      - RO
@@ -743,15 +757,30 @@ records of it in the pipeline are dropped without a verdict, and a recovery of
 it is abandoned. A write that leaves an enable bit as it was has no effect on
 that pair.
 
-The cycles around a disable of a running pair are fixed as follows. Let c be
-the first cycle in which the pair's retire clears are high on both cores after
-the write. Groups on the retire pins in cycle c-2 or later arrive for a
-disabled pair and are dropped with no verdict, credit or event. Groups on the
-pins up to cycle c-3 are in the pipeline: each verdict due before cycle c is
-given, each verdict due in cycle c or later is dropped, and a parity, sequence
-or protocol error of their leading records is reported on ``ras_`` and in
-ERR_INFO and ERR_COUNT. A core can therefore take the verdicts it sees before
-the clears as final, and needs no verdict after them.
+A write to CTRL takes effect at a clk edge inside the register crossing. Let d
+be the first cycle in which CTRL holds the new value. The cycles around a
+disable of a running pair are fixed as follows. Let c be the first cycle in
+which the pair's retire clears are high on both cores after the write, counting
+only clears that the disable raises. c is cycle d+2. Groups on the retire pins
+in cycle c-2 or later arrive for a disabled pair and are dropped with no
+verdict, credit or event. Groups on the pins up to cycle c-3 are in the
+pipeline: each verdict due before cycle c is given, each verdict due in cycle c
+or later is dropped, and a parity, sequence or protocol error of their leading
+records is reported on ``ras_`` and in ERR_INFO and ERR_COUNT. An error in
+their trailing records is reported with its verdict, and not when the verdict
+is dropped. A core can therefore take the verdicts it sees before the clears as
+final, and needs no verdict after them. The clears of a pair in recovery or
+stopped are already high, so its disable only abandons the recovery or ends the
+stop.
+
+The unit starts no replay and no restore of a pair whose recovery a disable
+abandons. A replay write on the pins in cycle d+1 is either taken at the edge
+that ends that cycle or withdrawn, and no later one is offered.
+``X_rpl_addr`` and ``X_rpl_data`` then keep the last word offered, which is
+the last word transferred unless the disable withdrew it. A restore that has
+started sends all 16 beats with the pair's checkpoint, in consecutive cycles
+from beat 0 in cycle d+4 at the latest, so its last beat is on the pins in
+cycle d+19 at the latest.
 
 A write to CTRL changes ``lead_b[p]`` only if pair p's enable bit is 0 both
 before and after the write. To move a pair to the other core, you write CTRL
@@ -779,15 +808,15 @@ ERR_CLEAR is captured after the clear. ERR_COUNT counts every event, shown on
 ``ras_`` or dropped (see `RAS output`_), in the half given by its class, and
 stops at 0xFFFF.
 
-A write of any value to ERR_COUNT clears both halves and gets OKAY. ERR_CLEAR does not touch
-ERR_COUNT, whatever value is written to it, and the ERR_COUNT write does not
-touch ERR_INFO. The clear acts in one clk cycle inside the register crossing.
-Events in that cycle are counted after the clear, so a single event leaves its
-half at 1 and the other half at 0. This holds also for a half that had
-saturated at 0xFFFF, and a saturated half counts again from 0 after a clear.
-The clear's cycle is not visible at the pins, so for an event reported on
-``ras_`` while the write crosses, and for an event dropped in that time,
-whether it is counted before or after the clear is free.
+A write of any value to ERR_COUNT clears both halves and gets OKAY. ERR_CLEAR
+does not touch ERR_COUNT, whatever value is written to it, and the ERR_COUNT
+write does not touch ERR_INFO. The clear acts in one clk cycle inside the
+register crossing. Events in that cycle are counted after the clear, so a
+single event leaves its half at 1 and the other half at 0. This holds also for
+a half that had saturated at 0xFFFF, and a saturated half counts again from 0
+after a clear. The clear's cycle is not visible at the pins, so for an event
+reported on ``ras_`` while the write crosses, and for an event dropped in that
+time, whether it is counted before or after the clear is free.
 
 AHB-Lite slave
 --------------
@@ -894,8 +923,8 @@ reset has dropped them all. You run MBIST as follows:
    is asserted, and the unit ignores records and log writes. The AHB slave
    keeps working.
 2. Raise ``tst_mbist_start``. It is synchronized inside, and its rising edge
-   starts MBIST while ``tst_mbist_en`` is high. The start clears done and
-   fail.
+   starts MBIST while ``tst_mbist_en`` is high. A start that is already high
+   when ``tst_mbist_en`` rises is not a start. The start clears done and fail.
 3. Wait for ``tst_mbist_done`` (mbist_cycles under Throughput and figures).
    ``tst_mbist_fail`` is then valid. Both stay as they are
    until the next start, and MBIST_STATUS, MBIST_FAIL0 and MBIST_FAIL1 give
@@ -1055,7 +1084,9 @@ Where requests meet
      - only while the pair's enable bit stays 0, and the pair then starts
        at sequence 0
    * - disable of a pair during its recovery
-     - recovery abandoned, clears stay asserted
+     - recovery abandoned and clears kept asserted, with at most one more
+       replay write and every beat of a started restore (see Configuration
+       changes)
    * - record arriving for a disabled, recovering or stopped pair
      - dropped, with no credit, verdict or event
    * - several RAS events in one cycle
@@ -1081,8 +1112,9 @@ credit in the next cycle.
      - required
    * - verify_rate
      - records verified per cycle, the smaller of the two directions, each
-       over 2,000 cycles while both cores saturate it and at most half the
-       records write registers
+       over 2,000 cycles while both cores saturate it, each record writing a
+       register at random with probability 6/16, and the destinations
+       stepping through 0 to 63 in the order of the writes
      - at least 4.0, one record a check lane and cycle
    * - checkpoint_rate
      - checkpoint writes per cycle per direction over 2,000 cycles in which
