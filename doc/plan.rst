@@ -423,7 +423,18 @@ asynchronous). Every register that the AHB reaches lives in the clk domain. An
 access crosses by a four-phase request and acknowledge through two-flop
 synchronizers, with address and data held stable, so an hclk reset can reset
 the slave alone and the clk side returns to idle by itself. ``tst_mbist_start``
-has its own synchronizer.
+has its own synchronizer. ``tst_mbist_en`` has none, because it changes only
+while the clk domain is in reset, and every mode holds it constant by case
+analysis.
+
+Each half of ERR_COUNT adds in one cycle the event shown on ``ras_`` and the
+events that their full RAS queues dropped in the cycle before, up to 9, and
+stops at 0xFFFF. A write to ERR_COUNT reaches ``rcu_ras`` as the one-cycle
+pulse ``count_clear`` from ``rcu_regs``, which loads each half with the events
+of that cycle alone, also in a saturated half. The assertion
+``a_count_clear`` checks that cycle in every simulation. The clear acts inside
+the register crossing, so at the pins the order of a clear and an event that
+crosses with it is free.
 
 ASAP7 has no scan flop with an asynchronous reset. Each reset input therefore
 passes a two-flop synchronizer on its own clock, and every register resets
@@ -730,156 +741,8 @@ them SLVT, against at most 28%.
 RTL freeze
 ~~~~~~~~~~
 
-``LANES`` is 4 (section "Lane count"), and the RTL is frozen again at
-commit 12c65af, which differs from the four-lane change (commit 825902c) in
-comments only. The outline that it gives at 62% starting utilization and 1.5
-times as tall as wide is a die of 178.416 x 267.840 um (47,787 um2) around a
-core of 174.096 x 261.360 um (45,502 um2). Later RTL changes need a reason
-from a report, a review or a failing test.
-
-The eight-lane design was frozen at commit b8f7ee6 on a die of 216.000 x
-324.000 um, with one change after that freeze (commit fd7833a, the reset
-synchronizer's scan bypass as one instantiated AO22), which the four-lane RTL
-keeps.
-
-Release 1.1 ECO
----------------
-
-Release 1.1 adds a clear of ERR_COUNT, as a functional ECO on the routed
-database of release 1.0.1 (commit a302ce7). Firmware that samples ERR_COUNT
-to compute error rates could clear it only by resetting the clk domain, which
-stops all four pairs, and a half that saturated at 0xFFFF stayed there. A
-write of any value to ERR_COUNT now clears both halves. The write got ERROR
-in release 1.0.1, so no working software writes it, whereas a new bit in
-ERR_CLEAR would also clear the count for a driver that writes ERR_CLEAR with
-all ones. "Vidalia-RCU interface" marks what is new.
-
-Change
-~~~~~~
-
-``rcu_regs`` registers ``count_clear`` beside ``err_clear`` from a taken write
-to ERR_COUNT, takes that offset as writable, so the write gets OKAY, and reads
-ID as version 2. In ``rcu_ras`` each half's two count bytes and two full flags
-take the clear with priority over the count. In the clear's cycle the low
-byte takes the half's raw event (``ras_valid`` and the half's class) without
-the saturation term, so an event in that cycle counts 1 also in a saturated
-half. An assertion in ``rcu_ras`` checks this cycle in every simulation. The
-clear's cycle lies inside the register crossing, so at the pins the order of
-a clear and an event that crosses with it is free.
-
-The change is the patch ``eco/release_1_1.patch`` to the RTL, the reference
-model and the testbench. The frozen RTL, constraints, flow and synthesis
-script are not edited, so ``make`` still rebuilds release 1.0.1's database,
-and its final DEF and netlist keep their checksums (f65c4076 and 0b106e90).
-``make eco-src`` applies the patch to a copy in ``build/eco/src``, which the
-synthesis script and settings of release 1.0.1 synthesize again. That netlist
-is the ECO's reference for equivalence and sign-off.
-
-Patch size
-~~~~~~~~~~
-
-The patch to the routed database is the smallest that makes it equal to the
-patched RTL. It adds a gate in front of the D pin of each changed register
-and keeps every gate that computes the old next state, rather than copying
-the fan-in cones of the changed registers. Copying the cones of the two read
-bits and the two counters would bring in the read multiplexer and both
-incrementers, 200 to 260 cells and about 70 long nets from the centre to the
-south band, against the 15.9 ps of setup and 7.1 ps of hold margin of
-release 1.0.1. The plan counts the patch as follows.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 52 12 36
-
-   * - part
-     - cells
-     - nets with changed pins
-   * - gate at the D pin of 34 count bits and flags (clear to 0)
-     - 34
-     - 68, the old D net and the new one of each
-   * - multiplexer at each low byte's bit 0, raw event gate per half
-     - 4
-     - 6
-   * - ``count_clear`` register, its decode and the buffers for its fanout
-       of 36
-     - 7 to 10
-     - 10
-   * - ERR_COUNT write decode for OKAY (``reg_err``)
-     - 1
-     - 2
-   * - ID version 2, the two read bits
-     - 4 to 5
-     - 6
-   * - total
-     - about 50
-     - about 90
-
-The ECO removes no cell in this count, and may remove under 10 where a gate
-is replaced in place. The bounds of the change are set from this count before
-the ECO runs, at about 1.5 times it, and the ECO's sign-off configuration
-holds them as goals. A bound that the ECO misses stays a listed miss with its
-figure and cause.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 15 55
-
-   * - figure
-     - bound
-     - reason
-   * - cells_moved
-     - 0
-     - no start cell moves
-   * - cells_resized
-     - 0
-     - timing repair touches new cells only
-   * - cells_added
-     - 75
-     - 1.5 times the plan's 50, fill and taps excluded
-   * - cells_removed
-     - 10
-     - the plan removes none
-   * - nets_rerouted
-     - 1,000
-     - about 90 changed nets and the neighbours that the router moves,
-       under 1% of the block's nets
-
-Method
-~~~~~~
-
-``eco/eco.tcl`` runs on the frozen ``6_final`` database with its extracted
-parasitics. It finds every object by query: the 36 count registers by name,
-the address, request and write registers of the crossing, the reset tree
-below the synchronizer's bypass, and the inverters that already read each
-register's QN, which give the true values. It then:
-
-1. records every start cell's place and master, and each net's pins;
-2. takes out the fillers and opens incremental global routing;
-3. adds ``u_regs.count_clear`` on the clock leaf net of ``err_clear`` and
-   its scan enable net, and the gates of the table above, each at its load;
-4. stitches the new register at the end of the shortest scan chain that
-   ends on a clk flop, choosing the chain whose last flop and output buffer
-   lie nearest, with a buffer on each of the two scan nets so that neither
-   QN drives the long wire;
-5. legalizes with every start cell locked and stops if a start cell moved
-   or changed master;
-6. destroys the wires of every net whose pins changed, routes them
-   incrementally and globally, then in detail;
-7. puts the fillers back, connects the supplies, and writes the chain list
-   by tracing every chain from its scan output in the new database.
-
-The new register is a new sink of err_clear's leaf, so the leaf keeps its
-insertion and the tree its skew, which the clock tree check reads again. One
-chain grows by one flop and, since every scan flop drives QN, changes
-polarity, so scan patterns of release 1.0.1 do not fit release 1.1.
-
-``make equiv`` on the ECO's netlist proves it equal to the resynthesized
-patched RTL. The ECO's sign-off configuration (``signoff/vidalia_rcu_eco.toml``)
-includes the same limits, signs off the patched copy and the ECO layout in
-all three modes, compares the layout with the frozen database, and carries
-the bounds above and the own checks' faults. The frozen design's sign-off
-stays that of release 1.0.1.
-
-Incremental routing can move neighbouring wires and clock trunks, so the
-ECO's timing, DRC and antenna results come from a whole sign-off run, not
-from the touched nets alone.
+``LANES`` is 4 (section "Lane count"). The outline was taken from the
+four-lane RTL of commit 12c65af at 62% starting utilization and 1.5 times as
+tall as wide, and is frozen: a die of 178.416 x 267.840 um (47,787 um2) around
+a core of 174.096 x 261.360 um (45,502 um2). RTL changes need a reason from a
+report, a review or a failing test, and keep the outline.
