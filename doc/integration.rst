@@ -10,58 +10,17 @@ ports and protocol are specified in "Vidalia-RCU interface" and its design in
 drop, scan chains and MBIST) are in the README, section "Targets and measured
 results".
 
-Changes in release 1.1
-----------------------
-
-Release 1.1 is release 1.0.1 with a functional ECO on its routed layout. Two
-registers change, and one scan chain grows by one flop.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 38 38
-
-   * - item
-     - release 1.0.1
-     - release 1.1
-   * - ID (0x00)
-     - 0x5243_0001
-     - 0x5243_0002
-   * - write to ERR_COUNT (0x38)
-     - ERROR response, no effect
-     - OKAY, clears both halves ("Vidalia-RCU interface", section Errors)
-   * - scan chain 13
-     - 1,111 flops, inverting
-     - 1,112 flops, non-inverting; the new register
-       ``u_regs.count_clear$_SDFF_PP0_`` is its last flop, next to
-       ``tst_so[13]``
-   * - other chains
-     - 1,111 to 1,112 flops
-     - unchanged
-   * - cells
-     - 
-     - 54 added, none moved, resized or removed
-
-Ports, pin shapes and orders, outline, macro placement, clocks, modes, MBIST
-and the timing budgets are those of release 1.0.1. Scan patterns made for
-release 1.0.1 do not fit release 1.1: chain 13 is one flop longer and has
-changed polarity, so you must generate them again from the new chain
-definition file. Every view of release 1.1 is written from the ECO's layout,
-so take all of them together: GDS, abstract, netlist, both parasitics, both
-timing models, the three constraint files, the chain file and the collar file.
-The pin order files are unchanged.
-
 Views
 -----
 
-``make views`` writes the hand-off views of release 1.0.1's final layout into
-``build/views``, and ``make eco-views`` those of release 1.1 into
-``build/eco/views``. Each file is also a make target of its own, for example
-``make build/views/vidalia_rcu_fast.lib``. The views of release 1.1 come from
-its release run, run 20, and ``make signoff`` read every one of them back in
-fresh tool sessions afterwards (`Read-back`_; run record "Release 1.1, run
-20"). The views of release 1.0.1 come from run 18. Release 1.0.1 has the
-layout of release 1.0: only the timing models and the constraint files
-changed.
+``make views`` writes the hand-off views of the final layout into
+``build/views``. Each file is also a make target of its own, for example
+``make build/views/vidalia_rcu_fast.lib``, and ``make signoff`` reads every one
+of them back in fresh tool sessions afterwards (`Read-back`_). The views are
+all written from one layout, so take them together: GDS, abstract, netlist,
+both parasitics, both timing models, the three constraint files, the chain
+file and the collar file. Generate scan patterns from the chain file of the
+same layout.
 
 .. list-table::
    :header-rows: 1
@@ -304,18 +263,17 @@ Port timing
 The external delays below are the share of the period used outside the block.
 They count from the mean arrival of the clock at the block's registers, not
 from the clock pin. The written constraints express this with
-``-reference_pin``. Every input and output delay is taken against the clock
-pin of the register of ``vidalia_rcu.v`` whose arrival lies nearest that mean,
-one register for each clock. The register is chosen on the final layout's
+``-reference_pin``. Every input and output delay is taken against the clock pin
+of the register of ``vidalia_rcu.v`` whose arrival lies nearest that mean, one
+register for each clock. The register is chosen on the final layout's
 parasitics of both corners, as the one whose arrival lies nearest the mean at
 both; the sign-off chooses its own at each corner on its own extraction. Read
-back in run 18, each written SDC with the view SPEF gave the sign-off's worst
-setup and hold in every mode at SS and FF within 3.6 ps, and in run 20
-(release 1.1) within 9.3 ps, the largest gap on the hclk-to-clk bound. Your clock tree must
-bring the cores' port flops to the same arrival, or you take the difference
-from the budgets.
-In run 17 the mean arrival of clk was 271.2 ps at SS and 178.2 ps at FF, and
-every port register lay within 13.8 ps (SS) and 10.7 ps (FF) of it.
+back in run 20, each written SDC with the view SPEF gave the sign-off's worst
+setup and hold in every mode at SS and FF within 9.3 ps, the largest gap on the
+hclk-to-clk bound. Your clock tree must bring the cores' port flops to the same
+arrival, or you take the difference from the budgets. In run 17 the mean
+arrival of clk was 271.2 ps at SS and 178.2 ps at FF, and every port register
+lay within 13.8 ps (SS) and 10.7 ps (FF) of it.
 
 .. list-table::
    :header-rows: 1
@@ -336,9 +294,14 @@ every port register lay within 13.8 ps (SS) and 10.7 ps (FF) of it.
    * - AHB-Lite (``ahb_``)
      - hclk
      - 1.0 ns
-   * - test controls and scan (``tst_``, except ``tst_mbist_start``)
+   * - test controls and scan (``tst_``, except ``tst_mbist_en`` and
+       ``tst_mbist_start``)
      - clk
      - half the period, 357 ps
+   * - ``tst_mbist_en``
+     - 
+     - none, changed only in a clk reset and held constant by case analysis
+       in every mode
    * - ``rst_n``, ``tst_mbist_start``
      - clk
      - none, bounded to one period from the pin with no hold check
@@ -363,9 +326,9 @@ clock uncertainty:
 - Every arc includes the block's derate: late (1.05) on maximum arcs, early
   (0.95) on minimum arcs, and the SRAM macros' 1.10 and 0.90 on paths through
   a macro. This holds for both models: the slow model's minimum arcs and the
-  fast model's maximum arcs carry it too. In release 1.0.1 the measured
-  ratios were 1.05 and 0.95 on every clock-to-output and clock tree arc, since
-  no output path passes through a macro.
+  fast model's maximum arcs carry it too. The ratios on the clock-to-output
+  and clock tree arcs are 1.05 and 0.95, since no output path passes through
+  a macro.
 - Derate only your own cells and nets at the top. If your constraints derate
   cell delays globally, set the block's cell back to 1.0, for example in
   OpenSTA ``set_timing_derate -cell_delay -early 1.0 [get_lib_cells
@@ -375,14 +338,15 @@ clock uncertainty:
   ``set_clock_uncertainty`` at the top; the block was signed off with 25 ps
   for setup and 8 ps for hold.
 
-Read back in run 18 against ``vidalia_rcu.v`` timed with each corner's SPEF
+Read back in run 20 against ``vidalia_rcu.v`` timed with each corner's SPEF
 and the written func SDC, every port group's input setup, input hold,
 clock-to-output and minimum clock-to-output in both models agreed within
-9.3 ps (9.4 ps for release 1.1 in run 20) (the tolerance is 2% of the period: 14.3 ps on clk groups, 40 ps on
-the AHB-Lite group). Both sides count from the clock's edge at the block's
+9.4 ps, where the tolerance is 2% of the period (14.3 ps on clk groups, 40 ps
+on the AHB-Lite group). Both sides count from the clock's edge at the block's
 pin, after the SDC's driving cell, which stands for your clock buffer. The
-comparison is per group; at single ports the largest difference was 14.8 ps
-(the slow model's clock-to-output of ``b_rst_data[80]`` below the netlist's).
+comparison is per group. At single ports the largest difference seen was
+14.8 ps in run 18 (the slow model's clock-to-output of ``b_rst_data[80]``
+below the netlist's).
 
 The timing models also leave some of the constraints out:
 
@@ -468,22 +432,29 @@ MBIST
 -----
 
 MBIST tests all 28 macros with March C- on a solid and a checkerboard
-background, at speed on clk. You run it from the chip's test port:
+background, at speed on clk. ``tst_mbist_en`` may change only while the clk
+domain is in reset, with ``rst_n`` low for at least two clk cycles before the
+edge, because its edges are not timed. You run MBIST from the chip's test
+port:
 
-1. Raise ``tst_mbist_en`` and hold it high. Every pair is then in effect
-   disabled and every clear is asserted, while the AHB-Lite slave keeps
-   working.
+1. Hold ``rst_n`` low, raise ``tst_mbist_en``, and release ``rst_n``. Keep
+   ``tst_mbist_en`` high. Every pair is then in effect disabled and every
+   clear is asserted, while the AHB-Lite slave keeps working.
 2. Raise ``tst_mbist_start``. It is asynchronous and passes a synchronizer on
-   clk. Its rising edge starts MBIST and clears done and fail.
+   clk. Its rising edge starts MBIST and clears done and fail. A start that
+   is already high when ``tst_mbist_en`` rises is not a start.
 3. Wait for ``tst_mbist_done``. ``tst_mbist_fail`` is then valid, and both
    hold until the next start. A failure is also reported on ``ras_`` as one
    class 6 event.
-4. Read the result registers over AHB-Lite to find the failing macros.
-5. Lower ``tst_mbist_en``. Each enabled pair then starts again at sequence
-   0, because MBIST leaves the macros and the checkpoint parity undefined.
+4. Read the result registers over AHB-Lite to find the failing macros. The
+   reset of step 5 clears them.
+5. Hold ``rst_n`` low, lower ``tst_mbist_en``, and release ``rst_n``. The
+   reset also clears CTRL, and MBIST leaves the macros and the checkpoint
+   parity undefined, so enable the pairs again, and each starts at sequence
+   0.
 
-Do not raise ``tst_mbist_start`` again or lower ``tst_mbist_en`` before done,
-because the outcome is then undefined.
+Do not raise ``tst_mbist_start`` again before done, because the outcome is
+then undefined. A clk reset before done stops MBIST.
 
 .. list-table::
    :header-rows: 1
@@ -523,8 +494,8 @@ Scan
 ----
 
 The netlist ``vidalia_rcu.v`` holds 24 scan chains, each from ``tst_si[k]`` to
-``tst_so[k]``, of 1,111 to 1,112 flops. In release 1.1 chains 0 to 10 and 13
-have 1,112 flops and the others 1,111. The RTL ties ``tst_so`` low.
+``tst_so[k]``, of 1,111 to 1,112 flops. In run 20 chains 0 to 10 and 13 have
+1,112 flops and the others 1,111. The RTL ties ``tst_so`` low.
 Simulate scan and generate patterns on the netlist with the chain definition
 file.
 
@@ -568,8 +539,7 @@ Rules for the cores
 -------------------
 
 Both cores must keep the rules in "Vidalia-RCU interface", section "Rules for
-the cores". Rule 2 came with the change to four lanes and is repeated here,
-because the credits do not enforce it:
+the cores". Rule 2 is repeated here, because the credits do not enforce it:
 
    A group holds at most ``LANES`` records, four in this design, whatever
    number of credits the thread holds.
