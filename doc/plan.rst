@@ -427,9 +427,9 @@ has its own synchronizer. ``tst_mbist_en`` has none, because it changes only
 while the clk domain is in reset, and every mode holds it constant by case
 analysis.
 
-Each half of ERR_COUNT adds in one cycle the event shown on ``ras_`` and the
-events that their full RAS queues dropped in the cycle before, up to 9, and
-stops at 0xFFFF. A write to ERR_COUNT reaches ``rcu_ras`` as the one-cycle
+In each cycle a half of ERR_COUNT adds the event shown on ``ras_`` and the
+events of its half that full RAS queues dropped in the cycle before, up to 9
+in all, and stops at 0xFFFF. A write to ERR_COUNT reaches ``rcu_ras`` as the one-cycle
 pulse ``count_clear`` from ``rcu_regs``, which loads each half with the events
 of that cycle alone, also in a saturated half. The assertion
 ``a_count_clear`` checks that cycle in every simulation. The clear acts inside
