@@ -35,8 +35,7 @@ means that b - a, modulo 4,096, lies between 1 and 2,047.
 A data output that comes with a valid (``X_vrd_tid``, ``X_vrd_seq`` and
 ``X_vrd_mismatch`` of a slot, the ``X_rst_`` fields, ``X_rpl_addr`` and
 ``X_rpl_data``, ``ras_class`` and ``ras_pair``) holds the value of its last
-transfer while its valid is low, except after a replay write that a disable
-withdraws (see `Configuration changes`_). Before the first transfer after a
+transfer while its valid is low. Before the first transfer after a
 reset of its domain its value is undefined. ``ahb_hrdata`` holds the data of
 the last read outside a read's data phase. An ERROR response leaves
 ``ahb_hrdata`` as it was.
@@ -574,9 +573,8 @@ recovery keep running. At the ports a recovery goes through these steps:
    core's ``X_rpl_`` port, newest first, at most one per cycle, and freed. A
    replay write is taken at an edge at which ``X_rpl_valid`` and
    ``X_rpl_ready`` are both high. Address and data stay stable while valid is
-   high and ready is low, and valid falls while ready is low only when a
-   disable abandons the replay. The core writes the whole 64-bit word into its
-   L2.
+   high and ready is low, and valid falls only after a write is taken. The
+   core writes the whole 64-bit word into its L2.
 5. The pair's 64 registers go to both cores in 16 beats of four, in index
    order, with ``X_rst_last`` on beat 15. Beat i holds registers 4i to 4i+3.
    Each register holds the value of the pair's newest verified register write
@@ -630,9 +628,10 @@ The unit is correct only if both cores keep these rules:
    store that a recovery abandons ends with that pair's replay, at its first
    ``X_rst_valid`` beat. A pair that stops in its start phase gets no replay,
    and a disabled pair gets no further verdict or replay, so the holds of its
-   stores end when its clears rise for the stop or the disable. For a pair
-   whose clears are already high when it is disabled, they end when the AHB
-   write that disables it has completed. Note that pairs that share a word then
+   stores end when its clears rise for the stop or the disable and
+   ``X_rpl_valid`` is low. For a pair whose clears are already high
+   when it is disabled, they end when the AHB write that disables it has
+   completed and ``X_rpl_valid`` is low. Note that pairs that share a word then
    fail together: if one pair's trailing thread stops for good while it holds
    the word, the other pair waits for ever, so the cores need a watchdog on a
    trailing thread that stops.
@@ -774,10 +773,9 @@ stopped are already high, so its disable only abandons the recovery or ends the
 stop.
 
 The unit starts no replay and no restore of a pair whose recovery a disable
-abandons. A replay write on the pins in cycle d+1 is either taken at the edge
-that ends that cycle or withdrawn, and no later one is offered.
-``X_rpl_addr`` and ``X_rpl_data`` then keep the last word offered, which is
-the last word transferred unless the disable withdrew it. A restore that has
+abandons. A replay write on the pins in cycle d+1 stays there until it is
+taken, and no later one is offered, so ``X_rpl_addr`` and ``X_rpl_data`` then
+keep the last word transferred. A restore that has
 started sends all 16 beats with the pair's checkpoint, in consecutive cycles
 from beat 0 in cycle d+4 at the latest, so its last beat is on the pins in
 cycle d+19 at the latest.
@@ -1085,8 +1083,8 @@ Where requests meet
        at sequence 0
    * - disable of a pair during its recovery
      - recovery abandoned and clears kept asserted, with at most one more
-       replay write and every beat of a started restore (see Configuration
-       changes)
+       replay write, the one already offered, and every beat of a started
+       restore (see Configuration changes)
    * - record arriving for a disabled, recovering or stopped pair
      - dropped, with no credit, verdict or event
    * - several RAS events in one cycle
