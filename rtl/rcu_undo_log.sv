@@ -597,11 +597,14 @@ module rcu_undo_log #(
   assign discard = head_checked && !slot_keep[slot_read];
   assign send = head_checked && slot_keep[slot_read] && (!rpl_valid || rpl_ready);
 
+  // Offer no new write once the replay is abandoned
+  // A write already offered stays on the pins until it is taken, so address
+  // and data keep their last transfer whenever valid is low.
   always_ff @(posedge clk) begin
-    if (!rst_n || abort) begin
+    if (!rst_n) begin
       rpl_valid <= 1'b0;
     end
-    else if (send) begin
+    else if (send && !abort) begin
       rpl_valid <= 1'b1;
     end
     else if (rpl_ready) begin
@@ -609,8 +612,6 @@ module rcu_undo_log #(
     end
   end
 
-  // Load the port only with a write that goes out, so an abandoned replay
-  // leaves the last transfer on the pins
   always_ff @(posedge clk) begin
     if (send && !abort) begin
       rpl_addr <= slot_entry[slot_read][103:64];
