@@ -16,7 +16,7 @@ run_stage = @mkdir -p $(FLOW_LOGS) && echo "flow: $(1)" && \
 	$(2) > $(FLOW_LOGS)/$(1).log 2>&1 || (tail -30 $(FLOW_LOGS)/$(1).log; exit 1)
 
 .PHONY: synth floorplan pdn place place-reports place-picture cts cts-reports route check-floorplan congestion-picture \
-	final final-timing gds final-picture ir views
+	route-timing final final-timing gds final-picture ir views
 
 synth: $(FLOW_NETLIST)
 $(FLOW_NETLIST): $(RTL_FILELIST) $(shell sed -e 's|//.*||' -e 's|#.*||' $(RTL_FILELIST) 2>/dev/null | grep -v '^+') \
@@ -62,9 +62,11 @@ $(FLOW_DIR)/6_route.odb: $(FLOW_DIR)/5_cts.odb flow/route.tcl $(FLOW_COMMON)
 	$(call run_stage,6_route,$(PNR_RUN) flow/route.tcl)
 	@grep -h "^route:\|^timing:" $(FLOW_LOGS)/6_route.log
 
-# Parasitics of a routed stage, extracted in a session of their own
+# Parasitics of each routed stage, extracted in a session of their own
 $(FLOW_DIR)/6_route.spef: $(FLOW_DIR)/6_route.odb flow/spef.tcl
 	$(call run_stage,spef_6_route,SPEF_STAGE=6_route SPEF_CORNER=slow SPEF_FILE=$@ $(PNR_RUN) flow/spef.tcl)
+$(FLOW_DIR)/6_final.spef: $(FLOW_DIR)/6_final.odb flow/spef.tcl
+	$(call run_stage,spef_6_final,SPEF_STAGE=6_final SPEF_CORNER=slow SPEF_FILE=$@ $(PNR_RUN) flow/spef.tcl)
 
 # Timing ECO, fill and the final database
 final: $(FLOW_DIR)/6_final.odb
@@ -72,14 +74,17 @@ $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_route.odb $(FLOW_DIR)/6_route.spef flow/e
 	$(call run_stage,6_final,$(PNR_RUN) flow/eco.tcl)
 	@grep -h "^eco:\|^timing:" $(FLOW_LOGS)/6_final.log
 
-# Slack of the final database at both corners on its extracted parasitics
+# Slack of each routed stage at both corners on its own extracted parasitics
+# The report opens with the stage's timing line of each mode and corner, which the flow gate reads, and goes
+# on with the functional mode's paths. A run that prints no timing line still writes the report, and the gate
+# fails it.
+route-timing: $(FLOW_DIR)/reports/6_route_timing.txt
 final-timing: $(FLOW_DIR)/reports/6_final_timing.txt
-$(FLOW_DIR)/6_final.spef: $(FLOW_DIR)/6_final.odb flow/spef.tcl
-	$(call run_stage,spef_6_final,SPEF_STAGE=6_final SPEF_CORNER=slow SPEF_FILE=$@ $(PNR_RUN) flow/spef.tcl)
-$(FLOW_DIR)/reports/6_final_timing.txt: $(FLOW_DIR)/6_final.spef flow/report.tcl $(FLOW_COMMON)
-	$(call run_stage,report_6_final,REPORT_STAGE=6_final REPORT_MODE=func REPORT_SPEF=$< $(PNR_RUN) flow/report.tcl)
-	@cp $(FLOW_DIR)/reports/6_final_func.txt $@
-	@grep -h "^timing:" $(FLOW_LOGS)/report_6_final.log
+$(FLOW_DIR)/reports/6_route_timing.txt $(FLOW_DIR)/reports/6_final_timing.txt: $(FLOW_DIR)/reports/%_timing.txt: \
+		$(FLOW_DIR)/%.spef flow/report.tcl $(FLOW_COMMON)
+	$(call run_stage,report_$*,REPORT_STAGE=$* REPORT_MODE=func REPORT_SPEF=$< $(PNR_RUN) flow/report.tcl)
+	@grep -h "^timing: $* " $(FLOW_LOGS)/report_$*.log | cat - $(FLOW_DIR)/reports/$*_func.txt > $@
+	@grep -h "^timing:" $@ || echo "flow: $@ has no timing lines"
 
 # GDS of the final layout, merged with the cell layouts
 # The SRAM macros have no GDS in the kit and stay empty cells.
