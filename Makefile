@@ -79,6 +79,18 @@ clock-tree:
 pins:
 	PINS_DEF=$(CHECK_DEF) $(VIEWER_RUN) scripts/pins.tcl
 
+# Slack and router DRC of each routed stage, against the open items of signoff/pending
+# The gates build nothing, so that they can judge a copy of a built flow folder.
+GATE_PENDING ?= signoff/pending
+
+.PHONY: route-gate final-gate gate-cases
+route-gate final-gate: %-gate:
+	scripts/flow_gate.py 6_$* --flow $(FLOW_DIR) --pending $(GATE_PENDING)
+
+# The gate on good and damaged copies of its inputs
+gate-cases:
+	tests/cases/flow_gate/run.py
+
 # Read-back of the hand-off views in fresh tool sessions, against the whole sign-off run's timing reports
 # READBACK_ONLY picks reads (timing liberty lef scan gds); the timing read needs a sign-off run's timing folder.
 READBACK_OUT     ?= build/readback
