@@ -104,25 +104,30 @@ readback:
 		--threads $(READBACK_THREADS) $(if $(READBACK_ONLY),--only $(READBACK_ONLY))
 
 # Continuous integration: the README's test command
-CI_STAGE ?= route
+# CI builds the flow through the timing ECO, and the scan shift and the proof take that stage's netlist. Both
+# gates run last, the second even when the first fails, so that one run shows every miss.
+CI_STAGE := 6_final
 
-.PHONY: ci ci-function ci-flow ci-scan-shift ci-equiv
+.PHONY: ci ci-function ci-flow ci-scan-shift ci-equiv ci-gates
 
-ci: ci-function ci-flow early check-floorplan ci-scan-shift ci-equiv
+ci: gate-cases ci-function ci-flow early check-floorplan ci-scan-shift ci-equiv ci-gates
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_function
 
 ci-flow:
-	$(MAKE) $(CI_STAGE)
+	$(MAKE) final route-timing final-timing
 
-# Scan shift through every chain of the routed netlist, the last that CI builds
+# Scan shift through every chain of the last netlist that CI builds
 ci-scan-shift:
-	$(MAKE) scan-shift CHECK_STAGE=6_route
+	$(MAKE) scan-shift CHECK_STAGE=$(CI_STAGE)
 
-# The routed netlist against the RTL: the last stage that CI builds
+# The last netlist that CI builds against the RTL
 ci-equiv:
-	$(MAKE) equiv EQUIV_STAGE=6_route
+	$(MAKE) equiv EQUIV_STAGE=$(CI_STAGE)
+
+ci-gates:
+	$(MAKE) -k route-gate final-gate
 
 # Rebuild to GDS and the views, then the whole sign-off with the release bars, the own checks and the views'
 # read-back. The checks and the read-back run whatever the sign-off's verdict, so that one run shows every miss.

@@ -77,6 +77,11 @@ allows 1.5 times that setting ("Vidalia-RCU plan", section Area).
 
 ### Open items
 
+- The routed stage misses setup at SS on its own extracted parasitics, which
+  the timing ECO then repairs, so CI fails in `make route-gate` until the
+  routing stage meets it. Release 1.0.1's routed stage reads -7.0 ps in MBIST
+  mode, and a build of this tree -4.5 ps in functional and -16.6 ps in MBIST
+  mode. The final stage passes every item of the gate in both.
 - Mutant survivors 31, 94 and 95 are argued equivalent at the ports in
   tb/README.rst; the release 1.1 bench leaves the same three.
 - The testbench cannot see the clk cycle in which the count clear acts, which
@@ -161,23 +166,25 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, mutant and coverage
-checks, the flow at full size through detailed routing (`CI_STAGE`, default
-`route`), the early constraint check on the placed design, the floorplan and
-scan check, the scan shift simulation through all 24 chains of the routed
-netlist and the equivalence proof of the routed netlist against the RTL. For
-release 1.1 it then runs the lock, design, bench, mutant and coverage checks
-of the patched copy under `signoff/vidalia_rcu_eco.toml`, each with its own
-output folder, builds the frozen final layout, applies the ECO, proves the
-ECO's netlist equal to the resynthesized patched RTL and simulates scan shift
-through its 24 chains. A local `.ci/run` of commit e9fb35e took 21 minutes
-with two sign-off runs beside it on the machine (run record "Release 1.1
-ECO, run 19"), so CI keeps the ECO layout stage.
+It runs the flow gate on its test cases, the sign-off command's lock, design,
+bench, mutant and coverage checks, and the flow at full size through the
+timing ECO (`6_final`), with the slack of both routed stages on their own
+extracted parasitics. On that build it runs the early constraint check on
+the placed design, the floorplan and scan check, the scan shift simulation
+through all 24 chains of the final netlist and the equivalence proof of the
+final netlist against the RTL (`CI_STAGE`). Last, the flow gate judges the
+routed stage and the timing ECO stage. Negative setup or hold slack at SS or
+FF in either mode, or a router DRC violation, fails CI unless
+`signoff/pending` lists it ("Project checks", section Flow gate). The
+flow through the final stage's timing took 6 minutes on 4 threads, the proof
+23 s and the scan shift 2 s.
 
 | target | what it does |
 |---|---|
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `final` | one stage of the flow each; every stage saves its database under `build/flow/` and restarts from the one before |
-| `make gds`, `ir`, `final-timing`, `final-picture` | GDS merged with the cell layouts, static IR drop, slack on the extracted final layout, layout pictures |
+| `make route-timing`, `final-timing` | slack of the routed and the final stage on their own extracted parasitics, both modes at SS and FF |
+| `make gds`, `ir`, `final-picture` | GDS merged with the cell layouts, static IR drop, layout pictures |
+| `make route-gate`, `final-gate`, `gate-cases` | the flow gate on the routed or the final stage, and on its test cases |
 | `make views` | hand-off views in `build/views/` (section "Release 1.0.1"), each checked as it is written |
 | `make readback` | the views read back in fresh tool sessions against the sign-off run, the netlist, the pin orders and the shift simulation |
 | `make congestion-picture` | gcells over capacity at global route, over the die and macros |
