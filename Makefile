@@ -129,8 +129,9 @@ ci-equiv:
 ci-gates:
 	$(MAKE) -k route-gate final-gate
 
-# Rebuild to GDS and the views, then the whole sign-off with the release bars, the own checks and the views'
-# read-back. The checks and the read-back run whatever the sign-off's verdict, so that one run shows every miss.
+# Rebuild to GDS and the views, then the flow gate on both routed stages, the whole sign-off with the release bars,
+# the own checks and the views' read-back. Each step runs whatever the verdict of the one before, so that one run
+# shows every miss.
 # SIGNOFF_GROUPS runs the command group by group instead, each in a folder of its own, with the timing group's
 # parasitics and reports.
 SIGNOFF_JOBS   ?= 8
@@ -138,8 +139,9 @@ SIGNOFF_FLAGS  ?= --release
 SIGNOFF_GROUPS ?=
 
 signoff:
-	$(MAKE) gds ir final-timing final-picture views
+	$(MAKE) gds ir route-timing final-timing final-picture views
 	@status=0; \
+	$(MAKE) -k route-gate final-gate || status=1; \
 	if [ -z "$(SIGNOFF_GROUPS)" ]; then \
 		signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) -D flow=$(FLOW_DIR) --out $(SIGNOFF_OUT)/whole || status=1; \
 		spef=$(SIGNOFF_OUT)/whole/parasitics/SS.spef; reports=$(SIGNOFF_OUT)/whole; \
