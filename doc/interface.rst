@@ -507,8 +507,10 @@ Until the pair's verified sequence has reached 63 the pair is in its start
 phase, which STATUS bit 8+p shows. The bit is 0 while the pair is disabled, and
 a pair stopped in its start phase keeps it. A mismatch in the start phase
 cannot be recovered: the pair stops, and the mismatch is reported as one
-class 5 event. A parity or protocol error found in the start phase is still
-reported as class 2 or 3, and the stop as class 5.
+class 5 event. The phase at the mismatch verdict decides, that is whether r is
+at most 63 while the pair is in its start phase. A parity or protocol error is
+reported as class 2 or 3 when it is found, also in the start phase, and a stop
+that it causes as class 5.
 
 Undo log
 --------
@@ -778,7 +780,10 @@ taken, and no later one is offered, so ``X_rpl_addr`` and ``X_rpl_data`` then
 keep the last word transferred. A restore that has
 started sends all 16 beats with the pair's checkpoint, in consecutive cycles
 from beat 0 in cycle d+4 at the latest, so its last beat is on the pins in
-cycle d+19 at the latest.
+cycle d+19 at the latest. A parity error in one of these beats raises no event.
+Enable the pair again only once ``X_rpl_valid`` is low and at least 20 clk
+cycles have passed since the disabling write completed. The outcome of an
+earlier enable is free.
 
 A write to CTRL changes ``lead_b[p]`` only if pair p's enable bit is 0 both
 before and after the write. To move a pair to the other core, you write CTRL
@@ -856,8 +861,10 @@ verdict of each direction, the undo log of each direction, the recovery
 sequencer and the MBIST controllers. Each source keeps up to 8 of its events
 waiting, and the port takes one a cycle from the waiting sources in turn, so
 events that fall in the same cycle are shown in later cycles, in an order that
-is free. An event that finds 8 events of its own source waiting is dropped. It
-is counted in ERR_COUNT, but it is not shown on ``ras_`` and ERR_INFO does not
+is free. An event waits from the cycle after its source raises it until the
+cycle in which the port picks it, which is the cycle before it is shown. An
+event that finds 8 events of its own source waiting, none of them picked in
+that cycle, is dropped. It is counted in ERR_COUNT, but it is not shown on ``ras_`` and ERR_INFO does not
 capture it. Two sources that each raise an event in every cycle, as a stuck
 bit on both retire links gives, lose none in their first 15 cycles. The
 recovery sequencer and the MBIST controllers raise too few events to fill their
@@ -894,8 +901,8 @@ first uncorrectable event and stays high until the clk domain is reset.
 A log write from a trailing thread is dropped and reported, and starts no
 recovery. A recovery can be preceded by more than one event, because a parity
 or protocol error is reported when it is found and the mismatch that it causes
-may be reported again as class 1. Count recoveries by mismatch verdicts, not by
-``ras_`` events.
+may be reported again as class 1. Count recoveries by mismatch verdicts that
+are not start-phase stops, not by ``ras_`` events.
 
 Test ports and MBIST
 --------------------
@@ -912,7 +919,9 @@ background.
 
 ``tst_mbist_en`` may change only while the clk domain is in reset, that is
 while ``rst_n`` is low and at least two clk cycles after it fell (see
-`Resets`_). Its edges are not timed, and every mode holds it constant. No
+`Resets`_), and at least 8 clk cycles before ``rst_n`` rises. Its edges are
+not timed, and every mode holds it constant, so those 8 cycles give its net
+time to settle across the block. No
 record, verdict or recovery is therefore in flight when it rises, because the
 reset has dropped them all. You run MBIST as follows:
 
@@ -920,12 +929,14 @@ reset has dropped them all. You run MBIST as follows:
    ``tst_mbist_en`` high. Every pair is then in effect disabled, every clear
    is asserted, and the unit ignores records and log writes. The AHB slave
    keeps working.
-2. Raise ``tst_mbist_start``. It is synchronized inside, and its rising edge
-   starts MBIST while ``tst_mbist_en`` is high. A start that is already high
-   when ``tst_mbist_en`` rises is not a start. The start clears done and fail.
+2. Raise ``tst_mbist_start`` once the clk domain is out of reset. It is
+   synchronized inside, and its rising edge starts MBIST while
+   ``tst_mbist_en`` is high. A start that is already high when
+   ``tst_mbist_en`` rises is not a start, and the outcome of one that rises
+   during the reset is free. The start clears done and fail.
 3. Wait for ``tst_mbist_done`` (mbist_cycles under Throughput and figures).
    ``tst_mbist_fail`` is then valid. Both stay as they are
-   until the next start, and MBIST_STATUS, MBIST_FAIL0 and MBIST_FAIL1 give
+   until the next start or clk reset, and MBIST_STATUS, MBIST_FAIL0 and MBIST_FAIL1 give
    the same result and the failing macros. A failure is also reported as one
    class 6 event. Read the registers before step 4, whose reset clears them.
 4. Hold ``rst_n`` low, lower ``tst_mbist_en``, and release ``rst_n``. The
