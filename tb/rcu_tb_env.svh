@@ -103,28 +103,49 @@ class rcu_tb_env;
     model = new(s, lane_count);
     max_errors = 1;
     for (int p = 0; p < PAIRS; p++) begin
+      obs_verified[p] = -1;
+      clear_from[p] = -1;
+      clear_to[p] = -1;
+      drained_at[p] = -1;
+      disable_clear_at[p] = -1;
+    end
+    defaults();
+  endfunction
+
+  // Traffic knobs and programs as a run finds them
+  function void defaults();
+    for (int p = 0; p < PAIRS; p++) begin
       run_lead[p] = 1;
       run_trail[p] = 1;
       stop_count[p] = 64'h7FFF_FFFF_FFFF;
       drain_min[p] = 2;
       drain_max[p] = 12;
-      obs_verified[p] = -1;
       trail_stop[p] = 64'h7FFF_FFFF_FFFF;
-      clear_from[p] = -1;
-      clear_to[p] = -1;
-      drained_at[p] = -1;
-      disable_clear_at[p] = -1;
       poison_from[p] = 64'h7FFF_FFFF_FFFF;
+      hold[p] = 0;
+      live_disable[p] = 0;
+      drain_hold[p] = 0;
+      model.pairs[p].profile = new;
+      model.pairs[p].profile.lanes = lanes;
     end
     for (int c = 0; c < 2; c++) begin
-      group_max[c] = lane_count;
+      group_max[c] = lanes;
       send_pm[c] = 1000;
       rpl_ready_pm[c] = 1000;
       drained_delay[c] = 1;
       log_pm[c] = 1000;
+      oversize[c] = 0;
       oversize_pair[c] = -1;
       flood_pair[c] = -1;
+      flood_flight[c] = 0;
+      trail_log_req[c] = 0;
+      script[c].delete();
+      script_size[c].delete();
     end
+    flood_left = 0;
+    track_reservations = 0;
+    rate_dir_only = 0;
+    ckpt_stuck = 0;
   endfunction
 
   function void info(string msg);

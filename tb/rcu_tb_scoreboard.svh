@@ -424,7 +424,8 @@ class rcu_tb_scoreboard;
     end
     else
       fatal_since = -1;
-    if (!env.model.ras_fatal && s.ras_fatal === 1'b1 && !fatal_expected())
+    // the reset clears the model at once and ras_fatal once the synchronizer has acted
+    if (!env.model.ras_fatal && s.ras_fatal === 1'b1 && !fatal_expected() && !env.clk_reset)
       env.error("ras_fatal high without an uncorrectable event");
   endfunction
 

@@ -694,6 +694,49 @@ module vidalia_rcu_tb;
 
   `include "rcu_tb_runs.svh"
 
+  // Split a comma-separated list of tests
+  function automatic void split_names(string list, output string names[$]);
+    int first;
+    names.delete();
+    first = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+  endfunction
+
+  // Start one test by its name
+  task automatic run_named(string name);
+    case (name)
+      "workload": run_workload();
+      "checkpoint": run_checkpoint();
+      "mismatch": run_mismatch();
+      "limits": run_limits();
+      "resets": run_resets();
+      "ahb": run_ahb();
+      "mbist": run_mbist();
+      "mbist_fault": run_mbist_fault();
+      "recovery": run_recovery();
+      "protocol": run_protocol();
+      default: env.error($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // Next test of the list: the events of the last one reported, a clk reset, default knobs
+  task automatic fresh_start(string name);
+    cycles(80);
+    if (sb.ras_pending() > 0)
+      env.error($sformatf("%0d RAS events expected but not reported", sb.ras_pending()));
+    env.info($sformatf("test %s after a clk reset", name));
+    clk_reset(8);
+    clk_reset_end();
+    env.defaults();
+    watchdog_limit = watchdog_limit + 40000;
+    cycles(8);
+    env.progress();
+  endtask
+
   // Start-up and run selection
   initial begin
     test = "workload";
@@ -749,19 +792,16 @@ module vidalia_rcu_tb;
     watchdog_armed = 1;
     env.progress();
 
-    case (test)
-      "workload": run_workload();
-      "checkpoint": run_checkpoint();
-      "mismatch": run_mismatch();
-      "limits": run_limits();
-      "resets": run_resets();
-      "ahb": run_ahb();
-      "mbist": run_mbist();
-      "mbist_fault": run_mbist_fault();
-      "recovery": run_recovery();
-      "protocol": run_protocol();
-      default: env.error($sformatf("unknown test %s", test));
-    endcase
+    // Run the tests of a comma-separated list, each after a clk reset
+    begin
+      string names[$];
+      split_names(test, names);
+      foreach (names[i]) begin
+        if (i > 0)
+          fresh_start(names[i]);
+        run_named(names[i]);
+      end
+    end
 
     // Nothing may stay owed at the end
     cycles(80);
