@@ -1550,3 +1550,62 @@ task automatic run_protocol();
   case_reservation_race();
   case_bank_order();
 endtask
+
+// Plain mismatch in the start phase: the trailing thread of pair p holds at
+// record 20 while the leading thread runs on to 28, then sends records 20 to
+// 23 in one group with record 20 differing in one data bit. The pair stops
+// and the mismatch is one class 5 event.
+task automatic start_mismatch_case(int p, bit lead_on_b);
+  bit [3:0] mask;
+  bit [3:0] lead_b;
+  rcu_tb_core lead;
+  rcu_tb_core trail;
+  bit [31:0] info;
+  mask = 4'b0001 << p;
+  lead_b = lead_on_b ? mask : 4'b0000;
+  env.info($sformatf("start-phase mismatch of pair %0d, leading on core %s", p, lead_on_b ? "B" : "A"));
+  write_ctrl(4'h0, lead_b);
+  env.stop_count[p] = 29;
+  env.trail_stop[p] = 20;
+  write_ctrl(mask, lead_b);
+  lead = lead_of(p);
+  trail = trail_of(p);
+
+  // wait for both threads at their holds, records to 19 verified
+  mark_cycle = env.cycle;
+  while ((lead.next_count[p] != 29 || trail.next_count[p] != 20 || env.obs_verified[p] != 19 ||
+          trail.ret_credits[p] < 4) && !env.finished)
+    tick(mark_cycle, 3000, $sformatf("pair %0d leading at 29 and trailing at 20", p));
+
+  // send records 20 to 23 in one group, record 20 with one data bit flipped
+  env.add_fault(p, 1, 20, FAULT_DATA);
+  env.trail_stop[p] = 24;
+  env.script[trail.core] = '{p};
+  env.script_size[trail.core] = '{4};
+  mark_cycle = env.cycle;
+  while (env.model.pairs[p].state != STATE_STOPPED && !env.finished)
+    tick(mark_cycle, 200, $sformatf("mismatch verdict of pair %0d", p));
+  env.info($sformatf("pair %0d: group 20 to 23 sent in cycle %0d, mismatch verdict in cycle %0d", p,
+                     env.mismatch_sent[p], env.mismatch_cycle[p]));
+  cycles(100);
+
+  // expect one class 5 event: ERR_INFO class 5 with seq 20, ERR_COUNT 0x0001_0000
+  info = {14'h0, 12'd20, 2'(p), 3'(RAS_START_PHASE), 1'b1};
+  reg_read(REG_ERR_INFO, info);
+  reg_read(REG_ERR_COUNT, 32'h0001_0000);
+  reg_check(REG_STATUS);
+  if (ras_fatal !== 1'b1)
+    env.error("ras_fatal low after a mismatch in the start phase");
+  write_ctrl(4'h0, lead_b);
+  env.stop_count[p] = 64'h7FFF_FFFF_FFFF;
+  env.trail_stop[p] = 64'h7FFF_FFFF_FFFF;
+endtask
+
+// Start-phase mismatch in both directions, each after a clk reset
+task automatic run_start_mismatch();
+  start_mismatch_case(1, 0);
+  clk_reset(8);
+  clk_reset_end();
+  cycles(8);
+  start_mismatch_case(2, 1);
+endtask

@@ -33,10 +33,9 @@ class rcu_tb_scoreboard;
     e.optional = 0;
     pending[v.dir].push_back(e);
     if (v.mismatch) begin
-      if (v.unrecoverable) begin
+      // a mismatch in the start phase is reported once, as class 5 and never also as class 1
+      if (v.unrecoverable)
         expect_ras(RAS_START_PHASE, v.pair, v.seq, 0, e.due + 64);
-        expect_ras(RAS_MISMATCH, v.pair, v.seq, 1, e.due + 64);
-      end
       else
         expect_ras(RAS_MISMATCH, v.pair, v.seq, v.ras_class != RAS_MISMATCH, e.due + 64);
     end

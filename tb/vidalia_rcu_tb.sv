@@ -719,6 +719,7 @@ module vidalia_rcu_tb;
       "mbist_fault": run_mbist_fault();
       "recovery": run_recovery();
       "protocol": run_protocol();
+      "start_mismatch": run_start_mismatch();
       default: env.error($sformatf("unknown test %s", name));
     endcase
   endtask
