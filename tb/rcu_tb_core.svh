@@ -587,7 +587,7 @@ class rcu_tb_core;
   function void update_drained();
     for (int t = 0; t < PAIRS; t++) begin
       if (flush_seen[t] && !drained[t] && sbuf[t].size() == 0 && last_log[t] <= env.cycle &&
-          env.cycle >= flush_since[t] + env.drained_delay[core]) begin
+          env.cycle >= flush_since[t] + env.drained_delay[core] && env.cycle >= env.drained_from[t]) begin
         drained[t] = 1;
         drained_given[t] = 1;
       end

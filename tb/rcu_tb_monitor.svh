@@ -89,6 +89,8 @@ class rcu_tb_monitor;
       if (env.disable_watch[p] && x[0].ret_clear[p] === 1'b1 && x[1].ret_clear[p] === 1'b1) begin
         env.disable_watch[p] = 0;
         env.disable_clear_at[p] = env.cycle;
+        env.info($sformatf("pair %0d: retire clears high from cycle %0d, the disable took effect in cycle %0d", p,
+                           env.cycle, env.cycle - 1));
         env.sb.resolve_disable(p, env.cycle);
       end
       else if (env.disable_watch[p] && (x[0].ret_clear[p] === 1'b1 || x[1].ret_clear[p] === 1'b1))
@@ -201,8 +203,10 @@ class rcu_tb_monitor;
       return;
     end
     lead = env.model.pairs[p].lead_core();
-    if (env.drained_at[p] < 0 && x[lead].log_flush[p] === 1'b1 && env.cores[lead].cur.log_drained[p])
+    if (env.drained_at[p] < 0 && x[lead].log_flush[p] === 1'b1 && env.cores[lead].cur.log_drained[p]) begin
       env.drained_at[p] = env.cycle;
+      env.drained_met[p] = env.cycle;
+    end
   endfunction
 
   // No credit for a record that a clear voided, and never more than the region

@@ -1609,3 +1609,103 @@ task automatic run_start_mismatch();
   cycles(8);
   start_mismatch_case(2, 1);
 endtask
+
+// Disable of a pair together with running pair q, judged by q
+// The interface fixes the cycle of a disable at the ports only through the
+// retire clears of a running pair, which are first high on both cores in
+// cycle c. The write disables pair q as well, and one write acts on every
+// enable bit at once.
+task automatic disable_with_marker(int q, bit [3:0] lead_b, output longint c);
+  if (env.model.pairs[q].state != STATE_RUNNING || a_ret_clear[q] !== 1'b0 || b_ret_clear[q] !== 1'b0)
+    env.error($sformatf("scenario: pair %0d is not running with its clears low before the disable", q));
+  write_ctrl(4'h0, lead_b);
+  c = env.disable_clear_at[q];
+endtask
+
+// One trial of a disable against the sampling of drained
+// Pair p mismatches and its leading core holds drained back. The CTRL write
+// that disables p and q begins at an hclk edge, and drained is on the pins
+// from cycle k, delay + 1 cycles later. The trial's place is c - k.
+task automatic abandon_drained_trial(int p, int q, bit [3:0] lead_b, int delay, output int place);
+  rcu_tb_core lead;
+  longint mark;
+  longint c;
+  longint k;
+  write_ctrl(4'h0, lead_b);
+  start_pairs((4'b0001 << p) | (4'b0001 << q), lead_b);
+  lead = lead_of(p);
+
+  // hold drained back and mismatch pair p, then let its stores drain
+  env.drained_from[p] = 64'h7FFF_FFFF_FFFF;
+  env.drained_met[p] = -1;
+  mark = env.cycle;
+  env.add_fault(p, 1, trail_of(p).next_count[p] + 10, FAULT_DATA);
+  wait_mismatch(p, mark);
+  mark_cycle = env.cycle;
+  while (!(lead.flush_seen[p] && lead.sbuf[p].size() == 0 && lead.last_log[p] < env.cycle) && !env.finished)
+    tick(mark_cycle, 2000, $sformatf("stores of pair %0d drained under its flush", p));
+  cycles(10);
+
+  // begin the disable, and raise drained a few cycles later
+  @(posedge hclk);
+  mark = env.cycle;
+  k = mark + delay + 1;
+  env.drained_from[p] = mark + delay;
+  env.info($sformatf("pair %0d: CTRL write begins in cycle %0d, drained from cycle k = %0d", p, mark, k));
+  disable_with_marker(q, lead_b, c);
+  place = int'(c - k);
+  if (env.drained_met[p] >= 0 && env.drained_met[p] != k)
+    env.error($sformatf("scenario: drained of pair %0d met the flush in cycle %0d, not %0d", p, env.drained_met[p], k));
+  if (env.drained_met[p] >= 0)
+    env.info($sformatf("pair %0d: retire clears of pair %0d from cycle k%s%0d, drained met the flush", p, q,
+                       place < 0 ? "-" : "+", place < 0 ? -place : place));
+  else
+    env.info($sformatf("pair %0d: retire clears of pair %0d from cycle k%s%0d, the flush fell before drained", p, q,
+                       place < 0 ? "-" : "+", place < 0 ? -place : place));
+
+  // check that the recovery is abandoned and pair p disabled
+  cycles(40);
+  reg_check(REG_STATUS);
+  env.drained_from[p] = 0;
+endtask
+
+// Disable of a pair around the edge at which the unit samples its drained
+// The bench cannot set the cycle in which the write acts, so drained is
+// moved against it until the trials have put the marker's clears in each
+// of cycles k+1 to k+4. A write that acts in cycle k+1, in which the flush
+// has just fallen, lies in that range. Each pair then recovers once to show
+// the sequencer idle again.
+task automatic run_abandon_drained();
+  bit [3:0] lead_b;
+  lead_b = 4'b1010;
+  $asserton;
+  for (int p = 0; p < PAIRS; p++) begin
+    int q;
+    int delay;
+    int place;
+    bit hit[4];
+    q = p ^ 1;
+    delay = 12;
+    hit = '{0, 0, 0, 0};
+    for (int trial = 0; trial < 16 && !(hit[0] && hit[1] && hit[2] && hit[3]); trial++) begin
+      int target;
+      abandon_drained_trial(p, q, lead_b, delay, place);
+      if (place >= 1 && place <= 4)
+        hit[place - 1] = 1;
+      target = 1;
+      while (target < 4 && hit[target - 1])
+        target++;
+      delay += place - target;
+    end
+    env.info($sformatf("pair %0d: trials with the clears from k+1 to k+4: %0d%0d%0d%0d", p, hit[0], hit[1], hit[2],
+                       hit[3]));
+    if (!(hit[0] && hit[1] && hit[2] && hit[3]))
+      env.error($sformatf("scenario: the disables of pair %0d did not cover cycles k+1 to k+4", p));
+
+    // recover once more, so the sequencer must be idle
+    write_ctrl(4'h0, lead_b);
+    start_pairs(4'b0001 << p, lead_b);
+    recover(p, 1, FAULT_DATA);
+    write_ctrl(4'h0, lead_b);
+  end
+endtask

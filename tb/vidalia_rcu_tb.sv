@@ -720,6 +720,7 @@ module vidalia_rcu_tb;
       "recovery": run_recovery();
       "protocol": run_protocol();
       "start_mismatch": run_start_mismatch();
+      "abandon_drained": run_abandon_drained();
       default: env.error($sformatf("unknown test %s", name));
     endcase
   endtask
