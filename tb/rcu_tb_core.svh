@@ -44,6 +44,7 @@ class rcu_tb_core;
   bit rpl_pending;
   bit [39:0] rpl_addr_held;
   bit [63:0] rpl_data_held;
+  longint rpl_taken[$];
 
   // model updates of the group sent next cycle
   bit lead_pending;
@@ -166,6 +167,9 @@ class rcu_tb_core;
     rpl_addr_held = in.rpl_addr;
     rpl_data_held = in.rpl_data;
     if (in.rpl_valid === 1'b1 && cur.rpl_ready) begin
+      rpl_taken.push_back(env.cycle);
+      if (rpl_taken.size() > 64)
+        void'(rpl_taken.pop_front());
       l2[in.rpl_addr] = in.rpl_data;
       env.sb.replay(core, in.rpl_addr, in.rpl_data);
     end
@@ -389,6 +393,14 @@ class rcu_tb_core;
       lead_pending = 1;
     else
       trail_pending = 1;
+  endfunction
+
+  // Whether a replay write was taken in a given cycle
+  function bit taken_in(longint cycle);
+    foreach (rpl_taken[i])
+      if (rpl_taken[i] == cycle)
+        return 1;
+    return 0;
   endfunction
 
   // Whether a group of thread t was on the link in a given cycle

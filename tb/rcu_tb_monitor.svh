@@ -164,12 +164,14 @@ class rcu_tb_monitor;
       end
       else if (rst_known[c] && {x[c].rst_tid, x[c].rst_index, x[c].rst_data, x[c].rst_last} !== rst_last[c])
         env.error($sformatf("core %s: restore fields changed while X_rst_valid is low", core_name(c)));
-      if (x[c].rpl_valid === 1'b1) begin
+      // a replay write is transferred only where the core's ready is high as well
+      if (x[c].rpl_valid === 1'b1 && env.cores[c].cur.rpl_ready) begin
         rpl_last[c] = {x[c].rpl_addr, x[c].rpl_data};
         rpl_known[c] = 1;
       end
-      else if (rpl_known[c] && {x[c].rpl_addr, x[c].rpl_data} !== rpl_last[c])
-        env.error($sformatf("core %s: replay address or data changed while X_rpl_valid is low", core_name(c)));
+      else if (x[c].rpl_valid !== 1'b1 && rpl_known[c] && {x[c].rpl_addr, x[c].rpl_data} !== rpl_last[c])
+        env.error($sformatf("core %s: replay word %h = %h while X_rpl_valid is low, last transfer %h = %h",
+                            core_name(c), x[c].rpl_addr, x[c].rpl_data, rpl_last[c][103:64], rpl_last[c][63:0]));
     end
     if (s.ras_valid === 1'b1) begin
       ras_last = {s.ras_class, s.ras_pair};

@@ -1709,3 +1709,67 @@ task automatic run_abandon_drained();
     write_ctrl(4'h0, lead_b);
   end
 endtask
+
+// One trial of a disable during a replay on the leading core of pair p
+// The trailing thread holds back while the leading thread drains stores,
+// so that the recovery replays some fifty log entries with ready high.
+task automatic abandon_replay_trial(int p, int q, bit [3:0] lead_b, int delay, output bit hit);
+  rcu_tb_core lead;
+  longint mark;
+  longint replays;
+  longint c;
+  write_ctrl(4'h0, lead_b);
+  set_profile(p, 4, 8);
+  set_drain(p, 1, 3);
+  start_pairs((4'b0001 << p) | (4'b0001 << q), lead_b);
+  lead = lead_of(p);
+  env.run_trail[p] = 0;
+  cycles(150);
+
+  // mismatch, then disable a few cycles into the replay
+  mark = env.cycle;
+  replays = env.replays_seen;
+  env.add_fault(p, 1, trail_of(p).next_count[p] + 2, FAULT_DATA);
+  env.run_trail[p] = 1;
+  wait_mismatch(p, mark);
+  env.info($sformatf("pair %0d: %0d drained stores since the verified point", p, env.model.pairs[p].drains.size()));
+  mark_cycle = env.cycle;
+  while (env.replays_seen == replays && !env.finished)
+    tick(mark_cycle, 3000, $sformatf("replay of pair %0d", p));
+  cycles(delay);
+  mark = env.cycle;
+  disable_with_marker(q, lead_b, c);
+  hit = lead.taken_in(c - 2) && lead.taken_in(c - 1);
+  env.info($sformatf("pair %0d: CTRL write began in cycle %0d, retire clears of pair %0d from cycle c = %0d, replay writes taken in c-2 %0d, c-1 %0d",
+                     p, mark, q, c, lead.taken_in(c - 2), lead.taken_in(c - 1)));
+
+  // let the monitor check that the replay pins keep the last transfer
+  cycles(60);
+  reg_check(REG_STATUS);
+  set_profile(p, 5, 2);
+  set_drain(p, 2, 12);
+endtask
+
+// Disable of the replaying pair in a cycle in which a replay write is taken,
+// on the replay port of core A (pair 0) and of core B (pair 1)
+// A trial counts when replay writes are taken in both cycles before the
+// marker's clears rise, so that the write acts on a taken replay write
+// whichever of the two it falls in.
+task automatic run_abandon_replay();
+  bit [3:0] lead_b;
+  lead_b = 4'b1010;
+  for (int p = 0; p < 2; p++) begin
+    bit hit;
+    hit = 0;
+    for (int trial = 0; trial < 6 && !hit; trial++)
+      abandon_replay_trial(p, p + 2, lead_b, trial, hit);
+    if (!hit)
+      env.error($sformatf("scenario: no disable of pair %0d took effect in a cycle with a replay write taken", p));
+
+    // replay a whole recovery on the same port
+    write_ctrl(4'h0, lead_b);
+    start_pairs(4'b0001 << p, lead_b);
+    recover(p, 1, FAULT_DATA);
+    write_ctrl(4'h0, lead_b);
+  end
+endtask

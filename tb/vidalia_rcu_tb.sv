@@ -332,6 +332,9 @@ module vidalia_rcu_tb;
       end
     env.model.write_ctrl(value);
     for (int p = 0; p < PAIRS; p++) begin
+      // a replay write taken while the write crossed makes the pair active again
+      if (!enable[p] && sb.active_pair == p)
+        sb.active_pair = -1;
       if (env.model.pairs[p].life != lives[p])
         env.obs_verified[p] = -1;
       env.hold[p] = 0;
@@ -721,6 +724,7 @@ module vidalia_rcu_tb;
       "protocol": run_protocol();
       "start_mismatch": run_start_mismatch();
       "abandon_drained": run_abandon_drained();
+      "abandon_replay": run_abandon_replay();
       default: env.error($sformatf("unknown test %s", name));
     endcase
   endtask
