@@ -605,6 +605,11 @@ package rcu_model_pkg;
         ras_fatal = 1;
     endfunction
 
+    // Event dropped at its full source queue: counted, not captured
+    function void count_dropped(int cls);
+      count_event(cls > RAS_PROTOCOL);
+    endfunction
+
     // Count one event in its half, saturating at 0xFFFF
     function void count_event(bit fatal);
       if (clearing) begin

@@ -424,10 +424,10 @@ class rcu_tb_core;
         r[127:116] = r[127:116] ^ 12'h010;
         par = rec_parity(r);
       end
-      FAULT_PARITY: begin
+      FAULT_PARITY, FAULT_PARITY_DROPPABLE: begin
         r[37] = !r[37];
         poison = RAS_PARITY;
-        env.sb.expect_ras(RAS_PARITY, t, seq, 0, env.cycle + 1 + 64);
+        env.sb.expect_ras(RAS_PARITY, t, seq, 0, env.cycle + 1 + 64, -1, kind == FAULT_PARITY_DROPPABLE);
       end
       FAULT_PARITY_SEQ: begin
         r[120] = !r[120];

@@ -11,8 +11,8 @@ package rcu_tb_pkg;
   localparam int RESERVE_PAIR_MAX = 10;
 
   // Trailing log writes of one core in flight
-  // Three stay below the depth of the unit's RAS queue of a log port, which
-  // must never overflow, and still give one event a cycle from both cores.
+  // Three stay well below the 8 events that a RAS source keeps waiting, so
+  // none is dropped, and still give one event a cycle from both cores.
   localparam int FLOOD_FLIGHT = 3;
 
   // Core ports as the bench sees them
@@ -65,6 +65,7 @@ package rcu_tb_pkg;
     FAULT_DATA,
     FAULT_SEQ,
     FAULT_PARITY,
+    FAULT_PARITY_DROPPABLE,
     FAULT_PARITY_SEQ,
     FAULT_GAP,
     FAULT_NO_CREDIT
@@ -88,6 +89,8 @@ package rcu_tb_pkg;
   } verdict_exp_t;
 
   // Expected RAS event
+  // A droppable event has happened but may find its source's queue full:
+  // if it is not shown by its deadline it is counted as dropped.
   typedef struct {
     int cls;
     int pair;
@@ -95,6 +98,7 @@ package rcu_tb_pkg;
     bit optional;
     longint deadline;
     longint sent;
+    bit droppable;
   } ras_exp_t;
 
   // Store waiting in a leading core's store buffer

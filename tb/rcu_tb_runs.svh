@@ -1773,3 +1773,120 @@ task automatic run_abandon_replay();
     write_ctrl(4'h0, lead_b);
   end
 endtask
+
+// ERR_INFO holds a class 2 event of the first group that a burst sent on either link
+task automatic check_burst_info(longint first[2]);
+  bit [31:0] value;
+  bit [31:0] expected[2];
+  for (int p = 0; p < 2; p++)
+    expected[p] = {14'h0, 12'(first[p]), 2'(p), 3'(RAS_PARITY), 1'b1};
+  reg_get(REG_ERR_INFO, value);
+  if (value !== expected[0] && value !== expected[1])
+    env.error($sformatf("ERR_INFO %h after the burst, expected %h or %h", value, expected[0], expected[1]));
+endtask
+
+// Parity errors in the first record of a leading group on both links, one
+// group of three records a cycle on each for length cycles
+// Pair 0 leads on core A and pair 1 on core B. Both come to rest with every
+// record verified and their whole region in credits, and the trailing
+// threads then hold back, so that no twin is compared. The events of the
+// first kept cycles must be shown, later ones may be dropped but are
+// counted.
+task automatic parity_burst(int length, int kept, output longint first[2]);
+  longint shown[2];
+  longint dropped[2];
+  longint groups[2];
+
+  // bring both pairs to rest with their whole region
+  for (int p = 0; p < 2; p++)
+    env.stop_count[p] = lead_of(p).next_count[p] + 8;
+  mark_cycle = env.cycle;
+  while (!env.finished) begin
+    bit ready;
+    ready = 1;
+    for (int p = 0; p < 2; p++)
+      if (lead_of(p).next_count[p] != env.stop_count[p] || trail_of(p).next_count[p] != env.stop_count[p] ||
+          env.obs_verified[p] != env.stop_count[p] - 1 || lead_of(p).ret_credits[p] != env.model.slack_entries(p))
+        ready = 0;
+    if (ready)
+      break;
+    tick(mark_cycle, 3000, "pairs 0 and 1 at rest with their whole region");
+  end
+  for (int p = 0; p < 2; p++) begin
+    first[p] = env.stop_count[p];
+    env.trail_stop[p] = first[p];
+    env.stop_count[p] = 64'h7FFF_FFFF_FFFF;
+    shown[p] = sb.ras_shown[RAS_PARITY][p];
+    dropped[p] = sb.ras_dropped[p];
+  end
+
+  // send one group a cycle on each link, a parity error in its first record
+  for (int p = 0; p < 2; p++) begin
+    env.send_pm[p] = 0;
+    env.script[p] = '{};
+    env.script_size[p] = '{};
+    for (int i = 0; i < length; i++) begin
+      env.add_fault(p, 0, first[p] + 3 * i, i < kept ? FAULT_PARITY : FAULT_PARITY_DROPPABLE);
+      env.script[p].push_back(p);
+      env.script_size[p].push_back(3);
+    end
+  end
+  env.info($sformatf("burst of %0d leading groups on each link, pair 0 from record %0d, pair 1 from %0d",
+                     length, first[0], first[1]));
+  cycles(length + 300);
+  for (int p = 0; p < 2; p++) begin
+    groups[p] = (lead_of(p).next_count[p] - first[p]) / 3;
+    shown[p] = sb.ras_shown[RAS_PARITY][p] - shown[p];
+    dropped[p] = sb.ras_dropped[p] - dropped[p];
+    env.info($sformatf("link of core %s: %0d groups, %0d class 2 events shown, %0d dropped", p == 0 ? "A" : "B",
+                       groups[p], shown[p], dropped[p]));
+    if (groups[p] != length)
+      env.error($sformatf("scenario: %0d groups of pair %0d sent in the burst of %0d", groups[p], p, length));
+    if (shown[p] < kept || shown[p] + dropped[p] != length)
+      env.error($sformatf("burst of %0d on the link of core %s: %0d events shown and %0d dropped, at least %0d shown",
+                          length, p == 0 ? "A" : "B", shown[p], dropped[p], kept));
+  end
+endtask
+
+// Disable both pairs with their trailing threads still held, then free the threads
+task automatic end_burst(bit [3:0] lead_b);
+  write_ctrl(4'h0, lead_b);
+  for (int p = 0; p < 2; p++) begin
+    env.send_pm[p] = 1000;
+    env.trail_stop[p] = 64'h7FFF_FFFF_FFFF;
+  end
+endtask
+
+// Bursts of RAS events from both retire ingests
+// Eleven cycles stay within the first 15, so every event is shown; forty
+// cycles overflow both queues, so that events are dropped and still counted.
+task automatic run_ras_burst();
+  longint first[2];
+  bit [3:0] lead_b;
+  $asserton;
+  lead_b = 4'b0010;
+  set_profile(0, 5, 0);
+  set_profile(1, 5, 0);
+  write_ctrl(4'h0, lead_b);
+  start_pairs(4'b0011, lead_b);
+
+  // check eleven cycles: all 22 events shown once and counted
+  parity_burst(11, 11, first);
+  reg_check(REG_ERR_COUNT);
+  reg_read(REG_ERR_COUNT, 32'd22);
+  check_burst_info(first);
+  reg_check(REG_ERR_INFO);
+  end_burst(lead_b);
+
+  // check forty cycles: the first 15 of each link shown, all 80 counted, nothing fatal
+  clear_errors();
+  start_pairs(4'b0011, lead_b);
+  parity_burst(40, 15, first);
+  reg_check(REG_ERR_COUNT);
+  reg_read(REG_ERR_COUNT, 32'd102);
+  check_burst_info(first);
+  reg_check(REG_ERR_INFO);
+  if (ras_fatal !== 1'b0)
+    env.error("ras_fatal high after a burst of class 2 events");
+  end_burst(lead_b);
+endtask

@@ -11,6 +11,8 @@ class rcu_tb_scoreboard;
   bit planned[PAIRS];
 
   longint ras_events;
+  longint ras_shown[8][PAIRS];
+  longint ras_dropped[PAIRS];
   longint fatal_since;
   int order_log[$];
 
@@ -342,7 +344,8 @@ class rcu_tb_scoreboard;
 
   // RAS events
 
-  function void expect_ras(int cls, int p, bit [11:0] seq, bit optional, longint deadline, longint sent = -1);
+  function void expect_ras(int cls, int p, bit [11:0] seq, bit optional, longint deadline, longint sent = -1,
+                           bit droppable = 0);
     ras_exp_t e;
     e.cls = cls;
     e.pair = p;
@@ -350,6 +353,7 @@ class rcu_tb_scoreboard;
     e.optional = optional;
     e.deadline = deadline;
     e.sent = sent;
+    e.droppable = droppable;
     ras.push_back(e);
   endfunction
 
@@ -390,7 +394,11 @@ class rcu_tb_scoreboard;
   function void check_ras(south_in_t s);
     for (int i = ras.size() - 1; i >= 0; i--) begin
       if (ras[i].deadline < env.cycle) begin
-        if (!ras[i].optional)
+        if (ras[i].droppable) begin
+          env.model.count_dropped(ras[i].cls);
+          ras_dropped[ras[i].pair]++;
+        end
+        else if (!ras[i].optional)
           env.error($sformatf("no RAS event of class %0d for pair %0d", ras[i].cls, ras[i].pair));
         ras.delete(i);
       end
@@ -408,6 +416,7 @@ class rcu_tb_scoreboard;
         e = ras[found];
         ras.delete(found);
         ras_events++;
+        ras_shown[e.cls][e.pair]++;
         env.model.log_error(e.cls, e.pair, e.seq);
         if (!flood_event(e))
           env.info($sformatf("RAS event class %0d pair %0d", e.cls, e.pair));

@@ -725,6 +725,7 @@ module vidalia_rcu_tb;
       "start_mismatch": run_start_mismatch();
       "abandon_drained": run_abandon_drained();
       "abandon_replay": run_abandon_replay();
+      "ras_burst": run_ras_burst();
       default: env.error($sformatf("unknown test %s", name));
     endcase
   endtask
