@@ -522,21 +522,8 @@ package rcu_model_pkg;
           recoveries.delete(i);
     endfunction
 
-    // MBIST mode disables every pair in effect
+    // MBIST mode, entered and left in a clk reset that has disabled every pair
     function void set_mbist_mode(bit on);
-      if (on && !mbist_mode) begin
-        for (int p = 0; p < PAIRS; p++) begin
-          if (pairs[p].enabled) begin
-            pairs[p].state = STATE_DISABLED;
-          end
-          drop_recoveries(p);
-        end
-      end
-      else if (!on && mbist_mode) begin
-        for (int p = 0; p < PAIRS; p++)
-          if (pairs[p].enabled)
-            start_pair(p);
-      end
       mbist_mode = on;
     endfunction
 

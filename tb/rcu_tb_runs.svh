@@ -780,7 +780,8 @@ task automatic run_ahb();
   quiesce(4'hF);
 endtask
 
-// MBIST of all the macros present at LANES (28 at four lanes), then every pair started again
+// MBIST of all the macros present at LANES (28 at four lanes), entered
+// through a clk reset in mid-traffic, then every pair started again
 task automatic run_mbist();
   longint length;
   string paths[$];
@@ -793,6 +794,8 @@ task automatic run_mbist();
   env.figure("mbist_cycles", $sformatf("%0d", length));
   reg_check(REG_ERR_COUNT);
   mbist_exit();
+  reg_check(REG_CTRL);
+  start_all(4'b0101, 5, 2);
   for (int p = 0; p < PAIRS; p++)
     wait_verified(p, 150);
 
@@ -916,21 +919,17 @@ task automatic run_recovery();
   write_ctrl(4'b1111, 4'b1010);
   wait_verified(2, 150);
 
-  // MBIST mode raised during a recovery, then every pair again
+  // MBIST mode entered during a recovery, through its clk reset, then every pair again
   env.add_fault(3, 1, trail_of(3).next_count[3] + 10, FAULT_DATA);
   mark_cycle = env.cycle;
   while (env.model.recoveries.size() == 0 && !env.finished)
     tick(mark_cycle, 20000, "scenario");
-  tst_mbist_en = 1;
-  env.model.set_mbist_mode(1);
-  sb.loosen(-1);
-  sb.loosen_ras();
-  sb.active_pair = -1;
-  env.unsettle_all(8);
-  core_a.abandon();
-  core_b.abandon();
+  clk_reset(6, 1);
+  clk_reset_end();
   cycles(40);
+  reg_check(REG_STATUS);
   mbist_exit();
+  start_all(4'b1010, 5, 4);
   for (int p = 0; p < PAIRS; p++)
     wait_verified(p, 100);
   done = env.recoveries_done;

@@ -500,7 +500,9 @@ module vidalia_rcu_tb;
 
   // Resets
 
-  task automatic clk_reset(int hold_cycles);
+  // A level of 0 or 1 for tst_mbist_en is set three cycles into the reset,
+  // since it may change only while the clk domain is in reset.
+  task automatic clk_reset(int hold_cycles, int mbist_level = -1);
     @(posedge clk);
     #(period_ns / 4.0);
     rst_n = 0;
@@ -515,6 +517,16 @@ module vidalia_rcu_tb;
     for (int p = 0; p < PAIRS; p++)
       env.obs_verified[p] = -1;
     sb.active_pair = -1;
+    if (mbist_level >= 0) begin
+      cycles(1);
+      #(period_ns / 4.0);
+      tst_mbist_en = 1'(mbist_level);
+      env.model.set_mbist_mode(1'(mbist_level));
+      if (mbist_level != 0)
+        env.info("tst_mbist_en raised in the clk reset");
+      else
+        env.info("tst_mbist_en lowered in the clk reset");
+    end
     cycles(hold_cycles);
     #(period_ns / 3.0);
     rst_n = 1;
@@ -588,18 +600,14 @@ module vidalia_rcu_tb;
   endtask
 
   // MBIST sequence; returns the cycles from start to done
+  // The registers are read before the exit, whose reset clears them.
   task automatic mbist(bit [43:0] fail_map, output longint length);
     bit expect_fail;
     longint start;
     bit [31:0] status;
     expect_fail = fail_map != 0;
-    tst_mbist_en = 1;
-    env.model.set_mbist_mode(1);
-    sb.loosen(-1);
-    sb.active_pair = -1;
-    env.unsettle_all(8);
-    core_a.abandon();
-    core_b.abandon();
+    clk_reset(6, 1);
+    clk_reset_end();
     cycles(10);
     reg_check(REG_STATUS);
     monitor.mbist_free = 1;
@@ -641,12 +649,10 @@ module vidalia_rcu_tb;
     cycles(80);
   endtask
 
+  // Leave MBIST mode in a clk reset, which also clears CTRL
   task automatic mbist_exit();
-    tst_mbist_en = 0;
-    env.model.set_mbist_mode(0);
-    for (int p = 0; p < PAIRS; p++)
-      if (env.model.pairs[p].enabled)
-        env.obs_verified[p] = -1;
+    clk_reset(6, 0);
+    clk_reset_end();
     env.unsettle_all(24);
   endtask
 
