@@ -67,12 +67,12 @@
     "plusargs": [
       "+test=workload",
       "+test=checkpoint",
-      "+test=mismatch",
-      "+test=limits",
+      "+test=mismatch,start_mismatch",
+      "+test=limits,abandon_replay",
       "+test=resets",
-      "+test=ahb",
+      "+test=ahb,ras_burst",
       "+test=mbist",
-      "+test=recovery",
+      "+test=recovery,abandon_drained",
       "+test=protocol",
       "+test=mbist_fault +sram_stuck=u_slack_ba.g_lane[3].u_sram_hi",
       "+test=mbist_fault +sram_stuck=u_checkpoint.g_bank[6].u_sram",
