@@ -44,6 +44,7 @@ class rcu_tb_core;
   bit rpl_pending;
   bit [39:0] rpl_addr_held;
   bit [63:0] rpl_data_held;
+  longint rpl_taken[$];
 
   // model updates of the group sent next cycle
   bit lead_pending;
@@ -166,6 +167,9 @@ class rcu_tb_core;
     rpl_addr_held = in.rpl_addr;
     rpl_data_held = in.rpl_data;
     if (in.rpl_valid === 1'b1 && cur.rpl_ready) begin
+      rpl_taken.push_back(env.cycle);
+      if (rpl_taken.size() > 64)
+        void'(rpl_taken.pop_front());
       l2[in.rpl_addr] = in.rpl_data;
       env.sb.replay(core, in.rpl_addr, in.rpl_data);
     end
@@ -391,6 +395,14 @@ class rcu_tb_core;
       trail_pending = 1;
   endfunction
 
+  // Whether a replay write was taken in a given cycle
+  function bit taken_in(longint cycle);
+    foreach (rpl_taken[i])
+      if (rpl_taken[i] == cycle)
+        return 1;
+    return 0;
+  endfunction
+
   // Whether a group of thread t was on the link in a given cycle
   function bit sent_in(int t, longint cycle);
     for (int i = 0; i < send_cycles[t].size(); i++)
@@ -412,10 +424,10 @@ class rcu_tb_core;
         r[127:116] = r[127:116] ^ 12'h010;
         par = rec_parity(r);
       end
-      FAULT_PARITY: begin
+      FAULT_PARITY, FAULT_PARITY_DROPPABLE: begin
         r[37] = !r[37];
         poison = RAS_PARITY;
-        env.sb.expect_ras(RAS_PARITY, t, seq, 0, env.cycle + 1 + 64);
+        env.sb.expect_ras(RAS_PARITY, t, seq, 0, env.cycle + 1 + 64, -1, kind == FAULT_PARITY_DROPPABLE);
       end
       FAULT_PARITY_SEQ: begin
         r[120] = !r[120];
@@ -587,7 +599,7 @@ class rcu_tb_core;
   function void update_drained();
     for (int t = 0; t < PAIRS; t++) begin
       if (flush_seen[t] && !drained[t] && sbuf[t].size() == 0 && last_log[t] <= env.cycle &&
-          env.cycle >= flush_since[t] + env.drained_delay[core]) begin
+          env.cycle >= flush_since[t] + env.drained_delay[core] && env.cycle >= env.drained_from[t]) begin
         drained[t] = 1;
         drained_given[t] = 1;
       end

@@ -89,6 +89,8 @@ class rcu_tb_monitor;
       if (env.disable_watch[p] && x[0].ret_clear[p] === 1'b1 && x[1].ret_clear[p] === 1'b1) begin
         env.disable_watch[p] = 0;
         env.disable_clear_at[p] = env.cycle;
+        env.info($sformatf("pair %0d: retire clears high from cycle %0d, the disable took effect in cycle %0d", p,
+                           env.cycle, env.cycle - 1));
         env.sb.resolve_disable(p, env.cycle);
       end
       else if (env.disable_watch[p] && (x[0].ret_clear[p] === 1'b1 || x[1].ret_clear[p] === 1'b1))
@@ -162,12 +164,14 @@ class rcu_tb_monitor;
       end
       else if (rst_known[c] && {x[c].rst_tid, x[c].rst_index, x[c].rst_data, x[c].rst_last} !== rst_last[c])
         env.error($sformatf("core %s: restore fields changed while X_rst_valid is low", core_name(c)));
-      if (x[c].rpl_valid === 1'b1) begin
+      // a replay write is transferred only where the core's ready is high as well
+      if (x[c].rpl_valid === 1'b1 && env.cores[c].cur.rpl_ready) begin
         rpl_last[c] = {x[c].rpl_addr, x[c].rpl_data};
         rpl_known[c] = 1;
       end
-      else if (rpl_known[c] && {x[c].rpl_addr, x[c].rpl_data} !== rpl_last[c])
-        env.error($sformatf("core %s: replay address or data changed while X_rpl_valid is low", core_name(c)));
+      else if (x[c].rpl_valid !== 1'b1 && rpl_known[c] && {x[c].rpl_addr, x[c].rpl_data} !== rpl_last[c])
+        env.error($sformatf("core %s: replay word %h = %h while X_rpl_valid is low, last transfer %h = %h",
+                            core_name(c), x[c].rpl_addr, x[c].rpl_data, rpl_last[c][103:64], rpl_last[c][63:0]));
     end
     if (s.ras_valid === 1'b1) begin
       ras_last = {s.ras_class, s.ras_pair};
@@ -201,8 +205,10 @@ class rcu_tb_monitor;
       return;
     end
     lead = env.model.pairs[p].lead_core();
-    if (env.drained_at[p] < 0 && x[lead].log_flush[p] === 1'b1 && env.cores[lead].cur.log_drained[p])
+    if (env.drained_at[p] < 0 && x[lead].log_flush[p] === 1'b1 && env.cores[lead].cur.log_drained[p]) begin
       env.drained_at[p] = env.cycle;
+      env.drained_met[p] = env.cycle;
+    end
   endfunction
 
   // No credit for a record that a clear voided, and never more than the region

@@ -780,7 +780,8 @@ task automatic run_ahb();
   quiesce(4'hF);
 endtask
 
-// MBIST of all the macros present at LANES (28 at four lanes), then every pair started again
+// MBIST of all the macros present at LANES (28 at four lanes), entered
+// through a clk reset in mid-traffic, then every pair started again
 task automatic run_mbist();
   longint length;
   string paths[$];
@@ -793,6 +794,8 @@ task automatic run_mbist();
   env.figure("mbist_cycles", $sformatf("%0d", length));
   reg_check(REG_ERR_COUNT);
   mbist_exit();
+  reg_check(REG_CTRL);
+  start_all(4'b0101, 5, 2);
   for (int p = 0; p < PAIRS; p++)
     wait_verified(p, 150);
 
@@ -916,21 +919,17 @@ task automatic run_recovery();
   write_ctrl(4'b1111, 4'b1010);
   wait_verified(2, 150);
 
-  // MBIST mode raised during a recovery, then every pair again
+  // MBIST mode entered during a recovery, through its clk reset, then every pair again
   env.add_fault(3, 1, trail_of(3).next_count[3] + 10, FAULT_DATA);
   mark_cycle = env.cycle;
   while (env.model.recoveries.size() == 0 && !env.finished)
     tick(mark_cycle, 20000, "scenario");
-  tst_mbist_en = 1;
-  env.model.set_mbist_mode(1);
-  sb.loosen(-1);
-  sb.loosen_ras();
-  sb.active_pair = -1;
-  env.unsettle_all(8);
-  core_a.abandon();
-  core_b.abandon();
+  clk_reset(6, 1);
+  clk_reset_end();
   cycles(40);
+  reg_check(REG_STATUS);
   mbist_exit();
+  start_all(4'b1010, 5, 4);
   for (int p = 0; p < PAIRS; p++)
     wait_verified(p, 100);
   done = env.recoveries_done;
@@ -1549,4 +1548,344 @@ task automatic run_protocol();
   case_stalled_lanes(2);
   case_reservation_race();
   case_bank_order();
+endtask
+
+// Plain mismatch in the start phase: the trailing thread of pair p holds at
+// record 20 while the leading thread runs on to 28, then sends records 20 to
+// 23 in one group with record 20 differing in one data bit. The pair stops
+// and the mismatch is one class 5 event.
+task automatic start_mismatch_case(int p, bit lead_on_b);
+  bit [3:0] mask;
+  bit [3:0] lead_b;
+  rcu_tb_core lead;
+  rcu_tb_core trail;
+  bit [31:0] info;
+  mask = 4'b0001 << p;
+  lead_b = lead_on_b ? mask : 4'b0000;
+  env.info($sformatf("start-phase mismatch of pair %0d, leading on core %s", p, lead_on_b ? "B" : "A"));
+  write_ctrl(4'h0, lead_b);
+  env.stop_count[p] = 29;
+  env.trail_stop[p] = 20;
+  write_ctrl(mask, lead_b);
+  lead = lead_of(p);
+  trail = trail_of(p);
+
+  // wait for both threads at their holds, records to 19 verified
+  mark_cycle = env.cycle;
+  while ((lead.next_count[p] != 29 || trail.next_count[p] != 20 || env.obs_verified[p] != 19 ||
+          trail.ret_credits[p] < 4) && !env.finished)
+    tick(mark_cycle, 3000, $sformatf("pair %0d leading at 29 and trailing at 20", p));
+
+  // send records 20 to 23 in one group, record 20 with one data bit flipped
+  env.add_fault(p, 1, 20, FAULT_DATA);
+  env.trail_stop[p] = 24;
+  env.script[trail.core] = '{p};
+  env.script_size[trail.core] = '{4};
+  mark_cycle = env.cycle;
+  while (env.model.pairs[p].state != STATE_STOPPED && !env.finished)
+    tick(mark_cycle, 200, $sformatf("mismatch verdict of pair %0d", p));
+  env.info($sformatf("pair %0d: group 20 to 23 sent in cycle %0d, mismatch verdict in cycle %0d", p,
+                     env.mismatch_sent[p], env.mismatch_cycle[p]));
+  cycles(100);
+
+  // expect one class 5 event: ERR_INFO class 5 with seq 20, ERR_COUNT 0x0001_0000
+  info = {14'h0, 12'd20, 2'(p), 3'(RAS_START_PHASE), 1'b1};
+  reg_read(REG_ERR_INFO, info);
+  reg_read(REG_ERR_COUNT, 32'h0001_0000);
+  reg_check(REG_STATUS);
+  if (ras_fatal !== 1'b1)
+    env.error("ras_fatal low after a mismatch in the start phase");
+  write_ctrl(4'h0, lead_b);
+  env.stop_count[p] = 64'h7FFF_FFFF_FFFF;
+  env.trail_stop[p] = 64'h7FFF_FFFF_FFFF;
+endtask
+
+// Start-phase mismatch in both directions, each after a clk reset
+task automatic run_start_mismatch();
+  start_mismatch_case(1, 0);
+  clk_reset(8);
+  clk_reset_end();
+  cycles(8);
+  start_mismatch_case(2, 1);
+endtask
+
+// Disable of a pair together with running pair q, judged by q
+// The interface fixes the cycle of a disable at the ports only through the
+// retire clears of a running pair, which are first high on both cores in
+// cycle c. The write disables pair q as well, and one write acts on every
+// enable bit at once.
+task automatic disable_with_marker(int q, bit [3:0] lead_b, output longint c);
+  if (env.model.pairs[q].state != STATE_RUNNING || a_ret_clear[q] !== 1'b0 || b_ret_clear[q] !== 1'b0)
+    env.error($sformatf("scenario: pair %0d is not running with its clears low before the disable", q));
+  write_ctrl(4'h0, lead_b);
+  c = env.disable_clear_at[q];
+endtask
+
+// One trial of a disable against the sampling of drained
+// Pair p mismatches and its leading core holds drained back. The CTRL write
+// that disables p and q begins at an hclk edge, and drained is on the pins
+// from cycle k, delay + 1 cycles later. The trial's place is c - k.
+task automatic abandon_drained_trial(int p, int q, bit [3:0] lead_b, int delay, output int place);
+  rcu_tb_core lead;
+  longint mark;
+  longint c;
+  longint k;
+  write_ctrl(4'h0, lead_b);
+  start_pairs((4'b0001 << p) | (4'b0001 << q), lead_b);
+  lead = lead_of(p);
+
+  // hold drained back and mismatch pair p, then let its stores drain
+  env.drained_from[p] = 64'h7FFF_FFFF_FFFF;
+  env.drained_met[p] = -1;
+  mark = env.cycle;
+  env.add_fault(p, 1, trail_of(p).next_count[p] + 10, FAULT_DATA);
+  wait_mismatch(p, mark);
+  mark_cycle = env.cycle;
+  while (!(lead.flush_seen[p] && lead.sbuf[p].size() == 0 && lead.last_log[p] < env.cycle) && !env.finished)
+    tick(mark_cycle, 2000, $sformatf("stores of pair %0d drained under its flush", p));
+  cycles(10);
+
+  // begin the disable, and raise drained a few cycles later
+  @(posedge hclk);
+  mark = env.cycle;
+  k = mark + delay + 1;
+  env.drained_from[p] = mark + delay;
+  env.info($sformatf("pair %0d: CTRL write begins in cycle %0d, drained from cycle k = %0d", p, mark, k));
+  disable_with_marker(q, lead_b, c);
+  place = int'(c - k);
+  if (env.drained_met[p] >= 0 && env.drained_met[p] != k)
+    env.error($sformatf("scenario: drained of pair %0d met the flush in cycle %0d, not %0d", p, env.drained_met[p], k));
+  if (env.drained_met[p] >= 0)
+    env.info($sformatf("pair %0d: retire clears of pair %0d from cycle k%s%0d, drained met the flush", p, q,
+                       place < 0 ? "-" : "+", place < 0 ? -place : place));
+  else
+    env.info($sformatf("pair %0d: retire clears of pair %0d from cycle k%s%0d, the flush fell before drained", p, q,
+                       place < 0 ? "-" : "+", place < 0 ? -place : place));
+
+  // check that the recovery is abandoned and pair p disabled
+  cycles(40);
+  reg_check(REG_STATUS);
+  env.drained_from[p] = 0;
+endtask
+
+// Disable of a pair around the edge at which the unit samples its drained
+// The bench cannot set the cycle in which the write acts, so drained is
+// moved against it until the trials have put the marker's clears in each
+// of cycles k+1 to k+4. A write that acts in cycle k+1, in which the flush
+// has just fallen, lies in that range. Each pair then recovers once to show
+// the sequencer idle again.
+task automatic run_abandon_drained();
+  bit [3:0] lead_b;
+  lead_b = 4'b1010;
+  $asserton;
+  for (int p = 0; p < PAIRS; p++) begin
+    int q;
+    int delay;
+    int place;
+    bit hit[4];
+    q = p ^ 1;
+    delay = 12;
+    hit = '{0, 0, 0, 0};
+    for (int trial = 0; trial < 16 && !(hit[0] && hit[1] && hit[2] && hit[3]); trial++) begin
+      int target;
+      abandon_drained_trial(p, q, lead_b, delay, place);
+      if (place >= 1 && place <= 4)
+        hit[place - 1] = 1;
+      target = 1;
+      while (target < 4 && hit[target - 1])
+        target++;
+      delay += place - target;
+    end
+    env.info($sformatf("pair %0d: trials with the clears from k+1 to k+4: %0d%0d%0d%0d", p, hit[0], hit[1], hit[2],
+                       hit[3]));
+    if (!(hit[0] && hit[1] && hit[2] && hit[3]))
+      env.error($sformatf("scenario: the disables of pair %0d did not cover cycles k+1 to k+4", p));
+
+    // recover once more, so the sequencer must be idle
+    write_ctrl(4'h0, lead_b);
+    start_pairs(4'b0001 << p, lead_b);
+    recover(p, 1, FAULT_DATA);
+    write_ctrl(4'h0, lead_b);
+  end
+endtask
+
+// One trial of a disable during a replay on the leading core of pair p
+// The trailing thread holds back while the leading thread drains stores,
+// so that the recovery replays some fifty log entries with ready high.
+task automatic abandon_replay_trial(int p, int q, bit [3:0] lead_b, int delay, output bit hit);
+  rcu_tb_core lead;
+  longint mark;
+  longint replays;
+  longint c;
+  write_ctrl(4'h0, lead_b);
+  set_profile(p, 4, 8);
+  set_drain(p, 1, 3);
+  start_pairs((4'b0001 << p) | (4'b0001 << q), lead_b);
+  lead = lead_of(p);
+  env.run_trail[p] = 0;
+  cycles(150);
+
+  // mismatch, then disable a few cycles into the replay
+  mark = env.cycle;
+  replays = env.replays_seen;
+  env.add_fault(p, 1, trail_of(p).next_count[p] + 2, FAULT_DATA);
+  env.run_trail[p] = 1;
+  wait_mismatch(p, mark);
+  env.info($sformatf("pair %0d: %0d drained stores since the verified point", p, env.model.pairs[p].drains.size()));
+  mark_cycle = env.cycle;
+  while (env.replays_seen == replays && !env.finished)
+    tick(mark_cycle, 3000, $sformatf("replay of pair %0d", p));
+  cycles(delay);
+  mark = env.cycle;
+  disable_with_marker(q, lead_b, c);
+  hit = lead.taken_in(c - 2) && lead.taken_in(c - 1);
+  env.info($sformatf("pair %0d: CTRL write began in cycle %0d, retire clears of pair %0d from cycle c = %0d, replay writes taken in c-2 %0d, c-1 %0d",
+                     p, mark, q, c, lead.taken_in(c - 2), lead.taken_in(c - 1)));
+
+  // let the monitor check that the replay pins keep the last transfer
+  cycles(60);
+  reg_check(REG_STATUS);
+  set_profile(p, 5, 2);
+  set_drain(p, 2, 12);
+endtask
+
+// Disable of the replaying pair in a cycle in which a replay write is taken,
+// on the replay port of core A (pair 0) and of core B (pair 1)
+// A trial counts when replay writes are taken in both cycles before the
+// marker's clears rise, so that the write acts on a taken replay write
+// whichever of the two it falls in.
+task automatic run_abandon_replay();
+  bit [3:0] lead_b;
+  lead_b = 4'b1010;
+  for (int p = 0; p < 2; p++) begin
+    bit hit;
+    hit = 0;
+    for (int trial = 0; trial < 6 && !hit; trial++)
+      abandon_replay_trial(p, p + 2, lead_b, trial, hit);
+    if (!hit)
+      env.error($sformatf("scenario: no disable of pair %0d took effect in a cycle with a replay write taken", p));
+
+    // replay a whole recovery on the same port
+    write_ctrl(4'h0, lead_b);
+    start_pairs(4'b0001 << p, lead_b);
+    recover(p, 1, FAULT_DATA);
+    write_ctrl(4'h0, lead_b);
+  end
+endtask
+
+// ERR_INFO holds a class 2 event of the first group that a burst sent on either link
+task automatic check_burst_info(longint first[2]);
+  bit [31:0] value;
+  bit [31:0] expected[2];
+  for (int p = 0; p < 2; p++)
+    expected[p] = {14'h0, 12'(first[p]), 2'(p), 3'(RAS_PARITY), 1'b1};
+  reg_get(REG_ERR_INFO, value);
+  if (value !== expected[0] && value !== expected[1])
+    env.error($sformatf("ERR_INFO %h after the burst, expected %h or %h", value, expected[0], expected[1]));
+endtask
+
+// Parity errors in the first record of a leading group on both links, one
+// group of three records a cycle on each for length cycles
+// Pair 0 leads on core A and pair 1 on core B. Both come to rest with every
+// record verified and their whole region in credits, and the trailing
+// threads then hold back, so that no twin is compared. The events of the
+// first kept cycles must be shown, later ones may be dropped but are
+// counted.
+task automatic parity_burst(int length, int kept, output longint first[2]);
+  longint shown[2];
+  longint dropped[2];
+  longint groups[2];
+
+  // bring both pairs to rest with their whole region
+  for (int p = 0; p < 2; p++)
+    env.stop_count[p] = lead_of(p).next_count[p] + 8;
+  mark_cycle = env.cycle;
+  while (!env.finished) begin
+    bit ready;
+    ready = 1;
+    for (int p = 0; p < 2; p++)
+      if (lead_of(p).next_count[p] != env.stop_count[p] || trail_of(p).next_count[p] != env.stop_count[p] ||
+          env.obs_verified[p] != env.stop_count[p] - 1 || lead_of(p).ret_credits[p] != env.model.slack_entries(p))
+        ready = 0;
+    if (ready)
+      break;
+    tick(mark_cycle, 3000, "pairs 0 and 1 at rest with their whole region");
+  end
+  for (int p = 0; p < 2; p++) begin
+    first[p] = env.stop_count[p];
+    env.trail_stop[p] = first[p];
+    env.stop_count[p] = 64'h7FFF_FFFF_FFFF;
+    shown[p] = sb.ras_shown[RAS_PARITY][p];
+    dropped[p] = sb.ras_dropped[p];
+  end
+
+  // send one group a cycle on each link, a parity error in its first record
+  for (int p = 0; p < 2; p++) begin
+    env.send_pm[p] = 0;
+    env.script[p] = '{};
+    env.script_size[p] = '{};
+    for (int i = 0; i < length; i++) begin
+      env.add_fault(p, 0, first[p] + 3 * i, i < kept ? FAULT_PARITY : FAULT_PARITY_DROPPABLE);
+      env.script[p].push_back(p);
+      env.script_size[p].push_back(3);
+    end
+  end
+  env.info($sformatf("burst of %0d leading groups on each link, pair 0 from record %0d, pair 1 from %0d",
+                     length, first[0], first[1]));
+  cycles(length + 300);
+  for (int p = 0; p < 2; p++) begin
+    groups[p] = (lead_of(p).next_count[p] - first[p]) / 3;
+    shown[p] = sb.ras_shown[RAS_PARITY][p] - shown[p];
+    dropped[p] = sb.ras_dropped[p] - dropped[p];
+    env.info($sformatf("link of core %s: %0d groups, %0d class 2 events shown, %0d dropped", p == 0 ? "A" : "B",
+                       groups[p], shown[p], dropped[p]));
+    if (groups[p] != length)
+      env.error($sformatf("scenario: %0d groups of pair %0d sent in the burst of %0d", groups[p], p, length));
+    if (shown[p] < kept || shown[p] + dropped[p] != length)
+      env.error($sformatf("burst of %0d on the link of core %s: %0d events shown and %0d dropped, at least %0d shown",
+                          length, p == 0 ? "A" : "B", shown[p], dropped[p], kept));
+  end
+endtask
+
+// Disable both pairs with their trailing threads still held, then free the threads
+task automatic end_burst(bit [3:0] lead_b);
+  write_ctrl(4'h0, lead_b);
+  for (int p = 0; p < 2; p++) begin
+    env.send_pm[p] = 1000;
+    env.trail_stop[p] = 64'h7FFF_FFFF_FFFF;
+  end
+endtask
+
+// Bursts of RAS events from both retire ingests
+// Eleven cycles stay within the first 15, so every event is shown; forty
+// cycles overflow both queues, so that events are dropped and still counted.
+task automatic run_ras_burst();
+  longint first[2];
+  bit [3:0] lead_b;
+  $asserton;
+  lead_b = 4'b0010;
+  set_profile(0, 5, 0);
+  set_profile(1, 5, 0);
+  write_ctrl(4'h0, lead_b);
+  start_pairs(4'b0011, lead_b);
+
+  // check eleven cycles: all 22 events shown once and counted
+  parity_burst(11, 11, first);
+  reg_check(REG_ERR_COUNT);
+  reg_read(REG_ERR_COUNT, 32'd22);
+  check_burst_info(first);
+  reg_check(REG_ERR_INFO);
+  end_burst(lead_b);
+
+  // check forty cycles: the first 15 of each link shown, all 80 counted, nothing fatal
+  clear_errors();
+  start_pairs(4'b0011, lead_b);
+  parity_burst(40, 15, first);
+  reg_check(REG_ERR_COUNT);
+  reg_read(REG_ERR_COUNT, 32'd102);
+  check_burst_info(first);
+  reg_check(REG_ERR_INFO);
+  if (ras_fatal !== 1'b0)
+    env.error("ras_fatal high after a burst of class 2 events");
+  end_burst(lead_b);
 endtask

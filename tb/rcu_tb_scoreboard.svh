@@ -11,6 +11,8 @@ class rcu_tb_scoreboard;
   bit planned[PAIRS];
 
   longint ras_events;
+  longint ras_shown[8][PAIRS];
+  longint ras_dropped[PAIRS];
   longint fatal_since;
   int order_log[$];
 
@@ -33,10 +35,9 @@ class rcu_tb_scoreboard;
     e.optional = 0;
     pending[v.dir].push_back(e);
     if (v.mismatch) begin
-      if (v.unrecoverable) begin
+      // a mismatch in the start phase is reported once, as class 5 and never also as class 1
+      if (v.unrecoverable)
         expect_ras(RAS_START_PHASE, v.pair, v.seq, 0, e.due + 64);
-        expect_ras(RAS_MISMATCH, v.pair, v.seq, 1, e.due + 64);
-      end
       else
         expect_ras(RAS_MISMATCH, v.pair, v.seq, v.ras_class != RAS_MISMATCH, e.due + 64);
     end
@@ -343,7 +344,8 @@ class rcu_tb_scoreboard;
 
   // RAS events
 
-  function void expect_ras(int cls, int p, bit [11:0] seq, bit optional, longint deadline, longint sent = -1);
+  function void expect_ras(int cls, int p, bit [11:0] seq, bit optional, longint deadline, longint sent = -1,
+                           bit droppable = 0);
     ras_exp_t e;
     e.cls = cls;
     e.pair = p;
@@ -351,6 +353,7 @@ class rcu_tb_scoreboard;
     e.optional = optional;
     e.deadline = deadline;
     e.sent = sent;
+    e.droppable = droppable;
     ras.push_back(e);
   endfunction
 
@@ -391,7 +394,11 @@ class rcu_tb_scoreboard;
   function void check_ras(south_in_t s);
     for (int i = ras.size() - 1; i >= 0; i--) begin
       if (ras[i].deadline < env.cycle) begin
-        if (!ras[i].optional)
+        if (ras[i].droppable) begin
+          env.model.count_dropped(ras[i].cls);
+          ras_dropped[ras[i].pair]++;
+        end
+        else if (!ras[i].optional)
           env.error($sformatf("no RAS event of class %0d for pair %0d", ras[i].cls, ras[i].pair));
         ras.delete(i);
       end
@@ -409,6 +416,7 @@ class rcu_tb_scoreboard;
         e = ras[found];
         ras.delete(found);
         ras_events++;
+        ras_shown[e.cls][e.pair]++;
         env.model.log_error(e.cls, e.pair, e.seq);
         if (!flood_event(e))
           env.info($sformatf("RAS event class %0d pair %0d", e.cls, e.pair));
@@ -424,7 +432,8 @@ class rcu_tb_scoreboard;
     end
     else
       fatal_since = -1;
-    if (!env.model.ras_fatal && s.ras_fatal === 1'b1 && !fatal_expected())
+    // the reset clears the model at once and ras_fatal once the synchronizer has acted
+    if (!env.model.ras_fatal && s.ras_fatal === 1'b1 && !fatal_expected() && !env.clk_reset)
       env.error("ras_fatal high without an uncorrectable event");
   endfunction
 

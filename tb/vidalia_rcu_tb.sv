@@ -332,6 +332,9 @@ module vidalia_rcu_tb;
       end
     env.model.write_ctrl(value);
     for (int p = 0; p < PAIRS; p++) begin
+      // a replay write taken while the write crossed makes the pair active again
+      if (!enable[p] && sb.active_pair == p)
+        sb.active_pair = -1;
       if (env.model.pairs[p].life != lives[p])
         env.obs_verified[p] = -1;
       env.hold[p] = 0;
@@ -497,7 +500,9 @@ module vidalia_rcu_tb;
 
   // Resets
 
-  task automatic clk_reset(int hold_cycles);
+  // A level of 0 or 1 for tst_mbist_en is set three cycles into the reset,
+  // since it may change only while the clk domain is in reset.
+  task automatic clk_reset(int hold_cycles, int mbist_level = -1);
     @(posedge clk);
     #(period_ns / 4.0);
     rst_n = 0;
@@ -512,6 +517,16 @@ module vidalia_rcu_tb;
     for (int p = 0; p < PAIRS; p++)
       env.obs_verified[p] = -1;
     sb.active_pair = -1;
+    if (mbist_level >= 0) begin
+      cycles(1);
+      #(period_ns / 4.0);
+      tst_mbist_en = 1'(mbist_level);
+      env.model.set_mbist_mode(1'(mbist_level));
+      if (mbist_level != 0)
+        env.info("tst_mbist_en raised in the clk reset");
+      else
+        env.info("tst_mbist_en lowered in the clk reset");
+    end
     cycles(hold_cycles);
     #(period_ns / 3.0);
     rst_n = 1;
@@ -585,18 +600,14 @@ module vidalia_rcu_tb;
   endtask
 
   // MBIST sequence; returns the cycles from start to done
+  // The registers are read before the exit, whose reset clears them.
   task automatic mbist(bit [43:0] fail_map, output longint length);
     bit expect_fail;
     longint start;
     bit [31:0] status;
     expect_fail = fail_map != 0;
-    tst_mbist_en = 1;
-    env.model.set_mbist_mode(1);
-    sb.loosen(-1);
-    sb.active_pair = -1;
-    env.unsettle_all(8);
-    core_a.abandon();
-    core_b.abandon();
+    clk_reset(6, 1);
+    clk_reset_end();
     cycles(10);
     reg_check(REG_STATUS);
     monitor.mbist_free = 1;
@@ -638,12 +649,10 @@ module vidalia_rcu_tb;
     cycles(80);
   endtask
 
+  // Leave MBIST mode in a clk reset, which also clears CTRL
   task automatic mbist_exit();
-    tst_mbist_en = 0;
-    env.model.set_mbist_mode(0);
-    for (int p = 0; p < PAIRS; p++)
-      if (env.model.pairs[p].enabled)
-        env.obs_verified[p] = -1;
+    clk_reset(6, 0);
+    clk_reset_end();
     env.unsettle_all(24);
   endtask
 
@@ -693,6 +702,53 @@ module vidalia_rcu_tb;
   endfunction
 
   `include "rcu_tb_runs.svh"
+
+  // Split a comma-separated list of tests
+  function automatic void split_names(string list, output string names[$]);
+    int first;
+    names.delete();
+    first = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+  endfunction
+
+  // Start one test by its name
+  task automatic run_named(string name);
+    case (name)
+      "workload": run_workload();
+      "checkpoint": run_checkpoint();
+      "mismatch": run_mismatch();
+      "limits": run_limits();
+      "resets": run_resets();
+      "ahb": run_ahb();
+      "mbist": run_mbist();
+      "mbist_fault": run_mbist_fault();
+      "recovery": run_recovery();
+      "protocol": run_protocol();
+      "start_mismatch": run_start_mismatch();
+      "abandon_drained": run_abandon_drained();
+      "abandon_replay": run_abandon_replay();
+      "ras_burst": run_ras_burst();
+      default: env.error($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // Next test of the list: the events of the last one reported, a clk reset, default knobs
+  task automatic fresh_start(string name);
+    cycles(80);
+    if (sb.ras_pending() > 0)
+      env.error($sformatf("%0d RAS events expected but not reported", sb.ras_pending()));
+    env.info($sformatf("test %s after a clk reset", name));
+    clk_reset(8);
+    clk_reset_end();
+    env.defaults();
+    watchdog_limit = watchdog_limit + 40000;
+    cycles(8);
+    env.progress();
+  endtask
 
   // Start-up and run selection
   initial begin
@@ -749,19 +805,16 @@ module vidalia_rcu_tb;
     watchdog_armed = 1;
     env.progress();
 
-    case (test)
-      "workload": run_workload();
-      "checkpoint": run_checkpoint();
-      "mismatch": run_mismatch();
-      "limits": run_limits();
-      "resets": run_resets();
-      "ahb": run_ahb();
-      "mbist": run_mbist();
-      "mbist_fault": run_mbist_fault();
-      "recovery": run_recovery();
-      "protocol": run_protocol();
-      default: env.error($sformatf("unknown test %s", test));
-    endcase
+    // Run the tests of a comma-separated list, each after a clk reset
+    begin
+      string names[$];
+      split_names(test, names);
+      foreach (names[i]) begin
+        if (i > 0)
+          fresh_start(names[i]);
+        run_named(names[i]);
+      end
+    end
 
     // Nothing may stay owed at the end
     cycles(80);
