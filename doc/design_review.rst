@@ -289,7 +289,8 @@ the specification, with the figures of run 01 and run 12.
 Release 1.1 review
 ------------------
 
-The plan's section "Release 1.1 ECO" was reviewed against the requirements,
+The release 1.1 ECO (the scripts and patch in ``eco/``, which run at commit
+80309f7) was reviewed against the requirements,
 the landed interface and RTL (``rcu_regs``, ``rcu_ras``, ``rcu_ahb``) and the
 sign-off command's text on frozen designs and ECOs. Five faults were found,
 and the plan carries their fixes. The release run of release 1.1 (run record
@@ -367,6 +368,116 @@ and the plan carries their fixes. The release run of release 1.1 (run record
      - limits run: a half saturated through the pins (65,535 events),
        cleared and counting again from 0, with the assertion active in
        every RTL run of the bench
+
+Release 1.2 review
+------------------
+
+The release 1.2 changes were reviewed against the requirements, the plan and
+the interface alone: RAS queues of 8 that count dropped events,
+``tst_mbist_en`` changed only in a clk reset, the start-phase event, the ports
+after a disable abandons a recovery, and the credit loops as now stated. Nine
+faults were found. The credit loops gave none (the slack loop, the reservation
+loop, the queue and region sizes and the eight-lane figures were recomputed).
+Rows G1 and G2 stay open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - A pair that has answered drained is disabled in step 3 or 4 of its
+       recovery. Its clears were already high, no further replay or restore
+       beat comes, and the L2 sees nothing of the AHB write, so a core that
+       ends its holds at the first restore beat (rule 5 for the cores) holds
+       the words for ever and every pair that shares one waits.
+     - high
+     - Open. The interface ends those holds when the disabling write has
+       completed and ``X_rpl_valid`` is low, which the core's software must
+       pass on to the L2. Deferring a disable until the first restore beat
+       would change the recovery sequencer and is not part of release 1.2.
+     - not covered; listed in the README's open items
+   * - G2
+     - The same disable leaves the log entries not yet replayed in the L2,
+       so the pair's memory keeps words of the faulty run, and the event
+       stays class 1 (recovered) with ``ras_fatal`` low.
+     - high
+     - Open. A disable ends the pair's program, which starts again at
+       sequence 0 only when software enables it, but nothing at the ports
+       marks its memory as not rolled back. Reporting such an abandon as
+       uncorrectable would add an event source and is not part of release
+       1.2.
+     - not covered; listed in the README's open items
+   * - G3
+     - A pair is enabled again while beats of its abandoned restore or its
+       last replay write are still on the pins, and the cores take them into
+       the new run.
+     - medium
+     - The interface says to enable the pair again only once
+       ``X_rpl_valid`` is low and 20 clk cycles have passed since the
+       disabling write completed (the last beat is due by d+19), and leaves
+       an earlier enable free.
+     - interface text; no bench run enables a pair that early
+   * - G4
+     - A parity error in a beat of an abandoned restore had no stated
+       outcome, while the stop table left the remaining beats free.
+     - medium
+     - The interface says that such an error raises no event, and that all
+       16 beats are sent.
+     - interface text, read from the sequencer, which reports a checkpoint
+       parity error only for a recovery not abandoned; not simulated
+   * - G5
+     - Read literally, a replay write taken at the edge where the pair
+       leaves recovery could stay valid in the next cycle and be taken twice.
+     - low
+     - Step 4 of a recovery says that valid falls only after a write is
+       taken, and Configuration changes that no later write is offered.
+     - the bench's replay hold check, which counts a transfer only with
+       ready high, in the ``abandon_replay`` run
+   * - G6
+     - A leading record with a parity error found while verified is 40 has
+       its mismatch verdict after verified passes 63, so the pair recovers
+       (class 2, then a recovery), while the Pair start text promised a stop.
+     - medium
+     - The interface says that the phase at the mismatch verdict decides,
+       and that recoveries are counted by mismatch verdicts that are not
+       start-phase stops.
+     - ``start_mismatch`` run (class 5 alone for a plain mismatch); the
+       start-phase parity case is not simulated
+   * - G7
+     - ``tst_mbist_en`` rising just before ``rst_n`` leaves about two clk
+       cycles for an untimed net that reaches 28 collar selects across the
+       core.
+     - medium
+     - ``tst_mbist_en`` must be stable 8 clk cycles before ``rst_n`` rises.
+       A timing report of run 21's final layout with the case analysis
+       removed gave 1,180.6 ps at SS from the pin to the farthest macro pin,
+       under the 5.7 ns that 8 cycles give.
+     - that report, kept in the run record "Release 1.2, run 21"; no check
+       runs it at each landing
+   * - G8
+     - Done and fail were said to stay until the next start, but the reset
+       of step 4 clears them, and a start that rises during the reset had no
+       outcome.
+     - low
+     - The MBIST steps say "until the next start or clk reset", ask for the
+       start once the domain is out of reset, and leave a start that rises
+       during the reset free.
+     - ``mbist`` and ``mbist_fault`` runs, which enter and leave MBIST through
+       a clk reset; a start during the reset is not simulated
+   * - G9
+     - Whether an event that the port picks in a cycle still counts as
+       waiting in that cycle decides whether the first loss of two sources
+       that fire every cycle comes in cycle 15 or 16.
+     - low
+     - The interface says an event waits until the cycle in which the port
+       picks it, which gives the first loss in the 16th cycle, as stated.
+     - ``ras_burst`` run (11 cycles on both links, all 22 events shown; 40
+       cycles, the first 15 of each link shown and every event counted)
 
 Protocol models
 ---------------
