@@ -1,7 +1,28 @@
 # Vidalia-RCU floorplan check
 
 set failures 0
+
+# Read the open items of this check
+# A row of signoff/pending keyed check_floorplan_ITEM lets that item miss; a row under which nothing misses
+# fails, so that it is removed once the item passes.
+set pending [dict create]
+set pending_missed [dict create]
+if {[file exists signoff/pending]} {
+    set pending_file [open signoff/pending]
+    foreach line [split [read $pending_file] "\n"] {
+        if {[regexp {^check_floorplan_(\S+)\s+(\S.*)$} $line -> item reason]} {
+            dict set pending $item $reason
+        }
+    }
+    close $pending_file
+}
+
 proc report_item {item passed detail} {
+    if {!$passed && [dict exists $::pending $item]} {
+        puts [format "PENDING %s: %s (listed: %s)" $item $detail [dict get $::pending $item]]
+        dict set ::pending_missed $item 1
+        return
+    }
     puts [format "%s %s: %s" [expr {$passed ? "PASS" : "FAIL"}] $item $detail]
     if {!$passed} { incr ::failures }
 }
@@ -400,6 +421,13 @@ proc run_checks {} {
 if {[catch run_checks message]} {
     puts "FAIL check: $message"
     exit 1
+}
+# Fail listed rows under which nothing missed
+dict for {item reason} $pending {
+    if {![dict exists $pending_missed $item]} {
+        puts "FAIL pending_row: check_floorplan_$item is listed in signoff/pending, but the item did not miss"
+        incr failures
+    }
 }
 puts "check: $failures items failed"
 exit [expr {$failures > 0}]
