@@ -728,15 +728,16 @@ eight lanes, and about 40% fewer at four lanes, which gives about 51,000. After
 trial synthesis the planned size at four lanes is about 85,000 cells.
 Synthesis with registers free to merge gives 86,399 cells (25,215
 registers), and with every register kept, as the flow builds it so that the
-RTL check pairs them by name, 89,987 (run 16). The sign-off size check counts
-89,959 (run16_whole), 6% over the planned size and about 76% over the
+RTL check pairs them by name, 89,987 at the RTL freeze (run 16). Release 1.2
+adds the ERR_COUNT clear and RAS queues of 8, and the sign-off size check
+counts 91,736 (run 21), 8% over the planned size and about 80% over the
 requirements' four-lane estimate. The count does not fall by 40% because the
 checkpoint write queues and the ingest port registers do not shrink with the
-lanes, so the registers still exceed the first estimate of 26,000 at eight
-lanes. The size check bars the synthesized count at 1.5 times the planned
-85,000, that is at 127,500 cells. The final layout of run 16 holds 118,252
-cells with the clock tree, hold and repair buffers and tie cells, 7.94% of
-them SLVT, against at most 28%.
+lanes, so the registers (27,248) still exceed the first estimate of 26,000 at
+eight lanes. The size check bars the synthesized count at 1.5 times the
+planned 85,000, that is at 127,500 cells. The final layout of run 21 holds
+120,991 cells with the clock tree, hold and repair buffers and tie cells,
+11.49% of them SLVT, against at most 28%.
 
 RTL freeze
 ~~~~~~~~~~

@@ -212,3 +212,23 @@ area with the macros (16,479 um2).
      - 0
      - 18,562 (sign-off cell area)
      - 12c65af and eco/release_1_1.patch
+   * - 21
+     - release 1.2 layout, run 21: the release 1.1 function and four RTL mends in ``rtl/``, a new layout run, whole sign-off run21_whole (SIGNOFF PASS) with ``--record``
+     - GDS, views, whole sign-off
+     - +12.4 (flow); +16.4 (sign-off)
+     - 0
+     - +7.0 (flow); +4.6 (sign-off)
+     - 0
+     - 0
+     - 19,060 (sign-off cell area)
+     - 3417782
+   * - 22
+     - core margin of 2.16 um in the frozen die (utilization 0.6229), run 22
+     - final layout, flow gate
+     - -13.9 (flow)
+     - -67.8 (flow)
+     - +7.1 (flow)
+     - 0
+     - 0
+     -
+     - 3417782
