@@ -232,3 +232,13 @@ area with the macros (16,479 um2).
      - 0
      -
      - 3417782
+   * - 23
+     - release 1.2, run 23, ``make signoff`` from a clean clone of e6f7cf7 (flow gate 10 of 10 twice, SIGNOFF PASS with ``--release``, read-back PASS)
+     - GDS, views, flow gate, whole sign-off, read-back
+     - +12.4 (flow); +16.4 (sign-off)
+     - 0
+     - +7.0 (flow); +4.6 (sign-off)
+     - 0
+     - 0
+     - 19,060 (sign-off cell area)
+     - 3417782
