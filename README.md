@@ -8,157 +8,119 @@ registers in a checkpoint and the prior word of every drained leading store in
 an undo log, and on a mismatch rolls memory back and restores both cores to the
 last verified point. It is one flat ASAP7 block at 1.4 GHz (`clk`, 714 ps) with
 a 500 MHz AHB-Lite slave (`hclk`), 28 SRAM macros and, at `LANES` = 4, about
-90,000 cells after synthesis (89,973 in the sign-off size check of run 20).
+92,000 cells after synthesis (91,736 in the sign-off size check of run 21).
 
 ![Placed and routed layout](doc/layout.png)
 
-The picture is the final layout of release 1.1 (run 19; run 20 rebuilt it byte for byte), drawn by
-`flow/picture.tcl` and reduced by `make doc/layout.png`. Release 1.1 is
-release 1.0.1's layout with 54 cells added by a functional ECO (section
-"Release 1.1").
+The picture is the final layout of release 1.2 (run 21), drawn by
+`flow/picture.tcl` and reduced by `make doc/layout.png`.
 
 The specification is in [doc/plan.rst](doc/plan.rst) (design, budgets,
-floorplan, the release 1.1 ECO) and [doc/interface.rst](doc/interface.rst)
-(ports, registers, protocol). [doc/design_review.rst](doc/design_review.rst)
-keeps the plan's reviews, and [doc/protocol_models.rst](doc/protocol_models.rst)
-the protocol models.
+floorplan) and [doc/interface.rst](doc/interface.rst) (ports, registers,
+protocol). [doc/integration.rst](doc/integration.rst) is for the chip
+integrator, [doc/design_review.rst](doc/design_review.rst) keeps the plan's
+reviews, and [doc/protocol_models.rst](doc/protocol_models.rst) the protocol
+models.
 
-**Status: signed off, release 1.1.** The release run (run 20) rebuilt
-release 1.0.1's database from a fresh clone of commit 66d2b73 with an empty
-build folder, found its final DEF and netlist equal to release 1.0.1's (md5
-f65c4076 and 0b106e90), applied the ECO and built the views, and `make
-signoff` ended on 2026-12-23 with SIGNOFF PASS under the release bars
-(`signoff run signoff/vidalia_rcu_eco.toml --release -j 8`, 31 checks
-passed, 9 release faults caught, record within 2% of `runs/signoff.csv`),
-every own check passing on the ECO's layout and the read-back of its views
-passing all five reads. The run record is "Release 1.1, run 20".
-`signoff/pending` is empty. Release 1.0.1 stays signed off by run 18.
+**Status: release 1.2, SIGNOFF PASS, one target of the own checks open.**
+The release run (run 23) built commit e6f7cf7 from a fresh clone with an
+empty build folder; its final DEF and netlist equal run 21's byte for byte
+(md5 bbf40347 and 08aec28e). `make signoff` ran the flow gate on both routed
+stages (10 of 10 items each), the whole sign-off with the release bars
+(`signoff run signoff/vidalia_rcu.toml --release -j 8`: SIGNOFF PASS, 30
+checks passed, 10 release faults caught, record within 2% of
+`runs/signoff.csv`), every own check on that run's parasitics, and the views'
+read-back (every read passed). The starting utilization of 0.6280 in the die
+that the specification's limits freeze misses the 62% target and stands in
+`signoff/pending`, so release 1.2 is not signed off in full (section Open
+items). The run record is "Release 1.2, run 23".
 
 ## Targets and measured results
 
-All figures are from run 20 (commit 66d2b73, the release run's folder
-`build/eco/signoff/whole`, its own checks and its read-back
-`build/eco/readback`); run 19 gave the same figures group by group. "Own" marks a script of the project
-(scripts/README.rst). Runs are in [runs/](runs/README.rst).
+The figures are from run 21 (commit 3417782, the whole sign-off
+`build/signoff/run21_whole` and the own checks on its parasitics), the bench
+figures from the final bench on run 21's layout (`build/signoff/run21_newtb`,
+commit 7213ea0), and the read-back from the release run, run 23.
+Run 23 rebuilt the same final DEF and netlist and repeated every sign-off figure.
+"Own" marks a script of the project (scripts/README.rst). Runs are in
+[runs/](runs/README.rst).
 
 | target (specification) | measured | source | state |
 |---|---|---|---|
-| clk 714 ps, setup at SS, all modes | worst +16.7 ps (`b_ret_rec[83]` to `u_ingest_b.parity_error_q[0]`); hclk-to-clk bound +78.4 ps | sign-off slack 54 of 54 | met |
-| hold at FF, all modes | worst +7.1 ps | sign-off slack | met |
-| uncertainties, 5% OCV, port budgets, constraints, exceptions | sdc 30 of 30, constrained 26 of 26, exceptions 3 of 3 (17 exceptions over 5,226 endpoints), clocks 24 of 24 | sign-off | met |
-| insertion delay at most 380 ps, skew at most 60 ps | 297.4 ps and 47.1 ps at SS, 195.7 ps and 31.9 ps at FF | own `make eco-checks` on the run's parasitics | met |
+| clk 714 ps, setup at SS, all modes | worst +16.4 ps (`b_ret_rec[372]` to `u_ingest_b.parity_error_q[2]`) | sign-off slack 54 of 54 | met |
+| hold at FF, all modes | worst +4.6 ps (`b_ret_rec[183]` to `u_ingest_b.rec_q[183]`) | sign-off slack | met |
+| uncertainties, 5% OCV, port budgets, constraints, exceptions | sdc 30 of 30, constrained 26 of 26, exceptions 3 of 3 (17 exceptions over 5,278 endpoints), clocks 24 of 24 | sign-off | met |
+| no negative slack or router DRC violation in the routed stages | routed stage: +9.9 ps setup at SS, +4.8 ps hold at FF; timing ECO stage: +12.4 and +7.0 ps; 0 router violations in both | own flow gate, 10 of 10 items on each stage (flow extraction) | met |
+| insertion delay at most 380 ps, skew at most 60 ps | 299.8 ps and 52.0 ps at SS, 191.5 ps and 29.6 ps at FF | own clock-tree check on the run's parasitics | met |
 | slew, capacitance, port buffers | 0 pins over | sign-off electrical 19 of 19 | met |
-| SLVT at most 28% of cells | 7.94% of 118,306 cells | own | met |
-| outline 1.5:1 at 62%, frozen die of at most 47,787 um2 | 0.6201, aspect 1.5012, die 47,787 um2 | own floorplan check; sign-off goals 10 of 10 | met |
-| pins on M4 to M7 in the agreed order, signals up to M7, pin channels | 3,393 pins in order; 0 nets above M7; channels 0.601 to 0.632 | own pins and floorplan checks | met |
-| static IR drop at most 3% per rail | 2.35% VDD, 2.37% VSS with every macro at or above its specified power | sign-off ir | met |
+| SLVT at most 28% of cells | 11.49% of 120,991 cells | own | met |
+| outline 1.5:1 at 62% starting utilization, die of at most 47,787 um2 | aspect 1.5012, die 47,787 um2; starting utilization 0.6280 in the die frozen at release 1.0 | own floorplan check; sign-off goals 5 of 5 | utilization open (`signoff/pending`) |
+| pins on M4 to M7 in the agreed order, signals up to M7, pin channels | 3,393 pins in order; 0 nets above M7; channels 0.577 to 0.607 | own pins and floorplan checks | met |
+| static IR drop at most 3% per rail | 2.37% VDD, 2.37% VSS with every macro at or above its specified power | sign-off ir | met |
 | routing, DRC, LVS | router 0 violations; routing 6 of 6, drc 3 of 3, lvs 7 of 7 | sign-off | met |
 | collars: one gate on inputs, none on read data | 28 of 28 macros | own | met |
-| 24 scan chains within 5%, shift simulation | 1,111 to 1,112 flops (chain 13 now 1,112); all 24 chains shift on the ECO netlist | own | met |
-| no control output unknown after reset | 27 of 27 outputs | own four-state simulation of the patched RTL | met |
+| 24 scan chains within 5%, shift simulation | 1,135 to 1,136 flops; all 24 chains shift on the final netlist | own | met |
+| no control output unknown after reset | 27 of 27 outputs | own four-state simulation | met |
 | MBIST of 28 macros under 50,000 cycles | 5,133 cycles | bench, gatesim 24 of 24 | met |
 | 4 records verified a cycle | 4.000 | `bench_verify_rate` | met |
 | 4 checkpoint writes a cycle | 4.000 | `bench_checkpoint_rate` | met |
 | verdict within 6 cycles | 6 | `bench_verdict_latency` | met |
-| about 85,000 cells after synthesis, the planned four-lane size, barred at 1.5 times that (127,500). The requirements estimate about 51,000 at four lanes, which the design exceeds by about 76% because the checkpoint write queues and the ingest port registers do not shrink with the lanes | 89,973 (size check: 89,751 without buffers and ties) | sign-off size | met |
-| ECO changes no start cell, at most 75 cells added and 10 removed, at most 1,000 nets rerouted | 0 moved, 0 resized, 54 added, 0 removed, 113 nets rerouted; ports, pins, pin order, outline, placement and clock tree kept (the new register excepted) | sign-off frozen 7 of 7 and goals | met |
-| equivalence, ECO netlist to the resynthesized patched RTL | equiv 6 of 6, rtl 7 of 7; own `make eco-equiv` PASS in 24 s | sign-off and own | met |
+| about 85,000 cells after synthesis, the planned four-lane size, barred at 1.5 times that (127,500). The requirements estimate about 51,000 at four lanes, which the design exceeds by about 80% because the checkpoint write queues and the ingest port registers do not shrink with the lanes | 91,736 (size check: 91,592 without buffers and ties) | sign-off size | met |
+| equivalence, final netlist to the RTL | equiv 6 of 6, rtl 7 of 7 (4 of 86,415 compare points on 20,000 random cycles) | sign-off | met |
 | clock-domain crossings | 10 of 10 | sign-off crossings | met |
-| coverage 90% of lines and branches | 99.48% and 98.94% | sign-off coverage | met |
-| mutants 26 of 30 and 14 of 20 | 29 of 30, 18 of 20 | sign-off mutants | met |
-| each own check and the release 1.1 bench fail on a bad input | 9 of 9 release faults caught | sign-off faults | met |
-| written SDCs give the sign-off's worst setup and hold, every mode, SS and FF, within 2% (14.3 ps) | within 9.3 ps (hclk-to-clk setup at SS: +69.1 against +78.4 ps; func setup +12.4 against +16.7 ps) | own `make eco-readback`, timing (`runs/20_readback_summary.txt`) | met |
-| timing models agree with the netlist per port group within 2% of the period | within 9.4 ps (RAS clock-to-output at SS); every group row | own `make eco-readback`, liberty | met |
-| abstract pins, chain file, GDS read back | 3,393 pins in order; 24 chain lengths equal the simulation's; top cell, die and 28 SRAM instances | own `make eco-readback` | met |
-
-The sign-off size check compares the synthesized count with the
-specification's `cells` setting of 170,000, twice the planned 85,000, and
-allows 1.5 times that setting ("Vidalia-RCU plan", section Area).
+| coverage 90% of lines and branches | 99.87% and 99.58% | sign-off coverage on the final bench | met |
+| mutants 26 of 30 and 14 of 20 | 29 of 30, 18 of 20 | sign-off mutants on the final bench | met |
+| each own check and the new bench runs fail on a bad input | 10 of 10 release faults caught in run 23, 2 of them in the bench runs for the RAS burst and the abandoned replay | sign-off faults | met |
+| written SDCs give the sign-off's worst setup and hold, every mode, SS and FF, within 2% (14.3 ps) | within 11.7 ps (hclk-to-clk bound at SS: +109.6 against +121.3 ps; func setup +15.8 against +16.4 ps) | own `make readback`, timing (`runs/23_readback_summary.txt`) | met |
+| timing models agree with the netlist per port group within 2% of the period | within 7.0 ps (log input setup at SS); every group row | own `make readback`, liberty | met |
+| abstract pins, chain file, GDS read back | 3,393 pins in order; 24 chain lengths equal the simulation's; top cell, die and 28 SRAM instances | own `make readback` | met |
 
 ### Open items
 
-- The routed stage misses setup at SS on its own extracted parasitics, which
-  the timing ECO then repairs, so CI fails in `make route-gate` until the
-  routing stage meets it. Release 1.0.1's routed stage reads -7.0 ps in MBIST
-  mode, and a build of this tree -4.5 ps in functional and -16.6 ps in MBIST
-  mode. The final stage passes every item of the gate in both.
-- Mutant survivors 31, 94 and 95 are argued equivalent at the ports in
-  tb/README.rst; the release 1.1 bench leaves the same three.
-- The testbench cannot see the clk cycle in which the count clear acts, which
-  lies inside the register crossing. Only the assertion `a_count_clear` in
-  `rcu_ras` checks that an event of that cycle counts 1, and mutants run
-  without assertions, so a mutant of that term would survive if drawn (none
-  was). The model accepts either order for events from the write's data phase
-  to its response, a little wider than the crossing, and infers a repeated
-  clear after an hclk reset from the count rather than observing it.
-- The bench saturates the recovered half only; the uncorrectable half's clear
-  is checked through one class 5 event, which exists only below eight lanes.
-  The bench keeps at most three unreported events per core in its flood of
-  log writes, which rests on the RAS queue depth of four in the RTL; the
-  specification does not state that depth.
-- The proof of the ECO's netlist against release 1.0.1's RTL, kept as a check
-  that the proof can fail, ends without a proof (the checker's exit 2), not
-  with a counterexample.
+- The starting utilization of release 1.2 in the die frozen at release 1.0
+  is 0.6280, where the floorplan check holds 62% within 0.5 points. The
+  specification's limits cap the die at 47,787 um2, and the RAS queues of 8
+  and the ERR_COUNT clear added 360 um2 of cells. A core with 2.16 um margins
+  in the same die reached 0.6229 but missed setup by 13.9 ps (run 22). The
+  item stands in `signoff/pending`, and the floorplan check prints it as
+  PENDING.
+- A disable of a pair after its drained has been sampled abandons the
+  recovery with the pair's log entries not all replayed, and nothing at the
+  core ports tells the L2 when its holds end ("Vidalia-RCU design review",
+  G1 and G2). The interface states the outcome; the design does not defer
+  the disable.
+- The 8 clk cycles that `tst_mbist_en` must be stable before `rst_n` rises
+  rest on one timing report of run 21 (1,180.6 ps at SS from the pin to the
+  farthest macro pin, with the case analysis removed); no check repeats it.
+- Mutant survivors 30, 94 and 95 are argued equivalent at the ports in
+  tb/README.rst.
+- The testbench cannot see the clk cycle in which the ERR_COUNT clear acts,
+  which lies inside the register crossing. Only the assertion `a_count_clear`
+  in `rcu_ras` checks the events of that cycle, and mutants run without
+  assertions. The bench saturates the recovered half only.
+- Which events a burst drops from `ras_` cannot be told at the pins, because
+  `ras_` carries no sequence; the bench checks the count, that each link
+  shows its first 15 events, and that no event is shown twice.
 - The timing models agree with the netlist per port group, not at every
-  port: at single ports the slow model's clock-to-output lay up to 14.8 ps
-  under the netlist's in release 1.0.1 (`b_rst_data[80]`, run 18), just over
-  2% of the period. The integration notes say so.
+  port: at `a_ret_valid[0]` the slow model's input setup lies 24.1 ps under
+  the netlist's (run 23), over 2% of the period. The integration notes say so.
 - The written SDCs choose one reference pin a clock for both corners, while
-  the sign-off chooses one a corner on its own extraction. The read-back's
-  largest gap to the sign-off is 9.3 ps on the hclk-to-clk bound and 4.3 ps
-  on func setup at SS (run 20), against 3.6 ps in release 1.0.1.
-- `flow/view_model_derate.py` and `flow/pins/order.tcl` of the frozen flow
-  had their opening comments moved beside their steps after release 1.0.1;
-  no code or output changed, and the frozen build's checksums are unchanged.
+  the sign-off chooses one a corner on its own extraction; the read-back's
+  largest gap to the sign-off is 11.7 ps, on the hclk-to-clk bound (run 23).
+- No local `.ci/run` of the release commit was made; its parts ran one by
+  one (run record "Release 1.2, run 23").
 
-## Release 1.1
+## Earlier releases
 
-Release 1.1 is commit 66d2b73, signed off by run 20. It adds a clear
-of ERR_COUNT as a functional ECO on release 1.0.1's routed layout
-("Vidalia-RCU plan", section "Release 1.1 ECO"). For the integrator:
+Release 1.1 is commit 66d2b73, signed off by run 20. It added the ERR_COUNT
+clear as a functional ECO on release 1.0.1's routed layout. Its patch,
+ECO stage, make rules and sign-off configuration stay in `eco/` and
+`signoff/vidalia_rcu_eco.toml`, outside the build and CI: they run at commit
+80309f7, where `make signoff` rebuilds release 1.0.1's database and applies
+the ECO. Release 1.2 carries that function in `rtl/` and is laid out anew.
 
-- ID reads 0x5243_0002. A write of any value to ERR_COUNT (0x38) clears both
-  halves and gets OKAY, where release 1.0.1 answered ERROR. ERR_CLEAR is
-  unchanged ("Vidalia-RCU interface", section Errors).
-- Scan chain 13 ends on the new register `u_regs.count_clear$_SDFF_PP0_` and
-  holds 1,112 flops, non-inverting, where it held 1,111, inverting. Scan
-  patterns made for release 1.0.1 do not fit: make them again from the new
-  chain file.
-- Ports, pin shapes and orders, outline, macro placement, clocks, modes,
-  MBIST and the timing budgets are release 1.0.1's; the sign-off's frozen
-  check found no change to them, and no start cell moved, was resized or
-  removed.
-
-From a clean checkout, `make signoff` rebuilds release 1.0.1's database, checks that its final DEF
-and netlist keep their checksums (f65c4076 and 0b106e90), applies the ECO,
-builds the views of release 1.1 into `build/eco/views/`, signs them off with
-`signoff/vidalia_rcu_eco.toml` under the release bars, and runs the own
-checks and the read-back on the ECO's layout. Every view changed except the
-pin orders and the collar records:
-
-| view | file | release 1.1 |
-|---|---|---|
-| layout, SRAM macros as named empty cells | `vidalia_rcu.gds` | changed (54 cells, 113 nets) |
-| abstract | `vidalia_rcu.lef` | changed (obstructions over the new cells) |
-| timing models at SS and FF, derate on every arc | `vidalia_rcu_slow.lib`, `vidalia_rcu_fast.lib` | changed |
-| scan-inserted netlist | `vidalia_rcu.v` | changed |
-| parasitics at SS and FF | `vidalia_rcu_slow.spef`, `vidalia_rcu_fast.spef` | changed |
-| constraints of each mode, standing alone | `vidalia_rcu_func.sdc`, `vidalia_rcu_shift.sdc`, `vidalia_rcu_mbist.sdc` | changed (hclk budgets count from `u_ahb.ahb_hrdata[19]$_DFFE_PP_/CLK`, the hclk register nearest the mean latency on the new parasitics) |
-| pin orders | `pins/west.txt`, `pins/east.txt`, `pins/south.txt` | same |
-| scan chain definitions | `vidalia_rcu.scan_chains` | changed (chain 13) |
-| collar definitions | `vidalia_rcu.collars` | same records (the header names the ECO database) |
-
-"Vidalia-RCU integration notes" describes each view and the file formats.
-
-## Release 1.0.1
-
-Release 1.0.1 is commit a302ce7, signed off by run 18 ("Release 1.0.1, run
-18"); release 1.0 was commit f680249, signed off by run 17. The frozen
-design's RTL, constraints, flow and synthesis script are unchanged since, so
-`make gds views` still builds release 1.0.1's layout and views into
-`build/flow/` and `build/views/`, and `make signoff-1.0.1` signs it off with
-`signoff/vidalia_rcu.toml` under the release bars, with the own checks and the
-read-back, as run 18 did.
+Release 1.0.1 is commit a302ce7, signed off by run 18; release 1.0 was commit
+f680249, signed off by run 17.
 
 ## Building
 
@@ -176,8 +138,7 @@ final netlist against the RTL (`CI_STAGE`). Last, the flow gate judges the
 routed stage and the timing ECO stage. Negative setup or hold slack at SS or
 FF in either mode, or a router DRC violation, fails CI unless
 `signoff/pending` lists it ("Project checks", section Flow gate). The
-flow through the final stage's timing took 6 minutes on 4 threads, the proof
-23 s and the scan shift 2 s.
+flow through the final stage's timing took about 6 minutes on 8 threads.
 
 | target | what it does |
 |---|---|
@@ -185,19 +146,14 @@ flow through the final stage's timing took 6 minutes on 4 threads, the proof
 | `make route-timing`, `final-timing` | slack of the routed and the final stage on their own extracted parasitics, both modes at SS and FF |
 | `make gds`, `ir`, `final-picture` | GDS merged with the cell layouts, static IR drop, layout pictures |
 | `make route-gate`, `final-gate`, `gate-cases` | the flow gate on the routed or the final stage, and on its test cases |
-| `make views` | hand-off views in `build/views/` (section "Release 1.0.1"), each checked as it is written |
+| `make views` | hand-off views in `build/views/` ("Vidalia-RCU integration notes"), each checked as it is written |
 | `make readback` | the views read back in fresh tool sessions against the sign-off run, the netlist, the pin orders and the shift simulation |
 | `make congestion-picture` | gcells over capacity at global route, over the die and macros |
 | `make bench`, `mutants`, `coverage` | the testbench, mutants and coverage through the sign-off command |
 | `make checks` | the project's own checks (scripts/README.rst) |
 | `make equiv` | equivalence of the final netlist (or `EQUIV_STAGE`) with the RTL |
-| `make eco-src`, `eco-synth` | the release 1.1 patch applied to a copy in `build/eco/src`, and that copy synthesized with the frozen script |
-| `make eco`, `eco-views` | the ECO on the frozen final layout, with its GDS, slack, pictures and views in `build/eco/` |
-| `make eco-equiv`, `eco-checks`, `eco-readback` | the ECO's netlist against the patched RTL, the own checks and the read-back on the ECO |
-| `make eco-bench`, `eco-mutants`, `eco-coverage` | the patched copy's testbench, mutants and coverage |
 | `make model` | the Murphi protocol models, outside CI |
-| `make signoff` | release 1.1 from a clean checkout: release 1.0.1's database with its checksums, the ECO, its views, the whole sign-off of the ECO configuration with the release bars, the own checks and the read-back |
-| `make signoff-1.0.1` | release 1.0.1: every stage and the views, the whole sign-off with the release bars, the own checks and the read-back |
+| `make signoff` | release 1.2 from a clean checkout: every stage and the views, the flow gate on both routed stages, the whole sign-off with the release bars, the own checks and the read-back |
 
 `build/` is a local link to a folder outside the checkout, so CI and release
 runs start empty. Runs are recorded in [runs/](runs/README.rst).
@@ -207,8 +163,8 @@ runs start empty. Runs are recorded in [runs/](runs/README.rst).
 The project needs these installed tools:
 
 - `signoff`, the sign-off command, configured in `signoff/vidalia_rcu.toml`
-  (release 1.0.1) and `signoff/vidalia_rcu_eco.toml` (release 1.1), both with
-  the specification's locked limits `signoff/vidalia_rcu.limits.toml`;
+  with the specification's locked limits `signoff/vidalia_rcu.limits.toml`
+  (`signoff/vidalia_rcu_eco.toml` is release 1.1's, used at commit 80309f7);
 - the synthesis, place-and-route, simulation and equivalence tools named in
   [tools/README.rst](tools/README.rst), with their versions and the step each
   one runs;
@@ -220,10 +176,10 @@ The project needs these installed tools:
 
 | folder | content |
 |---|---|
-| `rtl/` | SystemVerilog RTL of release 1.0.1, one module per file; `rtl/macros/` the behavioral models of the three SRAM macros |
-| `eco/` | release 1.1: the patch to the RTL, reference model and testbench, the ECO stage and its make rules |
+| `rtl/` | SystemVerilog RTL of release 1.2, one module per file; `rtl/macros/` the behavioral models of the three SRAM macros |
+| `eco/` | release 1.1's ECO (patch, ECO stage, make rules), outside the build and CI; it runs at commit 80309f7 |
 | `tb/`, `model/` | self-checking testbench and its transaction-level reference model; `model/murphi/` the protocol models |
-| `tests/cases/` | directed scenarios from the protocol models and the plan's second review; `faults/` the release faults of the own checks and of the release 1.1 bench |
+| `tests/cases/` | directed scenarios from the protocol models and the plan's second review; `faults/` the release faults of the own checks and of the bench; `flow_gate/` the flow gate's bad inputs |
 | `constraints/` | SDC of the func, shift and mbist modes |
 | `flow/` | the layout flow, one Tcl file per stage, and the pin-order files |
 | `tools/` | everything that names a tool: make include, synthesis script, equivalence driver |
