@@ -268,9 +268,9 @@ of the register of ``vidalia_rcu.v`` whose arrival lies nearest that mean, one
 register for each clock. The register is chosen on the final layout's
 parasitics of both corners, as the one whose arrival lies nearest the mean at
 both; the sign-off chooses its own at each corner on its own extraction. Read
-back in run 20, each written SDC with the view SPEF gave the sign-off's worst
-setup and hold in every mode at SS and FF within 9.3 ps, the largest gap on the
-hclk-to-clk bound. Your clock tree must bring the cores' port flops to the same
+back in run 23, each written SDC with the view SPEF gave the sign-off's worst
+setup and hold in every mode at SS and FF within 11.7 ps, the largest gap on
+the hclk-to-clk bound. Your clock tree must bring the cores' port flops to the same
 arrival, or you take the difference from the budgets. In run 21 the mean
 arrival of clk was 268.2 ps at SS and 174.2 ps at FF, and every port register
 lay within 18.0 ps (SS) and 13.6 ps (FF) of it.
@@ -338,15 +338,15 @@ clock uncertainty:
   ``set_clock_uncertainty`` at the top; the block was signed off with 25 ps
   for setup and 8 ps for hold.
 
-Read back in run 20 against ``vidalia_rcu.v`` timed with each corner's SPEF
+Read back in run 23 against ``vidalia_rcu.v`` timed with each corner's SPEF
 and the written func SDC, every port group's input setup, input hold,
 clock-to-output and minimum clock-to-output in both models agreed within
-9.4 ps, where the tolerance is 2% of the period (14.3 ps on clk groups, 40 ps
+7.0 ps, where the tolerance is 2% of the period (14.3 ps on clk groups, 40 ps
 on the AHB-Lite group). Both sides count from the clock's edge at the block's
 pin, after the SDC's driving cell, which stands for your clock buffer. The
 comparison is per group. At single ports the largest difference seen was
-14.8 ps in run 18 (the slow model's clock-to-output of ``b_rst_data[80]``
-below the netlist's).
+24.1 ps in run 23 (the slow model's input setup of ``a_ret_valid[0]`` below
+the netlist's).
 
 The timing models also leave some of the constraints out:
 
@@ -568,10 +568,11 @@ Some views rest on estimates of the kit:
   fakeram_256x128), and you merge the memory layouts in their place.
 - The timing models interpolate the block's timing at the slews and loads of
   their tables, and their arcs agree with the netlist per port group, not at
-  every port (`Timing models and OCV`_). On the clock-to-output rows the models
-  were the more optimistic side, by at most 9.3 ps for a group (RAS outputs at
-  SS) and 14.8 ps at one port (run 18). Where a path at the top keeps less
-  margin than that, time it with the netlist, SPEF and SDC.
+  every port (`Timing models and OCV`_). In run 23 they differed by at most
+  7.0 ps for a group (log input setup at SS) and 24.1 ps at one port (the
+  slow model's input setup of ``a_ret_valid[0]``, the optimistic side). Where
+  a path at the top keeps less margin than that, time it with the netlist,
+  SPEF and SDC.
 - The regfiles draw about 7.7 mW each by their Liberty views, well above the
   specification's 2.0 mW, and the sign-off drop analysis takes that figure.
   The drop figures also hold only for the bump array under
