@@ -14,7 +14,7 @@ value of every drained leading store in an undo log. On a mismatch it rolls
 memory back from the log, streams the checkpoint to both cores and restarts the
 pair from the record after its last verified one.
 
-This document gives what you see at the ports and registers of release 1.2.
+This document gives what you see at the ports and registers of release 1.3.
 The design behind them is described in "Vidalia-RCU plan".
 
 Conventions
@@ -858,18 +858,20 @@ RAS output
 and pair on ``ras_class`` and ``ras_pair``. The port shows at most one event a
 cycle. Events come from eight sources: the retire ingest of each core, the
 verdict of each direction, the undo log of each direction, the recovery
-sequencer and the MBIST controllers. Each source keeps up to 8 of its events
-waiting, and the port takes one a cycle from the waiting sources in turn, so
-events that fall in the same cycle are shown in later cycles, in an order that
-is free. An event waits from the cycle after its source raises it until the
-cycle in which the port picks it, which is the cycle before it is shown. An
-event that finds 8 events of its own source waiting, none of them picked in
-that cycle, is dropped. It is counted in ERR_COUNT, but it is not shown on ``ras_`` and ERR_INFO does not
-capture it. Two sources that each raise an event in every cycle, as a stuck
-bit on both retire links gives, lose none in their first 15 cycles. The
-recovery sequencer and the MBIST controllers raise too few events to fill their
-queues, so every uncorrectable event is shown. ``ras_fatal`` rises with the
-first uncorrectable event and stays high until the clk domain is reset.
+sequencer and the MBIST controllers. Each source keeps up to 4 of its events
+waiting, and the recovery sequencer up to 8. The port takes one a cycle from
+the waiting sources in turn, so events that fall in the same cycle are shown
+in later cycles, in an order that is free. An event waits from the cycle after
+its source raises it until the cycle in which the port picks it, which is the
+cycle before it is shown. An event that finds its source's queue full (4
+events waiting, or 8 from the recovery sequencer), none of them picked in that
+cycle, is dropped. It is counted in ERR_COUNT, but it is not shown on ``ras_``
+and ERR_INFO does not capture it. Two sources that each raise an event in
+every cycle, as a stuck bit on both retire links gives, lose none in their
+first 7 cycles. The recovery sequencer raises at most five events in a row
+and the MBIST controllers one a run, too few to fill their queues, so every
+uncorrectable event is shown. ``ras_fatal`` rises with the first
+uncorrectable event and stays high until the clk domain is reset.
 
 .. list-table::
    :header-rows: 1
@@ -1100,7 +1102,7 @@ Where requests meet
      - dropped, with no credit, verdict or event
    * - several RAS events in one cycle
      - each shown once, in an order that is free, unless its source already
-       has 8 events waiting (see `RAS output`_); each is counted once
+       has a full queue (see `RAS output`_); each is counted once
    * - ``tst_mbist_en`` changing outside a clk reset
      - not allowed (see `Test ports and MBIST`_)
    * - clk reset alone, hclk reset alone

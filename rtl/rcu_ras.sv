@@ -45,23 +45,24 @@ module rcu_ras (
   output logic [31:0] err_count
 );
 
-  // Sources and queue depth
+  // Sources and queue depths
   // Each source has its own queue, and one event a cycle leaves by round
   // robin, so a source waits at most SOURCES - 1 cycles for its turn. Two
-  // sources that raise an event every cycle fill their queues of 8 in the
-  // 16th cycle. An event that finds its queue full is dropped from the port
-  // but still counted.
+  // sources that raise an event every cycle fill queues of 4 in the 8th
+  // cycle. The recovery sequencer raises up to five events in a row and
+  // carries the uncorrectable ones, so its queue holds 8. An event that
+  // finds its queue full is dropped from the port but still counted.
   localparam int SOURCES = 8;
-  localparam int DEPTH = 8;
+  localparam int DEPTH = 4;
+  localparam int RECOVERY = 6;
+  localparam int RECOVERY_DEPTH = 8;
   localparam int EVENT_BITS = 17;
 
   logic [SOURCES-1:0]    source_valid;
   logic [EVENT_BITS-1:0] source_event [SOURCES];
-  logic [EVENT_BITS-1:0] queue [SOURCES][DEPTH];
-  logic [2:0]            read_pointer [SOURCES];
-  logic [2:0]            write_pointer [SOURCES];
-  logic [3:0]            fill [SOURCES];
+  logic [EVENT_BITS-1:0] head_event [SOURCES];
   logic [SOURCES-1:0]    waiting;
+  logic [SOURCES-1:0]    full;
   logic [SOURCES-1:0]    grant;
   logic [SOURCES-1:0]    above_last;
   logic [SOURCES-1:0]    last_grant;
@@ -87,12 +88,6 @@ module rcu_ras (
   assign source_event[7] = {mb_ev_seq, mb_ev_pair, mb_ev_class};
 
   // Pick one waiting source, round robin from the last grant
-  always_comb begin
-    for (int s = 0; s < SOURCES; s++) begin
-      waiting[s] = fill[s] != 4'd0;
-    end
-  end
-
   always_comb begin
     above_last = '0;
     for (int s = 1; s < SOURCES; s++) begin
@@ -120,10 +115,10 @@ module rcu_ras (
 
   assign picked = |waiting;
 
-  // Queue a new event while there is room, also into the slot leaving now
+  // Queue a new event while there is room
   always_comb begin
     for (int s = 0; s < SOURCES; s++) begin
-      push[s] = source_valid[s] && ((fill[s] != 4'(DEPTH)) || grant[s]);
+      push[s] = source_valid[s] && (!full[s] || grant[s]);
       drop[s] = source_valid[s] && !push[s];
     end
   end
@@ -152,42 +147,57 @@ module rcu_ras (
     picked_event = '0;
     for (int s = 0; s < SOURCES; s++) begin
       if (grant[s]) begin
-        picked_event = picked_event | queue[s][read_pointer[s]];
+        picked_event = picked_event | head_event[s];
       end
     end
   end
 
-  // Queue control
+  // Round robin state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_grant <= 8'h80;
-      for (int s = 0; s < SOURCES; s++) begin
-        read_pointer[s] <= 3'd0;
-        write_pointer[s] <= 3'd0;
-        fill[s] <= 4'd0;
-      end
     end
-    else begin
-      if (picked) begin
-        last_grant <= grant;
-      end
-      for (int s = 0; s < SOURCES; s++) begin
-        if (push[s]) begin
-          write_pointer[s] <= write_pointer[s] + 3'd1;
-        end
-        if (grant[s]) begin
-          read_pointer[s] <= read_pointer[s] + 3'd1;
-        end
-        fill[s] <= fill[s] + 4'(push[s]) - 4'(grant[s]);
-      end
+    else if (picked) begin
+      last_grant <= grant;
     end
   end
 
-  // Queue storage
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < SOURCES; s++) begin
+  // Source queues
+  for (genvar s = 0; s < SOURCES; s++) begin : g_queue
+    localparam int SLOTS = (s == RECOVERY) ? RECOVERY_DEPTH : DEPTH;
+    localparam int POINTER_BITS = $clog2(SLOTS);
+
+    logic [EVENT_BITS-1:0]   slot [SLOTS];
+    logic [POINTER_BITS-1:0] read_pointer;
+    logic [POINTER_BITS-1:0] write_pointer;
+    logic [3:0]              fill;
+
+    assign waiting[s] = fill != 4'd0;
+    assign full[s] = fill == 4'(SLOTS);
+    assign head_event[s] = slot[read_pointer];
+
+    // Move the pointers, also into the slot leaving now
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_pointer <= '0;
+        write_pointer <= '0;
+        fill <= 4'd0;
+      end
+      else begin
+        if (push[s]) begin
+          write_pointer <= write_pointer + 1'b1;
+        end
+        if (grant[s]) begin
+          read_pointer <= read_pointer + 1'b1;
+        end
+        fill <= fill + 4'(push[s]) - 4'(grant[s]);
+      end
+    end
+
+    // Store the event
+    always_ff @(posedge clk) begin
       if (push[s]) begin
-        queue[s][write_pointer[s]] <= source_event[s];
+        slot[write_pointer] <= source_event[s];
       end
     end
   end
@@ -280,8 +290,8 @@ module rcu_ras (
 
   // Invariants
   // The recovery sequencer raises at most five events in a row (four start
-  // stops and one checkpoint parity error) and MBIST one a run, so their
-  // queues never fill and every uncorrectable event is shown.
+  // stops and one checkpoint parity error) into its queue of 8, and MBIST one
+  // a run, so their queues never fill and every uncorrectable event is shown.
   for (genvar s = 6; s < SOURCES; s++) begin : g_check
     a_no_overflow : assert property (@(posedge clk)
       disable iff (!$sampled(reset_seen) || $sampled(rst_n) !== 1'b1)
