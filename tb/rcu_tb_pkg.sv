@@ -10,9 +10,18 @@ package rcu_tb_pkg;
   localparam int RESERVE_LANE_MAX = 13;
   localparam int RESERVE_PAIR_MAX = 10;
 
+  // RAS sources other than the recovery sequencer
+  // Two of them raising an event every cycle lose none in the first
+  // RAS_KEPT_CYCLES cycles.
+  localparam int RAS_SOURCE_DEPTH = 4;
+  localparam int RAS_KEPT_CYCLES = 7;
+
   // Trailing log writes of one core in flight
-  // Three stay well below the 8 events that a RAS source keeps waiting, so
-  // none is dropped, and still give one event a cycle from both cores.
+  // The two cores write for pairs of opposite directions, so their events
+  // reach different log sources, whether a source is taken by port or by
+  // pair. Three in flight leave at most two others waiting when an event is
+  // raised, below a full queue of RAS_SOURCE_DEPTH, so none is dropped, and
+  // both cores still give one event a cycle.
   localparam int FLOOD_FLIGHT = 3;
 
   // Core ports as the bench sees them
