@@ -1788,13 +1788,27 @@ endtask
 // group of three records a cycle on each for length cycles
 // Pair 0 leads on core A and pair 1 on core B. Both come to rest with every
 // record verified and their whole region in credits, and the trailing
-// threads then hold back, so that no twin is compared. The events of the
-// first kept cycles must be shown, later ones may be dropped but are
-// counted.
+// threads then hold back, so that no twin is compared and no other source
+// raises an event. The events of the first kept cycles must be shown, later
+// ones may be dropped but are counted.
+//
+// No stage behind the pins stalls, so the ingest raises one event a cycle, a
+// fixed time after each group. A link's first group, on the pins in cycle g,
+// is sampled at edge g+1, so its event waits from g+2 and is shown in g+3 at
+// the earliest; an earlier event of the pair fails the run. Shown in cycle f,
+// it was raised in f-2 at the latest, and the burst's last event in
+// f+length-3. An event shown in f+length-1 or later was still waiting in the
+// cycle after that, when the source holds at most RAS_SOURCE_DEPTH, so no
+// more can be shown from then on. Queues of 8 show 7 or 8.
 task automatic parity_burst(int length, int kept, output longint first[2]);
   longint shown[2];
   longint dropped[2];
   longint groups[2];
+  longint group_first[2];
+  longint group_last[2];
+  longint group_cycles[2];
+  longint seen[2];
+  longint shown_at[2][$];
 
   // bring both pairs to rest with their whole region
   for (int p = 0; p < 2; p++)
@@ -1817,6 +1831,10 @@ task automatic parity_burst(int length, int kept, output longint first[2]);
     env.stop_count[p] = 64'h7FFF_FFFF_FFFF;
     shown[p] = sb.ras_shown[RAS_PARITY][p];
     dropped[p] = sb.ras_dropped[p];
+    seen[p] = shown[p];
+    group_first[p] = -1;
+    group_last[p] = -1;
+    group_cycles[p] = 0;
   end
 
   // send one group a cycle on each link, a parity error in its first record
@@ -1832,19 +1850,63 @@ task automatic parity_burst(int length, int kept, output longint first[2]);
   end
   env.info($sformatf("burst of %0d leading groups on each link, pair 0 from record %0d, pair 1 from %0d",
                      length, first[0], first[1]));
-  cycles(length + 300);
+
+  // note the cycles of the groups on the pins and of the events shown
+  repeat (length + 300) begin
+    @(posedge clk);
+    for (int p = 0; p < 2; p++) begin
+      core_out_t pins;
+      pins = lead_of(p).cur;
+      if (pins.ret_valid != 0 && int'(pins.ret_tid) == p) begin
+        if (group_first[p] < 0)
+          group_first[p] = env.cycle;
+        group_last[p] = env.cycle;
+        group_cycles[p]++;
+      end
+      if (sb.ras_shown[RAS_PARITY][p] != seen[p]) begin
+        seen[p] = sb.ras_shown[RAS_PARITY][p];
+        shown_at[p].push_back(env.cycle);
+      end
+    end
+  end
+
   for (int p = 0; p < 2; p++) begin
+    string link;
+    longint late_from;
+    int late;
+    link = p == 0 ? "A" : "B";
     groups[p] = (lead_of(p).next_count[p] - first[p]) / 3;
     shown[p] = sb.ras_shown[RAS_PARITY][p] - shown[p];
     dropped[p] = sb.ras_dropped[p] - dropped[p];
-    env.info($sformatf("link of core %s: %0d groups, %0d class 2 events shown, %0d dropped", p == 0 ? "A" : "B",
-                       groups[p], shown[p], dropped[p]));
-    if (groups[p] != length)
-      env.error($sformatf("scenario: %0d groups of pair %0d sent in the burst of %0d", groups[p], p, length));
+    if (groups[p] != length || group_cycles[p] != length || group_last[p] - group_first[p] != length - 1)
+      env.error($sformatf("scenario: %0d groups of pair %0d on the pins in cycles %0d to %0d, expected %0d in a row",
+                          groups[p], p, group_first[p], group_last[p], length));
+    if (shown_at[p].size() == 0) begin
+      env.error($sformatf("burst of %0d on the link of core %s: no event shown", length, link));
+      continue;
+    end
+
+    // check the first event's cycle and the events still waiting after the last
+    late_from = shown_at[p][0] + length - 1;
+    late = 0;
+    foreach (shown_at[p][i])
+      if (shown_at[p][i] >= late_from)
+        late++;
+    env.info($sformatf("link of core %s: groups in cycles %0d to %0d, %0d class 2 events shown from cycle %0d, %0d dropped, %0d shown from cycle %0d",
+                       link, group_first[p], group_last[p], shown[p], shown_at[p][0], dropped[p], late, late_from));
+    if (shown_at[p][0] < group_first[p] + 3)
+      env.error($sformatf("burst of %0d on the link of core %s: class 2 event of pair %0d in cycle %0d, before cycle %0d",
+                          length, link, p, shown_at[p][0], group_first[p] + 3));
+    if (late > RAS_SOURCE_DEPTH)
+      env.error($sformatf("burst of %0d on the link of core %s: %0d events shown from cycle %0d, at most %0d can wait after the last one is raised",
+                          length, link, late, late_from, RAS_SOURCE_DEPTH));
     if (shown[p] < kept || shown[p] + dropped[p] != length)
       env.error($sformatf("burst of %0d on the link of core %s: %0d events shown and %0d dropped, at least %0d shown",
-                          length, p == 0 ? "A" : "B", shown[p], dropped[p], kept));
+                          length, link, shown[p], dropped[p], kept));
   end
+  if (length > kept && dropped[0] + dropped[1] == 0)
+    env.error($sformatf("scenario: no event dropped in the burst of %0d, so the count of dropped events is unchecked",
+                        length));
 endtask
 
 // Disable both pairs with their trailing threads still held, then free the threads
@@ -1857,8 +1919,8 @@ task automatic end_burst(bit [3:0] lead_b);
 endtask
 
 // Bursts of RAS events from both retire ingests
-// Eleven cycles stay within the first 15, so every event is shown; forty
-// cycles overflow both queues, so that events are dropped and still counted.
+// A burst of RAS_KEPT_CYCLES cycles loses no event. Forty cycles overflow
+// both queues, so that events are dropped and still counted.
 task automatic run_ras_burst();
   longint first[2];
   bit [3:0] lead_b;
@@ -1869,20 +1931,20 @@ task automatic run_ras_burst();
   write_ctrl(4'h0, lead_b);
   start_pairs(4'b0011, lead_b);
 
-  // check eleven cycles: all 22 events shown once and counted
-  parity_burst(11, 11, first);
+  // check seven cycles: all 14 events shown once and counted
+  parity_burst(RAS_KEPT_CYCLES, RAS_KEPT_CYCLES, first);
   reg_check(REG_ERR_COUNT);
-  reg_read(REG_ERR_COUNT, 32'd22);
+  reg_read(REG_ERR_COUNT, 32'(2 * RAS_KEPT_CYCLES));
   check_burst_info(first);
   reg_check(REG_ERR_INFO);
   end_burst(lead_b);
 
-  // check forty cycles: the first 15 of each link shown, all 80 counted, nothing fatal
+  // check forty cycles: the first seven of each link shown, all 80 counted, nothing fatal
   clear_errors();
   start_pairs(4'b0011, lead_b);
-  parity_burst(40, 15, first);
+  parity_burst(40, RAS_KEPT_CYCLES, first);
   reg_check(REG_ERR_COUNT);
-  reg_read(REG_ERR_COUNT, 32'd102);
+  reg_read(REG_ERR_COUNT, 32'(2 * RAS_KEPT_CYCLES + 80));
   check_burst_info(first);
   reg_check(REG_ERR_INFO);
   if (ras_fatal !== 1'b0)
