@@ -373,7 +373,7 @@ Release 1.2 review
 ------------------
 
 The release 1.2 changes were reviewed against the requirements, the plan and
-the interface alone: RAS queues of 8 that count dropped events,
+the interface alone: RAS queues that count dropped events,
 ``tst_mbist_en`` changed only in a clk reset, the start-phase event, the ports
 after a disable abandons a recovery, and the credit loops as now stated. Nine
 faults were found. The credit loops gave none (the slack loop, the reservation
@@ -471,13 +471,15 @@ Rows G1 and G2 stay open.
        a clk reset; a start during the reset is not simulated
    * - G9
      - Whether an event that the port picks in a cycle still counts as
-       waiting in that cycle decides whether the first loss of two sources
-       that fire every cycle comes in cycle 15 or 16.
+       waiting in that cycle decides in which cycle two sources that fire
+       every cycle first lose an event.
      - low
      - The interface says an event waits until the cycle in which the port
-       picks it, which gives the first loss in the 16th cycle, as stated.
-     - ``ras_burst`` run (11 cycles on both links, all 22 events shown; 40
-       cycles, the first 15 of each link shown and every event counted)
+       picks it, which gives the first loss in the 8th cycle with queues of
+       4, as stated.
+     - ``ras_burst`` run (7 cycles on both links, all 14 events shown; 40
+       cycles, at least 7 events of each link shown, at most 4 after its
+       last event is raised, and every event counted)
 
 Protocol models
 ---------------
