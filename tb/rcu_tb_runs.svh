@@ -111,6 +111,45 @@ task automatic check_err_seq(longint faulty, longint group_first);
                         value[17:6], value[3:1], faulty, group_first));
 endtask
 
+// Class 1 event of pair p, alone since ERR_CLEAR, with bit 8 of r set
+task automatic mismatch_info(int p);
+  rcu_tb_core trail;
+  longint fault;
+  longint done;
+  bit [31:0] value;
+  bit [31:0] expected;
+  string direction;
+  trail = trail_of(p);
+  direction = env.model.pairs[p].lead_core() == 0 ? "AB" : "BA";
+
+  // clear ERR_INFO
+  clear_errors();
+  reg_check(REG_ERR_INFO);
+
+  // place the fault at 264 to 511 modulo 512
+  // A group holds at most 8 records, so the faulty group, and with it r,
+  // then starts between 257 and 511 modulo 512.
+  fault = trail.next_count[p] + 40;
+  if (fault % 512 < 264)
+    fault += 264 - fault % 512;
+  done = env.recoveries_done;
+  env.add_fault(p, 1, fault, FAULT_DATA);
+  recover_wait(done);
+
+  // read ERR_INFO against the model
+  expected = env.model.read_reg(REG_ERR_INFO, expected_states(), expected_start_phase(), 0);
+  if (expected[3:1] != 3'(RAS_MISMATCH) || expected[5:4] != 2'(p) || !expected[14]) begin
+    env.error($sformatf("pair %0d: expected ERR_INFO %h is not a class 1 event with seq bit 8 set", p, expected));
+    return;
+  end
+  reg_get(REG_ERR_INFO, value);
+  env.info($sformatf("ERR_INFO %h: class %0d, pair %0d, seq %0d; mismatch of direction %s at record %0d", value,
+                     value[3:1], value[5:4], value[17:6], direction, fault));
+  if (value !== expected)
+    env.error($sformatf("ERR_INFO %h after the mismatch of pair %0d (direction %s), expected %h: seq %0d, r %0d",
+                        value, p, direction, expected, value[17:6], expected[17:6]));
+endtask
+
 // Data, sequence, parity and protocol faults on both cores, and recovery
 task automatic run_mismatch();
   longint count;
@@ -257,6 +296,10 @@ task automatic run_mismatch();
     recover_wait(env.recoveries_done);
     check_err_seq(s + 2, s);
   end
+
+  // class 1 events of both verdict slots with seq bit 8 set
+  mismatch_info(0);
+  mismatch_info(1);
   quiesce(4'hF);
 endtask
 
