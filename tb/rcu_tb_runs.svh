@@ -653,6 +653,33 @@ task automatic run_resets();
   quiesce(4'hF);
 endtask
 
+// Class 3 event of a trailing log write on a core's log port, alone since ERR_CLEAR
+task automatic trailing_log_info(int core, int p, bit [11:0] seq);
+  bit [31:0] value;
+  bit [31:0] expected;
+
+  // send the write alone after ERR_CLEAR
+  clear_errors();
+  env.trail_log_tid[core] = p;
+  env.trail_log_seq[core] = seq;
+  env.trail_log_req[core] = 1;
+  cycles(40);
+
+  // read ERR_INFO against the model
+  expected = env.model.read_reg(REG_ERR_INFO, expected_states(), expected_start_phase(), 0);
+  if (expected !== {14'h0, seq, 2'(p), 3'(RAS_PROTOCOL), 1'b1}) begin
+    env.error($sformatf("core %s: expected ERR_INFO %h is not the trailing log write of pair %0d, seq %h",
+                        core ? "B" : "A", expected, p, seq));
+    return;
+  end
+  reg_get(REG_ERR_INFO, value);
+  env.info($sformatf("ERR_INFO %h: class %0d, pair %0d, seq %h; trailing log write on core %s", value, value[3:1],
+                     value[5:4], value[17:6], core ? "B" : "A"));
+  if (value !== expected)
+    env.error($sformatf("ERR_INFO %h after a trailing log write on core %s, expected %h: seq %h, written %h", value,
+                        core ? "B" : "A", expected, value[17:6], seq));
+endtask
+
 // Every register, error log, configuration changes and ERROR responses
 task automatic run_ahb();
   bit [7:0] misaligned[$];
@@ -794,6 +821,12 @@ task automatic run_ahb();
   reg_write(REG_ERR_COUNT, 32'h0);
   reg_check(REG_ERR_COUNT);
   reg_check(REG_ERR_INFO);
+
+  // trailing log writes on each port, each seq bit once set and once clear
+  trailing_log_info(1, 0, 12'h5A5);
+  trailing_log_info(1, 2, 12'hA5A);
+  trailing_log_info(0, 1, 12'hA5A);
+  trailing_log_info(0, 3, 12'h5A5);
 
   // move pair 0 to lead on core B
   write_ctrl(4'b1110, 4'b1010);
