@@ -4,19 +4,19 @@ vidalia_rcu,bench_checkpoint_rate,4
 vidalia_rcu,bench_mbist_cycles,5133
 vidalia_rcu,bench_verdict_latency,6
 vidalia_rcu,bench_verify_rate,4
-vidalia_rcu,cell_area_um2,19060
+vidalia_rcu,cell_area_um2,18724.1
 vidalia_rcu,core_area_um2,45501.7
 vidalia_rcu,die_area_um2,47786.9
-vidalia_rcu,excepted_endpoints,5278
+vidalia_rcu,excepted_endpoints,5254
 vidalia_rcu,exceptions,17
-vidalia_rcu,hold_slack_ns,0.004636
+vidalia_rcu,hold_slack_ns,0.007095
 vidalia_rcu,max_delays_ns,12.714
 vidalia_rcu,period_ns,0.714
-vidalia_rcu,power_mw,286.381
-vidalia_rcu,setup_slack_ns,0.016421
-vidalia_rcu,synth_cells,91736
-vidalia_rcu,timed_endpoints,175078
-vidalia_rcu,wire_length_um,1.25865e+06
+vidalia_rcu,power_mw,284.727
+vidalia_rcu,setup_slack_ns,0.014295
+vidalia_rcu,synth_cells,90319
+vidalia_rcu,timed_endpoints,172140
+vidalia_rcu,wire_length_um,1.24216e+06
 vidalia_rcu_eco,bench_checkpoint_random_rate,2.407
 vidalia_rcu_eco,bench_checkpoint_rate,4
 vidalia_rcu_eco,bench_mbist_cycles,5133
