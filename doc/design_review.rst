@@ -454,11 +454,11 @@ Rows G1 and G2 stay open.
        core.
      - medium
      - ``tst_mbist_en`` must be stable 8 clk cycles before ``rst_n`` rises.
-       A timing report of run 21's final layout with the case analysis
-       removed gave 1,180.6 ps at SS from the pin to the farthest macro pin,
+       A timing report of run 24's final layout with the case analysis
+       removed gave 1,227.0 ps at SS from the pin to the farthest macro pin,
        under the 5.7 ns that 8 cycles give.
-     - that report, kept in the run record "Release 1.2, run 21"; no check
-       runs it at each landing
+     - that report, kept in the run record "Release 1.3 layout, run 24"; no
+       check runs it at each landing
    * - G8
      - Done and fail were said to stay until the next start, but the reset
        of step 4 clears them, and a start that rises during the reset had no

@@ -271,9 +271,9 @@ both; the sign-off chooses its own at each corner on its own extraction. Read
 back in run 23, each written SDC with the view SPEF gave the sign-off's worst
 setup and hold in every mode at SS and FF within 11.7 ps, the largest gap on
 the hclk-to-clk bound. Your clock tree must bring the cores' port flops to the same
-arrival, or you take the difference from the budgets. In run 21 the mean
-arrival of clk was 268.2 ps at SS and 174.2 ps at FF, and every port register
-lay within 18.0 ps (SS) and 13.6 ps (FF) of it.
+arrival, or you take the difference from the budgets. In run 24 the mean
+arrival of clk was 277.8 ps at SS and 183.9 ps at FF, and every port register
+lay within 14.7 ps (SS) and 13.4 ps (FF) of it.
 
 .. list-table::
    :header-rows: 1
@@ -424,9 +424,9 @@ The static drop limit of 3% per rail is this block's share, and the core-pair
 level keeps its own, because the drops of the levels add. The grid was
 analysed with bumps on M9, 50 um apart on each rail and 25 um between the
 rails, each feeding the straps under its 16 um pad, with the array centred on
-the die. The sign-off of run 21 measured 2.37% on VDD and 2.37% on VSS
+the die. The sign-off of run 24 measured 2.36% on VDD and 2.37% on VSS
 with every macro at or above its specified power. The flow's own analysis of
-run 21 gave 1.62% and 2.20% at the specified macro power.
+run 24 gave 1.80% and 1.95% at the specified macro power.
 
 MBIST
 -----
@@ -476,7 +476,7 @@ then undefined. A clk reset before done stops MBIST.
 The register map is in "Vidalia-RCU interface", section "Registers". The
 interface's figure mbist_cycles counts the cycles from the start to done and
 must stay under 50,000 ("Vidalia-RCU interface", section "Throughput and
-figures"). The bench and the gate-level simulation of run 21 measured
+figures"). The bench and the gate-level simulation of run 24 measured
 5,133 cycles.
 
 The macro numbers are those of the eight-lane layout. They are listed with
@@ -494,8 +494,8 @@ Scan
 ----
 
 The netlist ``vidalia_rcu.v`` holds 24 scan chains, each from ``tst_si[k]`` to
-``tst_so[k]``, of 1,135 to 1,136 flops. In run 21 chains 0 to 7 have 1,136
-flops and the others 1,135. The RTL ties ``tst_so`` low.
+``tst_so[k]``, of 1,114 to 1,115 flops. In run 24 chains 0 to 21 have 1,115
+flops and chains 22 and 23 have 1,114. The RTL ties ``tst_so`` low.
 Simulate scan and generate patterns on the netlist with the chain definition
 file.
 

@@ -534,7 +534,9 @@ for 62% starting utilization, taken as the standard-cell area of the
 scan-inserted netlist plus the macro area, over the core area. At four lanes
 the netlist holds 16,230 um2 of standard cells with every flop counted as
 SDFHx1, and the 28 macros 11,985 um2, so the core is 174.096 x 261.360 um
-(starting utilization 0.6201) inside a die of 178.416 x 267.840 um. The core
+(starting utilization 0.6201) inside a die of 178.416 x 267.840 um. The
+netlist of release 1.3 holds 16,296 um2 of standard cells in the same core,
+a starting utilization of 0.6215 (run 24). The core
 width snaps to 0.432 um (sites and M5 tracks) and the height to 2.16 um (rows
 and M4 tracks). The floorplan check in CI holds the placed design to the ratio
 and the utilization.
@@ -728,16 +730,17 @@ eight lanes, and about 40% fewer at four lanes, which gives about 51,000. After
 trial synthesis the planned size at four lanes is about 85,000 cells.
 Synthesis with registers free to merge gives 86,399 cells (25,215
 registers), and with every register kept, as the flow builds it so that the
-RTL check pairs them by name, 89,987 at the RTL freeze (run 16). Release 1.2
-adds the ERR_COUNT clear and RAS queues of 8, and the sign-off size check
-counts 91,736 (run 21), 8% over the planned size and about 80% over the
+RTL check pairs them by name, 89,987 at the RTL freeze (run 16). Release 1.3
+adds the ERR_COUNT clear and the count of dropped RAS events, with RAS queues
+of 4 (8 for the recovery sequencer), and the sign-off size check counts
+90,319 (run 24), 6% over the planned size and about 77% over the
 requirements' four-lane estimate. The count does not fall by 40% because the
 checkpoint write queues and the ingest port registers do not shrink with the
-lanes, so the registers (27,248) still exceed the first estimate of 26,000 at
+lanes, so the registers (26,758) still exceed the first estimate of 26,000 at
 eight lanes. The size check bars the synthesized count at 1.5 times the
-planned 85,000, that is at 127,500 cells. The final layout of run 21 holds
-120,991 cells with the clock tree, hold and repair buffers and tie cells,
-11.49% of them SLVT, against at most 28%.
+planned 85,000, that is at 127,500 cells. The final layout of run 24 holds
+119,584 cells with the clock tree, hold and repair buffers and tie cells,
+9.44% of them SLVT, against at most 28%.
 
 RTL freeze
 ~~~~~~~~~~

@@ -242,3 +242,13 @@ area with the macros (16,479 um2).
      - 0
      - 19,060 (sign-off cell area)
      - 3417782
+   * - 24
+     - release 1.3 layout, run 24: RAS queues of 4 (8 for the recovery sequencer), starting utilization 0.6215, layout and timing sign-off run24_layout with ``--record``, function checks run24_bench
+     - GDS, views, sign-off of every group
+     - +5.1 (flow); +14.3 (sign-off)
+     - 0
+     - +7.2 (flow); +7.1 (sign-off)
+     - 0
+     - 0
+     - 18,724 (sign-off cell area)
+     - df2772e
