@@ -268,8 +268,8 @@ of the register of ``vidalia_rcu.v`` whose arrival lies nearest that mean, one
 register for each clock. The register is chosen on the final layout's
 parasitics of both corners, as the one whose arrival lies nearest the mean at
 both; the sign-off chooses its own at each corner on its own extraction. Read
-back in run 23, each written SDC with the view SPEF gave the sign-off's worst
-setup and hold in every mode at SS and FF within 11.7 ps, the largest gap on
+back in run 25, each written SDC with the view SPEF gave the sign-off's worst
+setup and hold in every mode at SS and FF within 13.4 ps, the largest gap on
 the hclk-to-clk bound. Your clock tree must bring the cores' port flops to the same
 arrival, or you take the difference from the budgets. In run 24 the mean
 arrival of clk was 277.8 ps at SS and 183.9 ps at FF, and every port register
@@ -338,15 +338,15 @@ clock uncertainty:
   ``set_clock_uncertainty`` at the top; the block was signed off with 25 ps
   for setup and 8 ps for hold.
 
-Read back in run 23 against ``vidalia_rcu.v`` timed with each corner's SPEF
+Read back in run 25 against ``vidalia_rcu.v`` timed with each corner's SPEF
 and the written func SDC, every port group's input setup, input hold,
 clock-to-output and minimum clock-to-output in both models agreed within
-7.0 ps, where the tolerance is 2% of the period (14.3 ps on clk groups, 40 ps
+11.2 ps, where the tolerance is 2% of the period (14.3 ps on clk groups, 40 ps
 on the AHB-Lite group). Both sides count from the clock's edge at the block's
 pin, after the SDC's driving cell, which stands for your clock buffer. The
 comparison is per group. At single ports the largest difference seen was
-24.1 ps in run 23 (the slow model's input setup of ``a_ret_valid[0]`` below
-the netlist's).
+14.5 ps in run 25 (the slow model's clock-to-output of ``b_rst_data[124]``
+below the netlist's).
 
 The timing models also leave some of the constraints out:
 
@@ -568,9 +568,10 @@ Some views rest on estimates of the kit:
   fakeram_256x128), and you merge the memory layouts in their place.
 - The timing models interpolate the block's timing at the slews and loads of
   their tables, and their arcs agree with the netlist per port group, not at
-  every port (`Timing models and OCV`_). In run 23 they differed by at most
-  7.0 ps for a group (log input setup at SS) and 24.1 ps at one port (the
-  slow model's input setup of ``a_ret_valid[0]``, the optimistic side). Where
+  every port (`Timing models and OCV`_). In run 25 they differed by at most
+  11.2 ps for a group (RAS clock-to-output at SS) and 14.5 ps at one port
+  (the slow model's clock-to-output of ``b_rst_data[124]``, the optimistic
+  side). Where
   a path at the top keeps less margin than that, time it with the netlist,
   SPEF and SDC.
 - The regfiles draw about 7.7 mW each by their Liberty views, well above the

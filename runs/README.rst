@@ -252,3 +252,13 @@ area with the macros (16,479 um2).
      - 0
      - 18,724 (sign-off cell area)
      - df2772e
+   * - 25
+     - release 1.3, run 25, ``make signoff`` from a clean clone of e4bf73b (flow gate 10 of 10 twice, SIGNOFF PASS with ``--release``, own checks with nothing pending, read-back PASS)
+     - GDS, views, flow gate, whole sign-off, read-back
+     - +5.1 (flow); +14.3 (sign-off)
+     - 0
+     - +7.2 (flow); +7.1 (sign-off)
+     - 0
+     - 0
+     - 18,724 (sign-off cell area)
+     - df2772e

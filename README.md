@@ -8,11 +8,11 @@ registers in a checkpoint and the prior word of every drained leading store in
 an undo log, and on a mismatch rolls memory back and restores both cores to the
 last verified point. It is one flat ASAP7 block at 1.4 GHz (`clk`, 714 ps) with
 a 500 MHz AHB-Lite slave (`hclk`), 28 SRAM macros and, at `LANES` = 4, about
-92,000 cells after synthesis (91,736 in the sign-off size check of run 21).
+90,000 cells after synthesis (90,319 in the sign-off size check of run 24).
 
 ![Placed and routed layout](doc/layout.png)
 
-The picture is the final layout of release 1.2 (run 21), drawn by
+The picture is the final layout of release 1.3 (run 24), drawn by
 `flow/picture.tcl` and reduced by `make doc/layout.png`.
 
 The specification is in [doc/plan.rst](doc/plan.rst) (design, budgets,
@@ -22,102 +22,101 @@ integrator, [doc/design_review.rst](doc/design_review.rst) keeps the plan's
 reviews, and [doc/protocol_models.rst](doc/protocol_models.rst) the protocol
 models.
 
-**Status: release 1.2, SIGNOFF PASS, one target of the own checks open.**
-The release run (run 23) built commit e6f7cf7 from a fresh clone with an
-empty build folder; its final DEF and netlist equal run 21's byte for byte
-(md5 bbf40347 and 08aec28e). `make signoff` ran the flow gate on both routed
-stages (10 of 10 items each), the whole sign-off with the release bars
-(`signoff run signoff/vidalia_rcu.toml --release -j 8`: SIGNOFF PASS, 30
-checks passed, 10 release faults caught, record within 2% of
-`runs/signoff.csv`), every own check on that run's parasitics, and the views'
-read-back (every read passed). The starting utilization of 0.6280 in the die
-that the specification's limits freeze misses the 62% target and stands in
-`signoff/pending`, so release 1.2 is not signed off in full (section Open
-items). The run record is "Release 1.2, run 23".
+**Status: release 1.3, SIGNOFF PASS, every target met.**
+The release run (run 25) built commit e4bf73b from a fresh clone with an
+empty build folder. `make signoff` ran the flow gate on both routed
+stages, the whole sign-off with the release bars
+(`signoff run signoff/vidalia_rcu.toml --release -j 8`), every own check on
+that run's parasitics, and the views' read-back. Run 25 rebuilt run 24's final DEF and netlist byte for byte (md5 d3ed4a86 and 8c72809a); the flow gate passed 10 of 10 items on each stage, the sign-off gave SIGNOFF PASS with 30 checks passed, 10 release faults caught and the record within 2% of `runs/signoff.csv`, every own check passed with nothing listed in `signoff/pending`, and every read-back passed.
+Release 1.3 brings the starting utilization back to 0.6215 in the outline
+frozen at release 1.0 by giving each RAS source a queue of 4 events and the
+recovery sequencer one of 8 ("Vidalia-RCU interface", section RAS output).
+The run records are "Release 1.3 layout, run 24" and "Release 1.3, run 25".
 
 ## Targets and measured results
 
-The figures are from run 21 (commit 3417782, the whole sign-off
-`build/signoff/run21_whole` and the own checks on its parasitics), the bench
-figures from the final bench on run 21's layout (`build/signoff/run21_newtb`,
-commit 7213ea0), and the read-back from the release run, run 23.
-Run 23 rebuilt the same final DEF and netlist and repeated every sign-off figure.
-"Own" marks a script of the project (scripts/README.rst). Runs are in
-[runs/](runs/README.rst).
+The figures are from run 24 (RTL of commit df2772e, the layout and timing
+sign-off `build/signoff/run24_layout`, the function checks
+`build/signoff/run24_bench` on the final bench of commit 36e5380, and the own
+checks on the sign-off's parasitics), the faults and the read-back from the
+release run, run 25, which rebuilt the same layout. "Own" marks a script of
+the project (scripts/README.rst). Runs are in [runs/](runs/README.rst).
 
 | target (specification) | measured | source | state |
 |---|---|---|---|
-| clk 714 ps, setup at SS, all modes | worst +16.4 ps (`b_ret_rec[372]` to `u_ingest_b.parity_error_q[2]`) | sign-off slack 54 of 54 | met |
-| hold at FF, all modes | worst +4.6 ps (`b_ret_rec[183]` to `u_ingest_b.rec_q[183]`) | sign-off slack | met |
-| uncertainties, 5% OCV, port budgets, constraints, exceptions | sdc 30 of 30, constrained 26 of 26, exceptions 3 of 3 (17 exceptions over 5,278 endpoints), clocks 24 of 24 | sign-off | met |
-| no negative slack or router DRC violation in the routed stages | routed stage: +9.9 ps setup at SS, +4.8 ps hold at FF; timing ECO stage: +12.4 and +7.0 ps; 0 router violations in both | own flow gate, 10 of 10 items on each stage (flow extraction) | met |
-| insertion delay at most 380 ps, skew at most 60 ps | 299.8 ps and 52.0 ps at SS, 191.5 ps and 29.6 ps at FF | own clock-tree check on the run's parasitics | met |
+| clk 714 ps, setup at SS, all modes | worst +14.3 ps (`b_ret_rec[577]` to `u_ingest_b.parity_error_q[4]`) | sign-off slack 54 of 54 | met |
+| hold at FF, all modes | worst +7.1 ps | sign-off slack | met |
+| uncertainties, 5% OCV, port budgets, constraints, exceptions | sdc 30 of 30, constrained 26 of 26, exceptions 3 of 3 (17 exceptions over 5,254 endpoints), clocks 24 of 24 | sign-off | met |
+| no negative slack or router DRC violation in the routed stages | routed stage: +13.9 ps setup at SS, +3.2 ps hold at FF; timing ECO stage: +5.1 and +7.2 ps; 0 router violations in both | own flow gate, 10 of 10 items on each stage (flow extraction) | met |
+| insertion delay at most 380 ps, skew at most 60 ps | 306.6 ps and 49.9 ps at SS, 205.9 ps and 36.7 ps at FF | own clock-tree check on the run's parasitics | met |
 | slew, capacitance, port buffers | 0 pins over | sign-off electrical 19 of 19 | met |
-| SLVT at most 28% of cells | 11.49% of 120,991 cells | own | met |
-| outline 1.5:1 at 62% starting utilization, die of at most 47,787 um2 | aspect 1.5012, die 47,787 um2; starting utilization 0.6280 in the die frozen at release 1.0 | own floorplan check; sign-off goals 5 of 5 | utilization open (`signoff/pending`) |
-| pins on M4 to M7 in the agreed order, signals up to M7, pin channels | 3,393 pins in order; 0 nets above M7; channels 0.577 to 0.607 | own pins and floorplan checks | met |
-| static IR drop at most 3% per rail | 2.37% VDD, 2.37% VSS with every macro at or above its specified power | sign-off ir | met |
+| SLVT at most 28% of cells | 9.44% of 119,584 cells | own | met |
+| outline 1.5:1 at 62% starting utilization, die of at most 47,787 um2 | aspect 1.5012, die 47,787 um2; starting utilization 0.6215 in the outline frozen at release 1.0 | own floorplan check; sign-off goals | met |
+| pins on M4 to M7 in the agreed order, signals up to M7, pin channels | 3,393 pins in order; 0 nets above M7; channels 0.560 to 0.597 | own pins and floorplan checks | met |
+| static IR drop at most 3% per rail | 2.36% VDD, 2.37% VSS with every macro at or above its specified power | sign-off ir | met |
 | routing, DRC, LVS | router 0 violations; routing 6 of 6, drc 3 of 3, lvs 7 of 7 | sign-off | met |
 | collars: one gate on inputs, none on read data | 28 of 28 macros | own | met |
-| 24 scan chains within 5%, shift simulation | 1,135 to 1,136 flops; all 24 chains shift on the final netlist | own | met |
+| 24 scan chains within 5%, shift simulation | 1,114 to 1,115 flops; all 24 chains shift on the final netlist | own | met |
 | no control output unknown after reset | 27 of 27 outputs | own four-state simulation | met |
 | MBIST of 28 macros under 50,000 cycles | 5,133 cycles | bench, gatesim 24 of 24 | met |
 | 4 records verified a cycle | 4.000 | `bench_verify_rate` | met |
 | 4 checkpoint writes a cycle | 4.000 | `bench_checkpoint_rate` | met |
 | verdict within 6 cycles | 6 | `bench_verdict_latency` | met |
-| about 85,000 cells after synthesis, the planned four-lane size, barred at 1.5 times that (127,500). The requirements estimate about 51,000 at four lanes, which the design exceeds by about 80% because the checkpoint write queues and the ingest port registers do not shrink with the lanes | 91,736 (size check: 91,592 without buffers and ties) | sign-off size | met |
-| equivalence, final netlist to the RTL | equiv 6 of 6, rtl 7 of 7 (4 of 86,415 compare points on 20,000 random cycles) | sign-off | met |
+| about 85,000 cells after synthesis, the planned four-lane size, barred at 1.5 times that (127,500). The requirements estimate about 51,000 at four lanes, which the design exceeds by about 77% because the checkpoint write queues and the ingest port registers do not shrink with the lanes | 90,319 (size check: 90,148 without buffers and ties) | sign-off size | met |
+| equivalence, final netlist to the RTL | equiv 6 of 6, rtl 7 of 7 (26,670 of 26,672 register next states proved, the other two over 64 random runs of 20,000 cycles) | sign-off | met |
 | clock-domain crossings | 10 of 10 | sign-off crossings | met |
 | coverage 90% of lines and branches | 99.87% and 99.58% | sign-off coverage on the final bench | met |
 | mutants 26 of 30 and 14 of 20 | 29 of 30, 18 of 20 | sign-off mutants on the final bench | met |
-| each own check and the new bench runs fail on a bad input | 10 of 10 release faults caught in run 23, 2 of them in the bench runs for the RAS burst and the abandoned replay | sign-off faults | met |
-| written SDCs give the sign-off's worst setup and hold, every mode, SS and FF, within 2% (14.3 ps) | within 11.7 ps (hclk-to-clk bound at SS: +109.6 against +121.3 ps; func setup +15.8 against +16.4 ps) | own `make readback`, timing (`runs/23_readback_summary.txt`) | met |
-| timing models agree with the netlist per port group within 2% of the period | within 7.0 ps (log input setup at SS); every group row | own `make readback`, liberty | met |
+| each own check and the new bench runs fail on a bad input | 10 of 10 release faults caught in run 25, 2 of them in the bench runs for the RAS burst and the abandoned replay | sign-off faults | met |
+| written SDCs give the sign-off's worst setup and hold, every mode, SS and FF, within 2% (14.3 ps) | within 13.4 ps (hclk-to-clk bound at SS: +85.7 against +99.1 ps; func setup +13.8 against +14.3 ps) | own `make readback`, timing (`runs/25_readback_summary.txt`) | met |
+| timing models agree with the netlist per port group within 2% of the period | within 11.2 ps (RAS clock-to-output at SS); every group row | own `make readback`, liberty | met |
 | abstract pins, chain file, GDS read back | 3,393 pins in order; 24 chain lengths equal the simulation's; top cell, die and 28 SRAM instances | own `make readback` | met |
 
 ### Open items
 
-- The starting utilization of release 1.2 in the die frozen at release 1.0
-  is 0.6280, where the floorplan check holds 62% within 0.5 points. The
-  specification's limits cap the die at 47,787 um2, and the RAS queues of 8
-  and the ERR_COUNT clear added 360 um2 of cells. A core with 2.16 um margins
-  in the same die reached 0.6229 but missed setup by 13.9 ps (run 22). The
-  item stands in `signoff/pending`, and the floorplan check prints it as
-  PENDING.
 - A disable of a pair after its drained has been sampled abandons the
   recovery with the pair's log entries not all replayed, and nothing at the
   core ports tells the L2 when its holds end ("Vidalia-RCU design review",
   G1 and G2). The interface states the outcome; the design does not defer
   the disable.
 - The 8 clk cycles that `tst_mbist_en` must be stable before `rst_n` rises
-  rest on one timing report of run 21 (1,180.6 ps at SS from the pin to the
+  rest on one timing report of run 24 (1,227.0 ps at SS from the pin to the
   farthest macro pin, with the case analysis removed); no check repeats it.
-- Mutant survivors 30, 94 and 95 are argued equivalent at the ports in
+- Mutant survivors 29, 95 and 96 are argued equivalent at the ports in
   tb/README.rst.
 - The testbench cannot see the clk cycle in which the ERR_COUNT clear acts,
   which lies inside the register crossing. Only the assertion `a_count_clear`
   in `rcu_ras` checks the events of that cycle, and mutants run without
   assertions. The bench saturates the recovered half only.
 - Which events a burst drops from `ras_` cannot be told at the pins, because
-  `ras_` carries no sequence; the bench checks the count, that each link
-  shows its first 15 events, and that no event is shown twice.
+  `ras_` carries no sequence. The bench checks the count, that each link
+  shows at least its first 7 events and at most 4 once its last event has
+  been raised, and that no event is shown twice. It takes the cycle of the
+  last raise from the first event shown, because the interface gives no
+  latency from the retire pins to `ras_`.
+- Some seq bits of the RAS sources are never seen in ERR_INFO by any bench
+  run (all of core B's retire ingest, bits of core A's ingest, both verdicts
+  and the recovery sequencer); tb/README.rst lists them.
 - The timing models agree with the netlist per port group, not at every
-  port: at `a_ret_valid[0]` the slow model's input setup lies 24.1 ps under
-  the netlist's (run 23), over 2% of the period. The integration notes say so.
+  port: at `b_rst_data[124]` the slow model's clock-to-output lies 14.5 ps
+  under the netlist's (run 25), just over 2% of the period. The integration
+  notes say so.
 - The written SDCs choose one reference pin a clock for both corners, while
   the sign-off chooses one a corner on its own extraction; the read-back's
-  largest gap to the sign-off is 11.7 ps, on the hclk-to-clk bound (run 23).
+  largest gap to the sign-off is 13.4 ps, on the hclk-to-clk bound (run 25).
 - No local `.ci/run` of the release commit was made; its parts ran one by
-  one (run record "Release 1.2, run 23").
+  one (run record "Release 1.3, run 25").
 
 ## Earlier releases
 
-Release 1.1 is commit 66d2b73, signed off by run 20. It added the ERR_COUNT
-clear as a functional ECO on release 1.0.1's routed layout. Its patch,
-ECO stage, make rules and sign-off configuration stay in `eco/` and
-`signoff/vidalia_rcu_eco.toml`, outside the build and CI: they run at commit
-80309f7, where `make signoff` rebuilds release 1.0.1's database and applies
-the ECO. Release 1.2 carries that function in `rtl/` and is laid out anew.
+Release 1.2 is commit e6f7cf7, signed off by run 23 except for its starting
+utilization of 0.6280, which release 1.3 mends. Release 1.1 is commit
+66d2b73, signed off by run 20. It added the ERR_COUNT clear as a functional
+ECO on release 1.0.1's routed layout. Its patch, ECO stage, make rules and
+sign-off configuration stay in `eco/` and `signoff/vidalia_rcu_eco.toml`,
+outside the build and CI: they run at commit 80309f7, where `make signoff`
+rebuilds release 1.0.1's database and applies the ECO. Release 1.2 and later
+carry that function in `rtl/` and are laid out anew.
 
 Release 1.0.1 is commit a302ce7, signed off by run 18; release 1.0 was commit
 f680249, signed off by run 17.
@@ -153,7 +152,7 @@ flow through the final stage's timing took about 6 minutes on 8 threads.
 | `make checks` | the project's own checks (scripts/README.rst) |
 | `make equiv` | equivalence of the final netlist (or `EQUIV_STAGE`) with the RTL |
 | `make model` | the Murphi protocol models, outside CI |
-| `make signoff` | release 1.2 from a clean checkout: every stage and the views, the flow gate on both routed stages, the whole sign-off with the release bars, the own checks and the read-back |
+| `make signoff` | the release from a clean checkout: every stage and the views, the flow gate on both routed stages, the whole sign-off with the release bars, the own checks and the read-back |
 
 `build/` is a local link to a folder outside the checkout, so CI and release
 runs start empty. Runs are recorded in [runs/](runs/README.rst).
@@ -176,7 +175,7 @@ The project needs these installed tools:
 
 | folder | content |
 |---|---|
-| `rtl/` | SystemVerilog RTL of release 1.2, one module per file; `rtl/macros/` the behavioral models of the three SRAM macros |
+| `rtl/` | SystemVerilog RTL of release 1.3, one module per file; `rtl/macros/` the behavioral models of the three SRAM macros |
 | `eco/` | release 1.1's ECO (patch, ECO stage, make rules), outside the build and CI; it runs at commit 80309f7 |
 | `tb/`, `model/` | self-checking testbench and its transaction-level reference model; `model/murphi/` the protocol models |
 | `tests/cases/` | directed scenarios from the protocol models and the plan's second review; `faults/` the release faults of the own checks and of the bench; `flow_gate/` the flow gate's bad inputs |
